@@ -1,0 +1,254 @@
+Interface
+=========
+
+This is what you see of nav_decoder at its ports and registers. The decoding itself
+(deinterleaving, LDPC, Viterbi, CRC and cycle counts) is defined in the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     -
+     - compute clock, 115 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - clk-domain reset, active low
+   * - s_axis_tdata
+     - in
+     - 32
+     - clk
+     - eight 4-bit symbols
+   * - s_axis_tvalid, s_axis_tready
+     - in, out
+     - 1, 1
+     - clk
+     - symbol stream handshake
+   * - s_axis_tlast
+     - in
+     - 1
+     - clk
+     - last beat of a frame
+   * - s_axis_tid
+     - in
+     - 6
+     - clk
+     - channel (0 to 47)
+   * - s_axis_tuser
+     - in
+     - 4
+     - clk
+     - bits 2:0 signal type, bit 3 continuation flag
+   * - m_axis_tdata
+     - out
+     - 32
+     - clk
+     - header, data and status words
+   * - m_axis_tvalid, m_axis_tready
+     - out, in
+     - 1, 1
+     - clk
+     - decoded stream handshake
+   * - m_axis_tlast
+     - out
+     - 1
+     - clk
+     - marks the status word
+   * - hclk
+     - in
+     - 1
+     -
+     - fabric clock, 60 MHz
+   * - hresetn
+     - in
+     - 1
+     - async
+     - hclk-domain reset, active low
+   * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs
+   * - hreadyout, hresp, hrdata[31:0]
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     - clk, hclk
+     - scan shift enable, test mode
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - clk, hclk
+     - scan chains (stitched in the layout; ``scan_out`` is 0 in the RTL)
+
+Both streams follow AXI4-Stream: a beat moves on a rising ``clk`` edge where valid
+and ready are both 1, and valid, once 1, stays 1 with its data unchanged until the
+beat moves.
+
+Decoded stream
+--------------
+
+Each frame leaves as a header word, its data words and a status word, which carries
+``m_axis_tlast``.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 5:0
+     - channel
+   * - 9:6
+     - ``s_axis_tuser`` of the frame (type and continuation flag)
+   * - 19:10
+     - number of decoded bits n (0 for a dropped frame)
+   * - 25:20
+     - iterations of code A (L1C), else 0
+   * - 31:26
+     - iterations of code B (L1C), else 0
+
+Data word j holds decoded bits 32j to 32j + 31, bit 32j in bit 0. There are
+ceil(n / 32) data words, and the bits past n in the last one are 0.
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - CRC passed (L1C: subframe 2)
+   * - 1
+     - L1C: CRC of subframe 3 passed, else 0
+   * - 2
+     - L1C: code A converged, else 0
+   * - 3
+     - L1C: code B converged, else 0
+   * - 4
+     - frame error: the frame was dropped
+   * - 5
+     - a stored channel state was used
+   * - 6
+     - CRC not checked (I/NAV even part, or odd part without its even part)
+   * - 7
+     - 0
+   * - 31:8
+     - decode cycle count (0 for a dropped frame)
+
+Registers
+---------
+
+The registers are 32 bits wide and take only aligned word transfers
+(``hsize`` = 2). Any other size, an unmapped address, or an access that the table
+refuses gets a two-cycle ERROR response and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4E415644
+     -
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - 0: ENABLE, the decoder may start frames
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - 0: CLK_RESET, the clk domain is in reset; 1: BUSY, a frame is in the decoder
+       or the output unit; 2: CONFIG_PENDING, a written setting has not been taken
+       by the clk domain yet
+   * - 0x00C
+     - LDPC_CONFIG
+     - RW
+     - 0x132
+     - 5:0 MAX_ITERATIONS (50); 9:8 OFFSET (1)
+   * - 0x010
+     - CODE_A_BASE
+     - RW
+     - 0
+     - 9:0 first stream word of code A
+   * - 0x014
+     - CODE_A_STEPS
+     - RW
+     - 0
+     - 10:0 steps an iteration of code A
+   * - 0x018
+     - CODE_B_BASE
+     - RW
+     - 0
+     - 9:0 first stream word of code B
+   * - 0x01C
+     - CODE_B_STEPS
+     - RW
+     - 0
+     - 10:0 steps an iteration of code B
+   * - 0x020
+     - MESSAGE_BASE
+     - RW
+     - 0
+     - 8:0 code A, 24:16 code B
+   * - 0x024
+     - CODE_ADDRESS
+     - RW
+     - 0
+     - 9:0 stream word for the next code access
+   * - 0x028
+     - CODE_DATA_LOW
+     - RW
+     - 0
+     - write: bits 31:0 of the next code word; read: reads stream word CODE_ADDRESS
+       and returns its bits 31:0, keeping bits 63:32 for CODE_DATA_HIGH
+   * - 0x02C
+     - CODE_DATA_HIGH
+     - RW
+     - 0
+     - write: writes {CODE_DATA_HIGH, CODE_DATA_LOW} to stream word CODE_ADDRESS;
+       read: returns the kept bits 63:32; either access then adds 1 to CODE_ADDRESS
+   * - 0x030
+     - FRAMES_DONE
+     - RO
+     - 0
+     - 15:0 frames sent on the decoded stream (clk domain, wraps)
+   * - 0x034
+     - FRAMES_DROPPED
+     - RO
+     - 0
+     - 15:0 frames dropped (clk domain, wraps)
+   * - 0x038
+     - CRC_FAILURES
+     - RO
+     - 0
+     - 15:0 frames sent with a failed CRC that was checked (clk domain, wraps)
+
+CTRL, LDPC_CONFIG, CODE_A_BASE to MESSAGE_BASE form the settings that the clk domain
+copies. A read of CODE_DATA_LOW, a write of CODE_DATA_HIGH, and a read of
+FRAMES_DONE, FRAMES_DROPPED or CRC_FAILURES are carried out in the clk domain: the
+transfer waits with ``hreadyout`` low until the clk domain acknowledges it. A code
+access gets ERROR when CTRL.ENABLE is 1, when the clk domain's copy still has ENABLE
+set or a frame is in the decoder or the output unit, or while the clk domain is in
+reset. A counter read gets ERROR while the clk domain is in reset.
