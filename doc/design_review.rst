@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each
+row gives the failing case, its severity, the fix now in the specification, and the
+test or run that must show that the fix holds. Rows R1 to R11 come from the first
+review of the plan, rows S1 to S6 from a second review of the plan and the
+requirements. A run named here is a run of the top-level testbench
+(``tb/nav_decoder_tb.sv``) unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - Intake writes shared port B with the lane write-back. L1C symbols that follow
+       each other land 46 LLRs apart, so a beat put four writes on each of two banks,
+       and each write froze all lanes, which took the decoder under 3.2 edges a cycle.
+       Output reads on port A did the same.
+     - The decoder always wins the bank ports. Intake writes and output reads wait in
+       buffers for free cycles. Only lane conflicts freeze the lanes.
+     - Run ``fill_during_decode`` (results and the L1C cycle count equal the model's);
+       ``ldpc_edges_per_cycle`` in the workload.
+   * - R2
+     - serious
+     - A short frame that ended while an L1C frame was still decoding, or while its
+       results were still being sent, swapped the halves and overwrote posteriors in
+       use.
+     - A half returns to the intake only when the decoder and the output unit are done
+       with it. ``s_axis_tready`` is low while the intake owns no half.
+     - Run ``halves``: a 50-iteration L1C frame, then short frames, with
+       ``m_axis_tready`` low across a frame end.
+   * - R3
+     - serious
+     - A lane writes one posterior a cycle, so a short row after a long one waited
+       for the long row's write-back and exceeded the 9 cycles that the schedule
+       assumes, and its result overwrote the previous row's.
+     - Two row-result registers a lane. The schedule generator keeps every row's
+       latency at 9 or less, with the accumulated formula of S6. An assertion in the
+       lane checks every row.
+     - Test codes with rows of mixed degree up to 17 and falling-degree runs; the lane
+       assertion in every run; the generator's refusal test.
+   * - R4
+     - serious
+     - A row of degree 18 to 32 did not fit the 32-bit check message, and a message of
+       -32 did not fit its 5-bit magnitude.
+     - Row degree at most 17, FIFO sized for it, magnitudes clipped to 31.
+     - Degree-17 and saturated rows in the test codes; the generator refuses a
+       degree-18 row.
+   * - R5
+     - serious
+     - L1C and SBAS frames end in a half-full beat. Counted in symbols they were
+       dropped; written whole, the padding overwrote real symbols.
+     - Frames are counted in beats and the upper four symbols of such a last beat are
+       ignored.
+     - Run ``padding_and_errors`` with nonzero padding nibbles.
+   * - R6
+     - serious
+     - The lane channel held its 10,000 cells at 76% before the clock tree, and the
+       edge-fetch channel had almost no rows.
+     - Lane channel 450 um and edge-fetch channel 154 um high, derived from halo and
+       cell count.
+     - Placed run: density of each channel, global-route overflow 0.
+   * - R7
+     - serious
+     - The write stage arrived at about 0.4 ns and the minimum stage at about 4.6 ns,
+       a spread far over the 2.61 ns allowed.
+     - The address and write crossbars sit in the cycles that end at the SRAM pins, and
+       Q = P - R_old in the read-crossbar cycle. Stage registers are named by stage.
+     - Stage-balance report on the placed and the routed design.
+   * - R8
+     - moderate
+     - SRAM input hold at the slow corner is 0.93 to 1.04 ns with a real clock slew,
+       so a 0.5 ns clock advance left about 750 inputs failing hold.
+     - SRAM clock pins about 1 ns ahead of the register leaves, set from the placed
+       read and hold paths.
+     - Hold at both corners in sign-off; the advance measured and recorded.
+   * - R9
+     - moderate
+     - The per-channel start state and I/NAV CRC state live in SRAM without reset, so
+       the first continuous frame after reset started from unknown data.
+     - 48 valid flops, cleared by reset, by a dropped frame and by a failed CRC.
+     - Run ``channel_state``; the four-state run with no unknown control output.
+   * - R10
+     - moderate
+     - The settings copy could change mid-frame, a code write could meet the edge fetch,
+       and ``hresetn`` alone reset a decode in progress.
+     - The copy is applied between frames; code accesses only while idle and disabled,
+       with ERROR otherwise; after ``hresetn`` alone the frame in flight finishes.
+     - Runs ``clk_reset``, ``hclk_reset`` and ``registers``.
+   * - R11
+     - moderate
+     - Early stop on "every row satisfied" stopped on a non-codeword, because a later
+       row flipped a posterior that an earlier row had counted.
+     - Stop only after an iteration with every row satisfied and no sign change at
+       write-back.
+     - Model case built to flip a sign after its row passed; its iteration count in the
+       bench.
+   * - S1
+     - serious
+     - In a continuous-code frame traced back from the best metric at its end, the last
+       bit meets only two of its symbols, a distance of 2 against the code's 10, and
+       those bits hold the CRC. At Es/N0 of 0 dB about 2% of such frames fail.
+     - Types 1, 2 and 6 carry the next frame's first 64 symbols. Traceback starts at
+       their end and only the frame's own bits are sent.
+     - Model test of the last bits' error rate with and without the look-ahead; the
+       workload's continuous channels.
+   * - S2
+     - serious
+     - The deinterleaver table gave sizes but no direction. L1C is written by rows and
+       sent by columns, Galileo the other way, so one rule for both left every
+       Galileo page undecodable.
+     - The specification gives the index formula for each type.
+     - Model test of the second symbol's index for L1C (46) and I/NAV (8); every run
+       encodes with the inverse of these formulas.
+   * - S3
+     - moderate
+     - A channel that changed satellite or lost one frame started its next continuous
+       frame from a stale state, which can lose a noise-free frame.
+     - ``s_axis_tuser[3]`` marks a frame that directly follows its channel's previous
+       one. Without it the stored state is ignored.
+     - Run ``channel_state``.
+   * - S4
+     - serious
+     - Rows shorter than the mean need more check-message accesses than the single port
+       gives, and nothing stalled for them, so a lane could use a message that had not
+       arrived.
+     - Message accesses are counted in each position's cost, so the lanes freeze while
+       the port catches up. The generator spreads them.
+     - The cycle count against the model in every L1C frame.
+   * - S5
+     - moderate
+     - The next Viterbi frame of a channel could start before the previous frame's CRC
+       had set its stored state, so the result depended on back-pressure.
+     - The decoder takes the next frame only after the output unit has sent the
+       previous one and the channel state is updated.
+     - Run ``channel_state`` with back-pressure across the frame end.
+   * - S6
+     - serious
+     - The latency formula 6 plus the degree difference ignored write-back delay that
+       carries over from earlier rows, so a run of degrees 11, 8 and 5 reached 12.
+     - The generator computes each row's write start as the later of its read end plus
+       6 and the end of the previous row's write-back, and refuses a latency over 9.
+     - Generator test of the 11, 8, 5 run; the lane assertion.
