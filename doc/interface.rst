@@ -233,7 +233,8 @@ refuses gets a two-cycle ERROR response and changes nothing.
      - FRAMES_DONE
      - RO
      - 0
-     - 15:0 frames sent on the decoded stream (clk domain, wraps)
+     - 15:0 frames whose status word was sent, dropped frames included (clk domain,
+       wraps)
    * - 0x034
      - FRAMES_DROPPED
      - RO
@@ -243,7 +244,8 @@ refuses gets a two-cycle ERROR response and changes nothing.
      - CRC_FAILURES
      - RO
      - 0
-     - 15:0 frames sent with a failed CRC that was checked (clk domain, wraps)
+     - 15:0 frames in which some checked CRC failed, counted once a frame (clk
+       domain, wraps)
 
 CTRL, LDPC_CONFIG, CODE_A_BASE to MESSAGE_BASE form the settings that the clk domain
 copies. A read of CODE_DATA_LOW, a write of CODE_DATA_HIGH, and a read of

@@ -321,6 +321,13 @@ the valid flop is set only after a type 1, 2 or 6 frame whose CRC passed (with i
 type and end state stored) or after an I/NAV even part (with its CRC register
 stored), and is cleared otherwise. Reset clears every valid flop.
 
+Channels 48 to 63 are decoded as usual, never use a stored state, and change no
+valid flop.
+
+A type 3 frame is an even part when its decoded bit 0 is 0 and an odd part
+otherwise. Status bit 5 is set for a type 1, 2 or 6 frame that started from a stored
+state, and for an I/NAV odd part that continued a stored CRC register.
+
 A stored state is usable by a frame when the frame's continuation flag is 1, the
 channel's valid flop is set, and the stored type equals the frame's type (types 1,
 2, 6), or is 3 for an I/NAV odd part. An odd part without a usable state fails its
@@ -353,7 +360,11 @@ ends at that ``s_axis_tlast``. A frame whose expected last beat comes without
 ``s_axis_tlast`` is dropped, and the beats up to and including the next
 ``s_axis_tlast`` are discarded. A dropped frame still takes its turn: it is sent as
 a header with no data words and a status word with the frame error bit, and it
-clears its channel's valid flop.
+clears its channel's valid flop. Its header carries its channel and its
+``s_axis_tuser`` as received, with every other field 0, and its status word has only
+the frame error bit set. A frame whose expected last beat has no ``s_axis_tlast`` is
+handed on as dropped at that beat. The discarding that follows ends at the next
+``s_axis_tlast`` or at a clk-domain reset.
 
 Clocks, resets and modes
 ------------------------
