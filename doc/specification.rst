@@ -130,6 +130,9 @@ the word (byte 0 is bits 7:0). A half holds 2,048 LLRs.
 
 A hard decision is 1 when its LLR is negative and 0 otherwise.
 
+The decoders work best when a noise-free symbol has a magnitude of 4 or 5. The LDPC
+offset of 1 assumes that scale, and a smaller scale needs OFFSET = 0.
+
 LDPC decoding
 -------------
 
@@ -159,7 +162,9 @@ Stream word w (64 bits) is word w div 2 of ``u_code0`` when w is even and of
 A code's schedule starts at entry 5 x BASE and holds STEPS steps of four entries.
 Entry 5 x BASE + 4s + l is taken by lane l (0 to 3) in step s. A lane's entries
 form rows: runs of non-idle entries, each ended by a row end flag, of degree 2 to 17.
-Idle steps lie only between rows. BASE, STEPS and the message base of each code are
+Idle steps never lie inside a row. A lane can hold them before its first row, between
+rows and after its last row. A code stream that the schedule generator would refuse
+gives undefined results. BASE, STEPS and the message base of each code are
 registers (see the interface description). The schedule repeats every iteration.
 
 Check-node arithmetic
@@ -170,7 +175,7 @@ Let sat(x) = max(-127, min(127, x)) and clip(x) = max(0, min(31, x)). For edge e
 the bank and the row's old message R_old(e):
 
 1. Q(e) = sat(P(e) - R_old(e)).
-2. The row keeps min1, min2 and idx over |Q(e)|, starting from 127 and 127: when
+2. The row keeps min1, min2 and idx over |Q(e)|, starting from 127, 127 and 0: when
    |Q(e)| < min1, min2 takes min1, min1 takes |Q(e)| and idx takes e; otherwise,
    when |Q(e)| < min2, min2 takes |Q(e)|. Ties therefore keep the earlier edge.
 3. s(e) is 1 when Q(e) < 0. The row's sign product sp is the XOR of s(e) over the row.
@@ -236,7 +241,8 @@ The results are as if every write of a position were done, in lane order, before
 read of that position. A write and a later write to the same byte leave the later
 lane's value.
 
-An iteration ends with the position of its last write. The next iteration, or the
+An iteration ends with the position of its last write, or of its last step if that
+comes later. The next iteration, or the
 first of code B, reads its first step two cycles after that position's last cycle,
 which leaves two idle cycles for the stop decision. The frame's decode cycle count,
 reported in its status word, runs from the first cycle of code A's first position
@@ -380,3 +386,590 @@ Mode ``shift`` drives both clock pins at 25 MHz with ``scan_en`` and ``scan_mode
 1, and shifts eight scan chains. Clock gates take ``scan_en`` on their test enable.
 ``scan_mode`` bypasses the reset synchronizers so that the tester controls every
 asynchronous reset. Memory enables are held low while ``scan_en`` is 1.
+
+Memories and capacities
+-----------------------
+
+The block holds eight SRAM macros of the IHP SG13G2 kit. Each stands behind its
+wrapper (``sram_2p_512x16`` or ``sram_1p_512x64``) as the wrapper's instance
+``u_macro``, and the wrapper registers the read data in flops at the macro's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+     - Port use
+   * - ``u_llr_banks.u_bank0`` to ``u_llr_banks.u_bank3``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 512 x 16
+     - LLRs and posteriors, two a word. Words 0 to 255 hold half 0 and words 256
+       to 511 half 1.
+     - Port A reads (the decoder first, the output unit in free cycles). Port B
+       writes with the bit mask (the decoder first, the intake in free cycles).
+   * - ``u_ldpc_core.u_code0``, ``u_ldpc_core.u_code1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - The code stream, even stream words in ``u_code0`` and odd ones in
+       ``u_code1``
+     - Read by the edge fetch while decoding. Written and read over AHB only while
+       the decoder is idle and disabled.
+   * - ``u_check_store.u_check``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - Compressed check messages, a row pair a word (words 0 to 447), and the
+       channel state words (448 to 511)
+     - One access a cycle, message accesses and channel-state accesses arbitrated
+   * - ``u_viterbi_core.u_trace``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - Viterbi decisions, one word a trellis step
+     - One access a cycle, decision writes and traceback reads
+
+The capacities that follow from these sizes are checked against the largest need in
+the table below. The code stream and message words are given for the project's test
+codes. They are read from ``tests/cases/code_config.hex`` as written by
+``python3 model/make_codes.py``, which prints the same figures as it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Capacity
+     - Largest need
+     - Spare
+   * - LLR half
+     - 2,048 LLRs (256 words in each of four banks, two LLRs a word)
+     - 1,748 LLRs of an L1C frame
+     - 300
+   * - Code stream
+     - 5,120 entries (1,024 words of five entries)
+     - 4,553 entries for the test codes
+     - 567
+   * - Message words
+     - 448 words (0 to 447 of ``u_check``)
+     - 444 words for the test codes
+     - 4
+   * - Channel state
+     - 64 words (448 to 511 of ``u_check``)
+     - 48 words (448 to 495)
+     - 16
+   * - Trace depth
+     - 512 trellis steps (``u_trace``)
+     - 492 steps of a C/NAV frame
+     - 20
+   * - Code memory reads
+     - five entries a read
+     - four entries a cycle
+     - a read in at most four cycles of five
+
+LLR half
+   The longest Viterbi frame is a C/NAV page at 984 symbols. The continuous frames
+   take 664 symbols (L2C, L5) and 564 symbols (SBAS) with their 64 symbols of
+   look-ahead. Every Viterbi frame therefore fits a half with at least 1,064 LLRs to
+   spare, and its decoded bits, written back at LLR indices 0 to 491 at most, fit as
+   well.
+
+Code stream
+   Code A starts at stream word 0 and runs 776 steps of four entries (CODE_A_STEPS),
+   3,104 entries, so it ends in word 620 with one entry unused. Code B starts at word
+   621 (CODE_B_BASE) and runs 362 steps, 1,448 entries, so it ends in word 910. Of the
+   4,553 entries up to that point, 4,368 are edges (2,999 of code A and 1,369 of code
+   B, the last two values of the file), 184 are idle entries (105 and 79), and one is
+   the unused entry. The schedule of the L1C codes must fit in the same 5,120
+   entries, and the schedule generator refuses it otherwise.
+
+Message words
+   A code takes four message words for each row pair of its fullest lane. In the test
+   schedule the lanes of code A hold 148, 151, 151 and 150 rows (74 to 76 pairs), so
+   code A takes words 0 to 303. The lanes of code B hold 69, 67, 68 and 70 rows (34 or
+   35 pairs), so code B takes words 304 to 443, as MESSAGE_BASE (0x01300000) in the
+   same file says. The row counts of each lane come from the model's expansion of the
+   schedule in ``tests/cases`` (``ldpc.plan_schedule`` in ``model/ldpc.py``).
+
+Channel state
+   Channel c keeps its state in word 448 + c, so the 48 channels take words 448 to
+   495. Channels 48 to 63 never use a stored state.
+
+Trace depth
+   ``u_trace`` keeps one 64-bit decision word for each trellis step, that is for every
+   two symbols. The C/NAV page needs 492 steps. L2C and L5 need 332 with the
+   look-ahead, SBAS 282, F/NAV 244 and I/NAV 120.
+
+Code memory reads
+   The four lanes take at most four entries a cycle and a stream word carries five,
+   so the edge fetch needs a new word in at most four cycles of five. Consecutive
+   stream words lie in alternate memories, so each memory is read on average in at
+   most two cycles of five. A lane freeze lowers the need further.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is an L. Its bounding box is 1.6 times as wide as it is high, and a notch
+in the north-east corner, 60% of the box's width wide and 50% of its height high,
+takes 30% of the box. The chip keeps the notch for the tracking engine's correlator
+memories, so the block puts no cell, row, wire, grid or pin in it. The core lies
+10 um inside the outline on every side, the notch's edges included.
+
+The outline is sized so that the macros and standard cells fill 53% of the L-shaped
+core. The table gives the derivation with the standard-cell area estimated before
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Bank macro
+     - 402.61 x 219.77 um = 88,481.6 um2
+     - SIZE in the kit's ``RM_IHPSG13_2P_512x16_c2_bm_bist.lef``
+   * - 512x64 macro
+     - 784.48 x 191.34 um = 150,102.4 um2
+     - SIZE in the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist.lef``
+   * - Macro area
+     - 4 x 88,481.6 + 4 x 150,102.4 = 954,336 um2
+     -
+   * - Standard-cell area (estimate)
+     - 480,000 um2, about 28,000 cells of about 17 um2
+     - estimate before synthesis
+   * - L-shaped core
+     - (954,336 + 480,000) / 0.53 = 2,706,294 um2
+     -
+   * - Box
+     - 2,528.16 x 1,580.04 um, the height rounded up to two rows (7.56 um) and the
+       width to the site (0.48 um)
+     - solved for (W - 20)(H - 20) - 0.3 W H = core, with W = 1.6 H
+   * - Notch
+     - from (1,011.36, 790.02) to the box's north-east corner, 1,516.80 x 790.02 um
+     -
+   * - Core after rounding
+     - 2,714,528 um2, utilization 52.8%
+     -
+
+The floorplan script repeats this derivation at the floorplan with the synthesized
+netlist's own cell area and prints its figures on lines that begin with
+``Outline:``. Every 0.1 mm2 of standard cells beyond the estimate adds about
+0.19 mm2 to the core and about 57 um to the box's height. The figures in this section
+are estimates until the first synthesis run replaces the cell area.
+
+Note that the synthesized netlist is measured before its flops are exchanged for scan
+flops. Each exchange adds 14.5 um2 (``sg13g2_sdfrbpq_1`` at 63.5 um2 for
+``sg13g2_dfrbpq_1`` at 49.0 um2), which raises the utilization after the floorplan by
+about half a point for every thousand registers.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros stand in three columns, and their pins face across the channels that hold
+the logic they serve. The bank column starts 50 um inside the core's west edge. The
+two bank columns are 57.4 um apart, which leaves room for the halos and the crossbar
+wires between them. A corridor 137.4 um wide separates the banks from the column of
+``u_check`` and ``u_trace`` and carries the clock, reset and scan pins up to the
+centroid. The bottom row stands about 30 um above the core's south edge, and
+``u_code1`` and ``u_trace`` end at least 30 um below the core's edges above them (the
+north edge and the edge under the notch). ``u_bank0`` and ``u_code0`` stand back to
+back, 70 um apart (two halos and 30 um). Every macro has a 20 um halo. Only the R0
+and MX orientations are used, so that the Metal4 supply pins of every macro stay
+vertical under the horizontal Metal5 straps.
+
+Positions are snapped to the site (0.48 um) and the row (3.78 um). The lower-left
+corners below are those that the macro placement script gives for the estimated box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um, estimate)
+     - Pins face
+     - Reason
+   * - ``u_bank2``
+     - MX
+     - (60.00, 37.80)
+     - north, into the lane channel
+     - The four banks face each other across the lane channel, so the lanes and
+       crossbars between them reach every bank's pins within one channel.
+   * - ``u_bank3``
+     - MX
+     - (519.84, 37.80)
+     - north, into the lane channel
+     - As ``u_bank2``. Its east end bounds the corridor that carries clk, rst_n and
+       the scan pins.
+   * - ``u_bank0``
+     - R0
+     - (60.00, 710.64)
+     - south, into the lane channel
+     - As ``u_bank2``. Its back faces ``u_code0``.
+   * - ``u_bank1``
+     - R0
+     - (519.84, 710.64)
+     - south, into the lane channel
+     - As ``u_bank2``. The intake sits beside its east end, against the notch.
+   * - ``u_code0``
+     - MX
+     - (60.00, 1,001.70)
+     - north, into the edge-fetch channel
+     - The two code memories face each other across the edge-fetch channel, and the
+       fetch reaches the lanes past the east end of ``u_bank1``.
+   * - ``u_code1``
+     - R0
+     - (60.00, 1,345.68)
+     - south, into the edge-fetch channel
+     - As ``u_code0``.
+   * - ``u_check``
+     - MX
+     - (1,059.84, 37.80)
+     - north, into the Viterbi channel
+     - It stands on the south edge next to the corridor, the nearest place to the
+       lane channel's east end outside the bank column, and serves the Viterbi
+       core's channel state from the same channel.
+   * - ``u_trace``
+     - R0
+     - (1,059.84, 555.66)
+     - south, into the Viterbi channel
+     - The Viterbi core sits between ``u_check`` and ``u_trace``, below the notch.
+
+Channels
+~~~~~~~~
+
+A channel's height is its two halos plus the rows that hold its cells at no more
+than the placement density of 55%, so that global placement keeps them in the
+channel. In the west part the height left over after the macros, gaps and halos is
+shared between the lane channel (74.5%) and the edge-fetch channel. The cell counts
+are estimates at about 17 um2 a cell until the first synthesis run gives each unit's
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Height (estimate)
+     - Rows
+     - Width
+     - Cells it holds (estimate)
+     - Least height for 55%
+     - Density at floorplan
+   * - Lane, between the bank rows
+     - 453.07 um
+     - 413.07 um
+     - 862.45 um
+     - 10,000 cells (four lanes, crossbars, conflict detection, port
+       multiplexers), 171,400 um2
+     - 401 um
+     - 48%
+   * - Edge fetch, between ``u_code0`` and ``u_code1``
+     - 152.64 um
+     - 112.64 um
+     - 784.48 um
+     - 128 read registers (8,130 um2) and the fetch logic
+     - 59 um for the read registers alone
+     - 9% for the read registers, 55% with 40,500 um2 of fetch logic
+   * - Viterbi, between ``u_check`` and ``u_trace``
+     - 326.52 um
+     - 286.52 um
+     - 784.48 um
+     - 7,000 cells at 32 ACS units, 120,000 um2
+     - 318 um
+     - 53%
+
+The edge-fetch channel's rows hold 48,600 um2 at 55%, so the fetch logic beside its
+read registers has room for about 2,400 cells. The Viterbi core can also spread east
+into the south-east region, which is 653.84 um wide and 770.02 um high east of
+``u_check`` and ``u_trace`` and holds the control unit, the CRC and the output unit
+(about 4,000 cells, 14% of its area).
+
+The intake sits in the strip between ``u_bank1``'s halo and the notch's east-facing
+edge, 58.91 um of rows wide beside ``u_bank1`` and 136.88 um beside the code
+memories. The frame controller and the reset synchronizers sit in the corridor.
+
+The floorplan script reports each channel's density at the floorplan. A channel
+above the placement density of 55% means that the floorplan must change before
+placement goes on.
+
+Pins
+~~~~
+
+The 188 pins stand in three groups. Each group's pins are placed in the order given,
+from the group's first position onwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge and position (estimate)
+     - Layer, pitch
+     - Pins in order
+   * - Symbol stream (45 pins)
+     - The notch's east-facing inner edge (x = 1,011.36), from 11.34 um above the
+       notch's inner corner upwards (y = 801.36 to 967.68), beside ``u_bank1`` and the
+       intake
+     - Metal3, 3.78 um
+     - s_axis_tvalid, s_axis_tready, s_axis_tlast, s_axis_tid[0] to [5],
+       s_axis_tuser[0] to [3], s_axis_tdata[0] to [31]
+   * - Clock, reset and scan (20 pins)
+     - South edge, in the corridor between ``u_bank3`` and ``u_check``, as near the
+       L's centroid (x = 1,047.38) as the corridor allows (x = 966.88 to 1,039.84)
+     - Metal2, 3.84 um
+     - scan_in[0] to [7], scan_en, scan_mode, rst_n, clk, scan_out[0] to [7]
+   * - Decoded stream, fabric clock and AHB-Lite (123 pins)
+     - South edge, from the east end of ``u_check``'s halo (x = 1,864.32 to
+       2,332.80)
+     - Metal2, 3.84 um
+     - m_axis_tvalid, m_axis_tready, m_axis_tlast, m_axis_tdata[0] to [31], hclk,
+       hresetn, hsel, hready, htrans[0] to [1], hwrite, hsize[0] to [2], haddr[0] to
+       [11], hreadyout, hresp, hwdata[0] to [31], hrdata[0] to [31]
+
+The pin placement script stops with an error when the clock, reset and scan pins do
+not fit the corridor, when the south-east group runs into the corner, or when a port
+is left without a place. The coordinates above follow from the estimated box and
+will be replaced by those of the first placed run.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The router takes Metal2 to Metal5, and Metal1
+carries only the cells' own wiring and the supply rails. The block uses nothing above
+TopMetal1, and TopMetal2 is left to the chip. The SRAMs keep their signal pins on
+Metal2 along one edge and block Metal1 to Metal4, so signals cross them on
+Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Supply shapes
+   * - Metal1
+     - rails along the rows, 0.44 um wide
+   * - Metal5
+     - horizontal straps 2.2 um wide at a 37.8 um pitch, at row centres, and over each
+       macro straps 2.2 um wide at a 15.12 um pitch across its Metal4 supply pins
+   * - TopMetal1
+     - vertical straps 4.4 um wide at a 75.6 um pitch for each net, which are the
+       block's supply pins
+
+The rails join the TopMetal1 straps through via stacks under them, and the Metal5
+straps join the TopMetal1 straps where they cross. The 15.12 um pitch over the macros
+puts at least two straps over each periphery supply pin (``VDD!``, about 39 um long
+on the 512x64 macro and 47 um on the bank). ``VDD!`` and ``VDDARRAY!`` both connect
+to the block's VDD. The integration notes give the pitch at which the chip's TopMetal2
+straps must cross the TopMetal1 straps, and the IR analysis feeds the grid only at
+those crossings.
+
+Clocking and timing budgets
+---------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Uncertainty (setup, hold)
+     - Registers
+     - Tree
+   * - clk
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - 0.26, 0.05 ns
+     - every register but those of the AHB side
+     - from the south pin to a root in the corridor at the height of the L's
+       centroid, then to the lane, edge-fetch and Viterbi channels and the south-east
+       region
+   * - hclk
+     - 16.666 ns (60 MHz), asynchronous to clk
+     - 40 ns
+     - 0.5, 0.5 ns
+     - AHB slave, register file, the hclk side of the crossings
+     - kept in the south-east corner beside its pin
+
+The clk pin enters the south edge in the corridor, as near below the L's centroid
+(about 1,047 um from the west edge and 621 um up at the estimated outline) as the
+corridor allows. The root stands
+there, so that the branches to the far corners of the L are of similar length. The
+lanes' stage groups are clocked through their own clock gates (``sg13g2_slgcp_1``),
+which the tree drives as ordinary sinks.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+The tree delivers the clock to the SRAM clock pins about 1 ns before it reaches the
+register leaves at the slow corner. The advance is needed because the SRAM's
+clock-to-output takes three quarters of the period and because its address and data
+inputs need close to 1 ns of hold at the slow corner. The figures below are read from
+the kit's SRAM Liberty files (``libs.ref/sg13g2_sram/lib``, the files ending in
+``slow_1p08V_125C.lib`` and ``fast_1p32V_m55C.lib``). Each is the worst of the rise
+and fall tables, interpolated for a clock slew of 0.1 to 0.2 ns, a data slew of 0.06
+to 0.1 ns and an output load of 5 to 10 fF. They rest on the SRAMs' Liberty and are
+estimates until the placed paths are timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - 512x16 bank, slow
+     - 512x64, slow
+     - 512x16 bank, fast
+     - 512x64, fast
+   * - Clock to output (DOUT)
+     - 6.41 to 6.44
+     - 6.46 to 6.50
+     - 2.35 to 2.38
+     - 2.38 to 2.41
+   * - Address setup (ADDR)
+     - -0.72 to -0.60
+     - -0.72 to -0.60
+     - -0.30 to -0.18
+     - -0.30 to -0.18
+   * - Address hold (ADDR)
+     - 0.85 to 0.98
+     - 0.85 to 0.98
+     - 0.34 to 0.45
+     - 0.34 to 0.45
+   * - Data and mask setup (DIN, BM)
+     - -0.65 to -0.59
+     - -0.83 to -0.77
+     - -0.18 to -0.13
+     - -0.26 to -0.20
+   * - Data and mask hold (DIN, BM)
+     - 0.76 to 0.83
+     - 0.99 to 1.06
+     - 0.26 to 0.31
+     - 0.35 to 0.40
+   * - Enable setup (MEN, WEN)
+     - 0.31 to 0.45
+     - 0.31 to 0.45
+     - 0.09 to 0.21
+     - 0.09 to 0.21
+   * - Enable hold (MEN, WEN, REN)
+     - 0.38 to 0.54
+     - 0.38 to 0.54
+     - 0.17 to 0.30
+     - 0.17 to 0.30
+
+The read path runs from the SRAM's clock pin to the read-data register at its pins.
+At the slow corner it leaves 8.695 - 0.26 (uncertainty) - 0.35 (setup of
+``sg13g2_sdfrbpq_1`` in the kit's slow standard-cell Liberty) - 6.50 x 1.05 (clock to
+output with the 5% late derate) = 1.26 ns before wires, skew and clock-path derates.
+A 1 ns advance raises that to about 2.3 ns.
+
+On the input side the registers launch about 1 ns after the SRAM clock, so the
+SRAM's hold is met by the clock-to-Q of the launching flop (about 0.30 ns at the slow
+corner with the early derate) with about 0.2 ns to spare on the worst pin. Without the
+advance, each of the 520 SRAM inputs that the wrappers drive would need up to 0.8 ns
+of added delay. The advance shrinks at the fast corner with the tree's own delay, to
+about 0.45 ns if the tree's buffers scale as the flop's clock-to-Q does (0.15 ns fast
+against 0.33 ns slow). Fast-corner hold (0.45 ns on the address, plus 0.05 ns
+uncertainty, less 0.14 ns clock-to-Q) needs at least 0.36 ns there, so the advance
+must stay above about 0.8 ns at the slow corner.
+
+The advance is taken from the input paths. At the slow corner a path from a
+register to an enable pin keeps 8.695 - 1.0 - 0.26 - 0.45 - 0.44 (clock-to-Q) =
+6.5 ns for logic, and a path to an address or data pin about 7.6 ns, which holds the
+address and write crossbars. The exact advance is set from the placed read and hold
+paths and recorded with the run that sets it.
+
+Lane stage budget
+~~~~~~~~~~~~~~~~~
+
+The check-node lanes are balanced by the specification's rule. The worst arrivals at
+the endpoints of the measured lane stages span at most 30% of the clk period,
+2.61 ns. The SRAM read stage is left out, and the two stages that end at SRAM pins
+are measured at those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (registers)
+     - Work in the cycle that ends at it
+     - Endpoint
+     - Latest arrival at slow (estimate)
+   * - 0
+     - address crossbar from lane to bank
+     - bank port A pins
+     - 7.0 ns on the enables, 8.0 ns on the address
+   * - 1
+     - SRAM read (not measured)
+     - read-data registers
+     -
+   * - 2
+     - read crossbar, byte select, Q = P - R_old with saturation
+     - registers
+     - 8.1 ns
+   * - 3
+     - magnitude, minimum and second minimum, index and sign
+     - registers
+     - 8.1 ns
+   * - 4
+     - row result, offset and clip
+     - registers
+     - 8.1 ns
+   * - 5
+     - R_new by index and sign, P_new with saturation
+     - registers
+     - 8.1 ns
+   * - 6
+     - write crossbar from lane to bank, with address and bit mask
+     - bank port B pins
+     - 7.0 ns on the enables, 8.0 ns on the address and data
+
+The latest arrival at a register is the period less the uncertainty and a setup of
+about 0.35 ns. At an SRAM pin it is also 1 ns earlier because of the clock advance.
+Because the enables of the SRAM-pin stages can arrive no later than about 7.0 ns, a
+working budget puts every measured stage between 4.4 and 7.0 ns at the slow corner.
+A stage that finishes far earlier than the others breaks the rule as surely as one
+that is late.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are the specification's. Each is the time that the chip takes
+outside the block, counted from the mean clock arrival at the block's registers, and
+each minimum delay is 0. Inputs are driven as by ``sg13g2_buf_4`` and the clock pins
+as by ``sg13g2_buf_8``. Outputs drive 20 fF on the streams and scan, and 30 fF on
+AHB-Lite.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget outside, in and out
+     - Left inside at slow, in and out (estimate)
+   * - Symbol stream (``s_axis_*``)
+     - clk
+     - 3.5 ns
+     - 4.6 ns, 4.5 ns
+   * - Decoded stream (``m_axis_*``)
+     - clk
+     - 3.9 ns
+     - 4.2 ns, 4.1 ns
+   * - AHB-Lite slave
+     - hclk
+     - 8.3 ns
+     - 7.5 ns, 7.4 ns
+   * - Scan ports, resets, and every port in shift
+     - clk or hclk
+     - 25% of the clock's period
+     -
+
+The time left inside is the period less the budget, the setup uncertainty, and a
+register's setup (0.35 ns) or clock-to-Q (0.44 ns). The symbol stream's 4.6 ns must
+cover the way from the notch pins to the intake's first registers, so those registers
+sit at the pins. The decoded stream's registers sit in the south-east corner beside
+their pins.
+
+IR drop
+~~~~~~~
+
+The static IR drop of each supply rail is at most 3% of the supply, the
+specification's limit. The chip's grid and the block's grid both add to that drop,
+so the limit is shared between them as the integration notes propose.
