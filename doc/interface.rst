@@ -45,7 +45,7 @@ Ports
      - in
      - 6
      - clk
-     - channel (0 to 47)
+     - channel (0 to 47; 48 to 63 keep no channel state)
    * - s_axis_tuser
      - in
      - 4

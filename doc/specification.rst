@@ -175,9 +175,10 @@ Let sat(x) = max(-127, min(127, x)) and clip(x) = max(0, min(31, x)). For edge e
 the bank and the row's old message R_old(e):
 
 1. Q(e) = sat(P(e) - R_old(e)).
-2. The row keeps min1, min2 and idx over |Q(e)|, starting from 127, 127 and 0: when
-   |Q(e)| < min1, min2 takes min1, min1 takes |Q(e)| and idx takes e; otherwise,
-   when |Q(e)| < min2, min2 takes |Q(e)|. Ties therefore keep the earlier edge.
+2. The row keeps min1, min2 and idx over the magnitudes A(e) = abs(Q(e)), starting
+   from 127, 127 and 0: when A(e) < min1, min2 takes min1, min1 takes A(e) and idx
+   takes e; otherwise, when A(e) < min2, min2 takes A(e). Ties therefore keep the
+   earlier edge.
 3. s(e) is 1 when Q(e) < 0. The row's sign product sp is the XOR of s(e) over the row.
 4. At the row end, m1 = clip(min1 - offset) and m2 = clip(min2 - offset), where
    offset is LDPC_CONFIG.OFFSET (0 to 3).
@@ -641,9 +642,11 @@ Channels
 A channel's height is its two halos plus the rows that hold its cells at no more
 than the placement density of 55%, so that global placement keeps them in the
 channel. In the west part the height left over after the macros, gaps and halos is
-shared between the lane channel (74.5%) and the edge-fetch channel. The cell counts
-are estimates at about 17 um2 a cell until the first synthesis run gives each unit's
-area.
+shared between the lane channel (74.5%) and the edge-fetch channel. For the
+estimated box this gives the lane channel of about 450 um and the edge-fetch channel
+of about 154 um that row R6 of the design review calls for, within the rounding of
+the macro positions to the row grid. The cell counts are estimates at about 17 um2 a
+cell until the first synthesis run gives each unit's area.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +689,8 @@ into the south-east region, which is 653.84 um wide and 770.02 um high east of
 
 The intake sits in the strip between ``u_bank1``'s halo and the notch's east-facing
 edge, 58.91 um of rows wide beside ``u_bank1`` and 136.88 um beside the code
-memories. The frame controller and the reset synchronizers sit in the corridor.
+memories. The frame controller and the clk reset synchronizer sit in the corridor,
+and the hclk reset synchronizer sits in the south-east region beside its pin.
 
 The floorplan script reports each channel's density at the floorplan. A channel
 above the placement density of 55% means that the floorplan must change before
