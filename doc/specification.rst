@@ -302,9 +302,11 @@ step t, the decoded bit of step t is n div 32, and the state after step t - 1 is
 continuous frame the state after its last own step is its end state.
 
 With ACS_UNITS add-compare-select units (32, or 16), a step takes 64 / ACS_UNITS
-cycles, and a step's decision word is written in the cycle after its last ACS cycle.
-The frame's decode cycle count runs from the first path-metric update to the last
-decision write, inclusive: T x 64 / ACS_UNITS + 1 for T trellis steps (symbols / 2).
+cycles. A step's decision word is written in its last ACS cycle, with the decisions
+of that cycle taken straight to the memory's data pins, so that 16 units can still
+reach 4.0 cycles a bit. The frame's decode cycle count runs from the cycle of the
+first path-metric update to the cycle of the last decision write, inclusive:
+T x 64 / ACS_UNITS for T trellis steps (symbols / 2).
 The throughput figure viterbi_cycles_per_bit is the sum of those counts over the sum
 of T, over the Viterbi frames of a run.
 

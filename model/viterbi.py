@@ -159,7 +159,7 @@ def decode(symbols, terminated, invert_g2, start_state=None, own_steps=None,
     weights = [1 << state for state in range(STATES)]
     decision_words = [sum(weight for weight, bit in zip(weights, row) if bit) for row in decisions.tolist()]
 
-    cycles = steps * STATES // acs_units + 1
+    cycles = steps * STATES // acs_units
     return ViterbiResult(bits=bits[:own_steps], end_state=end_state, cycles=cycles, steps=steps,
                          final_metrics=[int(m) for m in metrics], traceback_state=traceback_state,
                          decision_words=decision_words)
