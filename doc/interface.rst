@@ -254,3 +254,62 @@ transfer waits with ``hreadyout`` low until the clk domain acknowledges it. A co
 access gets ERROR when CTRL.ENABLE is 1, when the clk domain's copy still has ENABLE
 set or a frame is in the decoder or the output unit, or while the clk domain is in
 reset. A counter read gets ERROR while the clk domain is in reset.
+
+A write to a read-only register gets ERROR. A read of CODE_DATA_LOW changes only the
+kept bits 63:32, and CODE_DATA_LOW keeps the value last written to it. A write of
+CODE_DATA_HIGH stores its data in CODE_DATA_HIGH. A read of CODE_DATA_HIGH and a write
+of CODE_DATA_LOW are plain register accesses and are never refused. A refused access
+changes no register and leaves CODE_ADDRESS as it was. CODE_ADDRESS wraps from 1,023
+to 0.
+
+STATUS.CONFIG_PENDING is 1 from a write of a setting until a copy that holds it has
+been applied. The copies that the hclk side sends again after a reset do not set it.
+After CTRL.ENABLE is cleared, a code access can still get ERROR until
+CONFIG_PENDING reads 0, because the clk domain's copy may still have ENABLE set.
+
+.. list-table:: Wait states
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+   * - Register read or write
+     - 0
+   * - Register read right after a write
+     - 1
+   * - Counter read
+     - 6
+   * - Code write
+     - 7
+   * - Code read
+     - 8
+
+The clk-domain figures are typical and grow by a few cycles with the phase of the two
+clocks.
+
+Resets
+------
+
+``rst_n`` alone resets the intake, the frame queue, both decoders, the output unit,
+the channel state and the counters. Frames that are in the block are lost, a frame
+being sent on the decoded stream is cut without its status word, and both streams
+are idle (``s_axis_tready`` and ``m_axis_tvalid`` low) until the clk domain is out
+of reset. The registers keep their values, and the hclk side sends its settings to
+the clk domain again once that domain is out of reset. STATUS.CLK_RESET stays 1
+until then, and every access to a clk-domain resource gets ERROR while it reads 1.
+A code access that ``rst_n`` interrupts ends with ERROR and is never carried out
+after the reset. The code memories keep their contents.
+
+``hresetn`` alone resets the registers and the AHB slave. A frame in the clk domain
+finishes with the settings it started with, and the clk domain takes the reset
+settings (CTRL.ENABLE at 0) at the next frame boundary, so it starts no new frame
+until the register file is written again. A code access that the clk domain has
+already taken is still carried out.
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer,
+so the logic behind a port leaves reset on the second rising edge of its clock after
+the reset input rises. ``hresetn`` must be released synchronously to ``hclk``, as
+AHB-Lite requires, and the fabric must not start a transfer to the block before the
+third rising edge of ``hclk`` after ``hresetn`` rises. During reset and in those two
+cycles ``hreadyout`` is high, and a transfer would complete with OKAY and have no
+effect. The symbol stream has no such window, because ``s_axis_tready`` stays low
+until the intake is out of reset.
