@@ -305,8 +305,15 @@ With ACS_UNITS add-compare-select units (32, or 16), a step takes 64 / ACS_UNITS
 cycles. A step's decision word is written in its last ACS cycle, with the decisions
 of that cycle taken straight to the memory's data pins, so that 16 units can still
 reach 4.0 cycles a bit. The frame's decode cycle count runs from the cycle of the
-first path-metric update to the cycle of the last decision write, inclusive:
+first path-metric update to the cycle of the decision write of step T - 1, inclusive:
 T x 64 / ACS_UNITS for T trellis steps (symbols / 2).
+
+To find the least-metric state of a continuous frame without a 64-way compare, the
+decoder runs six more steps with every branch metric 0 and writes their decision
+words after step T - 1. The traceback starts from state 0 after those six steps.
+Because every state reaches state 0 in six steps and each tie takes the lower
+predecessor, this lands on the least-metric state with the lowest number. The six
+steps lie outside the count.
 The throughput figure viterbi_cycles_per_bit is the sum of those counts over the sum
 of T, over the Viterbi frames of a run.
 
