@@ -364,6 +364,13 @@ its next frame. The LDPC decoder leaves its posteriors in the half; the Viterbi
 decoder writes its decoded bit t into LLR index t of the half as 0xFF for 1 and 0x00
 for 0.
 
+Every frame, dropped ones included, is sent in arrival order and only while
+CTRL.ENABLE is 1 in the clk domain's copy. ``s_axis_tready`` falls after a frame's
+last beat and rises again only after that frame's LLRs are written and a half is
+free, at least four cycles later. The beats discarded after a frame without
+``s_axis_tlast`` are taken only while the intake owns a half. Bits 31:9 and 63:56 of
+a channel-state word are written as 0.
+
 The decoder always has priority on the bank ports. Intake writes and output reads
 wait in the intake's and the output unit's buffers for cycles in which their bank's
 port is free, so they never stall a lane.
