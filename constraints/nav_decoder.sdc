@@ -81,6 +81,5 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # compute clock period and have no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is handled the same way in the fabric domain.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is released on an hclk edge, as AHB-Lite requires, and goes straight to the fabric registers, so it is timed
+# by its input delay with recovery and removal checks and has no exception.

@@ -62,6 +62,4 @@ set_input_delay {*}$hclk_reference -min 0.0 [get_ports hresetn]
 # asynchronous reset directly, so its paths are bounded to one shift period and have no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# hresetn reaches the fabric registers the same way.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# hresetn goes straight to the fabric registers and is timed by its input delay, as in the functional mode.

@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it. E
 row gives the failing case, its severity, the fix now in the specification, and the
 test or run that must show that the fix holds. Rows R1 to R11 come from the first
 review of the plan, rows S1 to S6 from a second review of the plan and the
-requirements. A run named here is a run of the top-level testbench
+requirements, and S7 from a failing bench run that changed the reset plan. A run named here is a run of the top-level testbench
 (``tb/nav_decoder_tb.sv``) unless it says otherwise.
 
 .. list-table::
@@ -148,3 +148,12 @@ requirements. A run named here is a run of the top-level testbench
      - The generator computes each row's write start as the later of its read end plus
        6 and the end of the previous row's write-back, and refuses a latency over 9.
      - Generator test of the 11, 8, 5 run; the lane assertion.
+   * - S7
+     - moderate
+     - With ``hresetn`` released through a two-flop synchronizer, an AHB transfer in
+       the first cycle after ``hresetn`` rose completed with OKAY while the slave was
+       still in reset, so a register write was lost.
+     - ``hresetn`` reaches the hclk registers directly. AHB-Lite already releases it
+       on an ``hclk`` edge, and the constraints time it with recovery and removal.
+     - Run ``hclk_reset``: a write in the first cycle after each ``hresetn`` reads
+       back.

@@ -305,11 +305,10 @@ settings (CTRL.ENABLE at 0) at the next frame boundary, so it starts no new fram
 until the register file is written again. A code access that the clk domain has
 already taken is still carried out.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer,
-so the logic behind a port leaves reset on the second rising edge of its clock after
-the reset input rises. ``hresetn`` must be released synchronously to ``hclk``, as
-AHB-Lite requires, and the fabric must not start a transfer to the block before the
-third rising edge of ``hclk`` after ``hresetn`` rises. During reset and in those two
-cycles ``hreadyout`` is high, and a transfer would complete with OKAY and have no
-effect. The symbol stream has no such window, because ``s_axis_tready`` stays low
-until the intake is out of reset.
+``rst_n`` is asserted asynchronously and released through a two-flop synchronizer,
+so the clk domain leaves reset on the second rising edge of ``clk`` after ``rst_n``
+rises. ``s_axis_tready`` stays low until the intake is out of reset. ``hresetn`` is
+asserted asynchronously and must be released on a rising edge of ``hclk``, as
+AHB-Lite requires. It reaches the hclk registers without a synchronizer, so the slave
+takes a transfer whose address phase is in the first cycle after ``hresetn`` rises.
+During reset ``hreadyout`` is high and ``hresp`` is OKAY.

@@ -394,8 +394,9 @@ Clocks, resets and modes
 
 ``clk`` (8.695 ns) clocks everything but the AHB slave, the register file and the
 hclk side of the crossings, which run on ``hclk`` (16.666 ns, asynchronous).
-``rst_n`` and ``hresetn`` are asserted asynchronously and released through their own
-two-flop synchronizers. Settings cross from hclk to clk as a copy, through a request
+Both resets are asserted asynchronously. ``rst_n`` is released through a two-flop
+synchronizer. ``hresetn`` is released on an ``hclk`` edge by the fabric, as AHB-Lite
+requires, and reaches the hclk registers directly. Settings cross from hclk to clk as a copy, through a request
 and acknowledge handshake, and the clk domain takes a new copy only while no frame is
 in the decoder or the output unit.
 

@@ -171,7 +171,7 @@ module nav_decoder
     logic [BANKS-1:0][8:0]  output_read_address;
     logic [BANKS-1:0]       output_read_grant;
 
-    // Reset synchronizers
+    // Reset inputs
     reset_sync u_clk_reset (
         .clk         (clk),
         .async_rst_n (rst_n),
@@ -179,12 +179,10 @@ module nav_decoder
         .rst_n       (clk_rst_n)
     );
 
-    reset_sync u_hclk_reset (
-        .clk         (hclk),
-        .async_rst_n (hresetn),
-        .scan_mode   (scan_mode),
-        .rst_n       (hclk_rst_n)
-    );
+    // Take hresetn as it comes, because AHB-Lite releases it on an hclk edge. A
+    // synchronizer would keep the slave in reset for two cycles in which the bus
+    // may already start a transfer.
+    assign hclk_rst_n = hresetn;
 
     control u_control (
         .hclk               (hclk),
