@@ -1,5 +1,7 @@
 # K=7 convolutional code
 
+import os
+import re
 from dataclasses import dataclass
 
 import numpy as np
@@ -10,7 +12,19 @@ G2 = 0o133
 METRIC_MODULUS = 1024
 START_PENALTY = 256
 LOOKAHEAD_SYMBOLS = 64
-DEFAULT_ACS_UNITS = 32
+
+
+def package_acs_units():
+    """ACS_UNITS as the RTL package sets it"""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "nav_decoder_pkg.sv")
+    with open(path) as package:
+        match = re.search(r"localparam\s+int\s+ACS_UNITS\s*=\s*(\d+)\s*;", package.read())
+    if match is None:
+        raise RuntimeError(f"ACS_UNITS not found in {path}")
+    return int(match.group(1))
+
+
+DEFAULT_ACS_UNITS = package_acs_units()
 
 # Signal types by code
 CONTINUOUS_TYPES = (1, 2, 6)

@@ -3,7 +3,7 @@
 package nav_decoder_pkg;
 
     // Viterbi sizing
-    localparam int ACS_UNITS = 32;
+    localparam int ACS_UNITS = 16;
 
     // Signal types
     localparam logic [2:0] TYPE_L1C = 3'd0;

@@ -188,7 +188,7 @@ def test_viterbi_reference():
           ties.traceback_state == ties.final_metrics.index(least))
     long_metrics = viterbi.decode([7, -8] * 492, terminated=True, invert_g2=True)
     check("492 steps of worst symbols run through metric wrap", len(long_metrics.bits) == 492)
-    check("cycle count at 32 ACS units: 332 steps give 664", viterbi.decode_frame([0] * 664, 1).cycles == 664)
+    check("cycle count at 32 ACS units: 332 steps give 664", viterbi.decode_frame([0] * 664, 1, acs_units=32).cycles == 664)
     check("cycle count at 16 ACS units: 120 steps give 480",
           viterbi.decode_frame([0] * 240, 3, acs_units=16).cycles == 480)
 
