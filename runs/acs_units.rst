@@ -34,7 +34,7 @@ the units kept apart gave these counts:
 
 The Viterbi core alone synthesized to 6,303 cells at 32 units and 4,446 at 16 units,
 with slack of 1.12 and 1.24 ns at the slow corner. At 16 units the total is about
-33,300 cells, which is nearer 28,000, so ACS_UNITS is 16 from commit 8a3f313 on.
+33,300 cells, which is nearer 28,000, so ACS_UNITS is 16 from commit 1d86584 on.
 The throughput figure then sits exactly at its limit:
 
 .. code-block:: text
