@@ -82,7 +82,8 @@
       "+test=clk_reset",
       "+test=hclk_reset",
       "+test=registers",
-      "+test=long_backpressure"
+      "+test=long_backpressure",
+      "+test=ldpc_stall"
     ]
   },
   "spec": "doc/specification.rst",
