@@ -6,7 +6,7 @@ module bank_scheduler (
 
     // Run control
     input  logic            run_start,
-    input  logic            run_stop,
+    input  logic            running,
     output logic            advance,
 
     // Requests of the next position
@@ -19,10 +19,14 @@ module bank_scheduler (
     input  logic [3:0]      request_message_read,
     input  logic [3:0]      request_message_write,
 
-    // Grants of the current cycle
-    output logic [3:0][3:0] read_grant,
-    output logic [3:0]      read_issue,
-    output logic [3:0][3:0] write_grant,
+    // Schedule of the current position
+    output logic [2:0]      cycle_index,
+    output logic [3:0]      held_read,
+    output logic [3:0][1:0] held_read_bank,
+    output logic [3:0][2:0] held_read_slot,
+    output logic [3:0]      held_write,
+    output logic [3:0][1:0] held_write_bank,
+    output logic [3:0][1:0] held_write_slot,
     output logic [3:0]      message_read_grant,
     output logic [3:0]      message_write_grant
 );
@@ -46,19 +50,9 @@ module bank_scheduler (
     logic [3:0][1:0] write_slot;
     logic [3:0][1:0] message_read_slot;
     logic [3:0][2:0] message_write_slot;
-    logic [3:0]      read_first;
-    logic [3:0]      write_first;
 
     // Held schedule of the current position
-    logic            running;
-    logic [2:0]      cycle_index;
     logic [2:0]      last_cycle;
-    logic [3:0]      held_read;
-    logic [3:0][1:0] held_read_bank;
-    logic [3:0][2:0] held_read_slot;
-    logic [3:0]      held_write;
-    logic [3:0][1:0] held_write_bank;
-    logic [3:0][1:0] held_write_slot;
     logic [3:0]      held_message_read;
     logic [3:0][1:0] held_message_read_slot;
     logic [3:0]      held_message_write;
@@ -68,9 +62,6 @@ module bank_scheduler (
     logic            next_position;
     logic            next_advance;
     logic [2:0]      next_cycle;
-    logic [3:0][3:0] next_read_grant;
-    logic [3:0]      next_read_issue;
-    logic [3:0][3:0] next_write_grant;
     logic [3:0]      next_message_read_grant;
     logic [3:0]      next_message_write_grant;
 
@@ -171,19 +162,15 @@ module bank_scheduler (
     always_comb begin
         for (int l = 0; l < 4; l++) begin
             read_slot[l] = collision[request_read_bank[l]] ? write_count[request_read_bank[l]] : 3'd0;
-            read_first[l] = request_read[l] & ~collision[request_read_bank[l]];
             write_slot[l] = '0;
-            write_first[l] = request_write[l];
             message_read_slot[l] = '0;
             message_write_slot[l] = message_read_count;
             for (int m = 0; m < l; m++) begin
                 if (read_hit[request_read_bank[l]][m]) begin
                     read_slot[l] = read_slot[l] + 3'd1;
-                    read_first[l] = 1'b0;
                 end
                 if (write_hit[request_write_bank[l]][m]) begin
                     write_slot[l] = write_slot[l] + 2'd1;
-                    write_first[l] = 1'b0;
                 end
                 if (request_message_read[m]) begin
                     message_read_slot[l] = message_read_slot[l] + 2'd1;
@@ -195,8 +182,8 @@ module bank_scheduler (
         end
     end
 
-    // Compute the next cycle's advance and grants
-    assign next_position = running & advance & ~run_stop;
+    // Compute the next cycle's advance and message grants
+    assign next_position = running & advance;
     assign next_cycle = cycle_index + 3'd1;
 
     always_comb begin
@@ -212,22 +199,13 @@ module bank_scheduler (
     end
 
     always_comb begin
-        next_read_grant = '0;
-        next_read_issue = '0;
-        next_write_grant = '0;
         next_message_read_grant = '0;
         next_message_write_grant = '0;
         for (int l = 0; l < 4; l++) begin
             if (next_position) begin
-                next_read_issue[l] = read_first[l];
-                next_read_grant[request_read_bank[l]][l] = read_first[l];
-                next_write_grant[request_write_bank[l]][l] = write_first[l];
                 next_message_read_grant[l] = request_message_read[l] & (message_read_slot[l] == 2'd0);
                 next_message_write_grant[l] = request_message_write[l] & (message_write_slot[l] == 3'd0);
             end else if (running & ~advance) begin
-                next_read_issue[l] = held_read[l] & (held_read_slot[l] == next_cycle);
-                next_read_grant[held_read_bank[l]][l] = next_read_issue[l];
-                next_write_grant[held_write_bank[l]][l] = held_write[l] & ({1'b0, held_write_slot[l]} == next_cycle);
                 next_message_read_grant[l] = held_message_read[l] & ({1'b0, held_message_read_slot[l]} == next_cycle);
                 next_message_write_grant[l] = held_message_write[l] & (held_message_write_slot[l] == next_cycle);
             end
@@ -237,7 +215,6 @@ module bank_scheduler (
     // Position state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running <= 1'b0;
             advance <= 1'b0;
             cycle_index <= '0;
             last_cycle <= '0;
@@ -245,22 +222,10 @@ module bank_scheduler (
             held_write <= '0;
             held_message_read <= '0;
             held_message_write <= '0;
-            read_grant <= '0;
-            read_issue <= '0;
-            write_grant <= '0;
             message_read_grant <= '0;
             message_write_grant <= '0;
         end else begin
-            if (run_start) begin
-                running <= 1'b1;
-            end else if (advance & run_stop) begin
-                running <= 1'b0;
-            end
-
             advance <= next_advance;
-            read_grant <= next_read_grant;
-            read_issue <= next_read_issue;
-            write_grant <= next_write_grant;
             message_read_grant <= next_message_read_grant;
             message_write_grant <= next_message_write_grant;
 
@@ -273,6 +238,11 @@ module bank_scheduler (
                 held_message_write <= request_message_write;
             end else if (running & ~advance) begin
                 cycle_index <= next_cycle;
+            end else if (!running) begin
+                held_read <= '0;
+                held_write <= '0;
+                held_message_read <= '0;
+                held_message_write <= '0;
             end
         end
     end

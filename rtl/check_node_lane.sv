@@ -122,9 +122,10 @@ module check_node_lane
 
     // Stage 2
     logic [7:0]  posterior;
-    logic [4:0]  pair_magnitude;
-    logic [5:0]  pair_old_message;
+    logic [5:0]  pair_old_arriving;
+    logic [5:0]  pair_old_held;
     logic [5:0]  used_old_message;
+    logic [8:0]  old_operand;
     logic [8:0]  difference;
     logic [7:0]  q_value;
     logic        stage2_valid;
@@ -163,6 +164,9 @@ module check_node_lane
     logic [16:0] degree_mask;
     logic [31:0] row_word;
     logic [7:0]  stage4_row;
+    logic [6:0]  stage4_pair;
+    logic [31:0] stage4_pair_low;
+    logic [31:0] stage4_pair_high;
     logic        pair_last_row;
 
     // Edge FIFO and row results
@@ -182,7 +186,7 @@ module check_node_lane
 
     // Stage 5
     logic        write_active;
-    logic [4:0]  write_edge;
+    logic [4:0]  stage5_edge;
     logic [4:0]  new_magnitude;
     logic        new_negative;
     logic [8:0]  new_message;
@@ -190,8 +194,26 @@ module check_node_lane
     logic [7:0]  p_new;
     logic        sign_changed;
     logic        stage5_valid;
-    logic [7:0]  stage5_p_new;
+    logic [8:0]  stage5_sum;
     logic [10:2] stage5_column;
+
+    // Old message of a pair's first edge from the low half of its word, as sign and magnitude
+    function automatic logic [5:0] first_edge_message(input logic [15:0] row_bits);
+        logic [4:0] magnitude;
+        magnitude = (row_bits[14:10] == 5'd0) ? row_bits[9:5] : row_bits[4:0];
+        return {row_bits[15], magnitude};
+    endfunction
+
+    // Magnitude comparisons of Q against a minimum
+    function automatic logic below_from_positive(input logic [6:0] q_value_low, input logic [6:0] minimum);
+        return q_value_low < minimum;
+    endfunction
+
+    function automatic logic below_from_negative(input logic [7:0] q, input logic [6:0] minimum);
+        logic [8:0] total;
+        total = {q[7], q} + {2'b00, minimum};
+        return ~total[8] & (total != 9'd0);
+    endfunction
 
     // Gate each stage group at the position boundary
     clock_gate u_front_gate (
@@ -382,7 +404,7 @@ module check_node_lane
     assign old_sign_bits = {15'd0, row_message[31:15]};
     assign old_sign = old_sign_bits[stage0_edge];
     assign old_magnitude = (row_message[14:10] == stage0_edge) ? row_message[9:5] : row_message[4:0];
-    assign old_message = old_sign ? -{1'b0, old_magnitude} : {1'b0, old_magnitude};
+    assign old_message = {old_sign, old_magnitude};
 
     always_ff @(posedge front_clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -429,20 +451,27 @@ module check_node_lane
             posterior = read_queue[0];
         end
     end
-    assign pair_magnitude = (message_incoming[14:10] == 5'd0) ? message_incoming[9:5] : message_incoming[4:0];
-    assign pair_old_message = message_incoming[15] ? -{1'b0, pair_magnitude} : {1'b0, pair_magnitude};
+
+    // Old message of the pair's first edge, from the word as it lands and as held
+    assign pair_old_arriving = first_edge_message(message_read_data[15:0]);
+    assign pair_old_held = first_edge_message(message_pair[15:0]);
 
     always_comb begin
         if (first_iteration) begin
             used_old_message = '0;
-        end else if (stage1_pair_start) begin
-            used_old_message = pair_old_message;
-        end else begin
+        end else if (!stage1_pair_start) begin
             used_old_message = stage1_old_message;
+        end else if (message_arrival) begin
+            used_old_message = pair_old_arriving;
+        end else begin
+            used_old_message = pair_old_held;
         end
     end
 
-    assign difference = {posterior[7], posterior} - {{3{used_old_message[5]}}, used_old_message};
+    // Subtract the old message through the adder's carry: P - R is P + m for a
+    // negative message and P + ~m + 1 for a positive one
+    assign old_operand = used_old_message[5] ? {4'd0, used_old_message[4:0]} : {4'hF, ~used_old_message[4:0]};
+    assign difference = {posterior[7], posterior} + old_operand + {8'd0, ~used_old_message[5]};
 
     always_comb begin
         if (difference[8] && difference[7:0] <= 8'h81) begin
@@ -471,6 +500,8 @@ module check_node_lane
     end
 
     // Stage 3: magnitude, minimum and second minimum, index and sign update
+    // |Q| < m is read from the sign of Q - m or of Q + m, so the comparisons do not
+    // wait for the magnitude.
     assign q_magnitude = stage2_q[7] ? 7'(-stage2_q) : stage2_q[6:0];
     assign row_first = (stage2_edge == 5'd0);
     assign min1_in = row_first ? 7'd127 : stage3_min1;
@@ -480,8 +511,8 @@ module check_node_lane
     assign parity_in = row_first ? 1'b0 : stage3_parity;
     assign signs_in = row_first ? 17'd0 : stage3_signs;
     assign edge_sign = {16'd0, stage2_q[7]} << stage2_edge;
-    assign below_min1 = q_magnitude < min1_in;
-    assign below_min2 = q_magnitude < min2_in;
+    assign below_min1 = stage2_q[7] ? below_from_negative(stage2_q, min1_in) : below_from_positive(stage2_q[6:0], min1_in);
+    assign below_min2 = stage2_q[7] ? below_from_negative(stage2_q, min2_in) : below_from_positive(stage2_q[6:0], min2_in);
 
     always_ff @(posedge stage3_clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -517,7 +548,7 @@ module check_node_lane
         .DEPTH      (18),
         .INDEX_BITS (5),
         .COUNT_BITS (5)
-    ) u_edge_fifo (
+    ) u_stage3_edge_fifo (
         .clk        (stage3_clock),
         .rst_n      (rst_n),
         .push       (stage2_valid),
@@ -543,7 +574,7 @@ module check_node_lane
         .DEPTH      (3),
         .INDEX_BITS (1),
         .COUNT_BITS (2)
-    ) u_row_fifo (
+    ) u_stage4_row_fifo (
         .clk        (stage4_clock),
         .rst_n      (rst_n),
         .push       (stage3_row_done),
@@ -566,34 +597,28 @@ module check_node_lane
 
     always_ff @(posedge stage4_clock) begin
         if (stage3_row_done) begin
-            message_write_pair <= stage4_row[7:1];
+            stage4_pair <= stage4_row[7:1];
             if (stage4_row[0]) begin
-                message_write_high <= row_word;
+                stage4_pair_high <= row_word;
             end else begin
-                message_write_low <= row_word;
-                message_write_high <= '0;
+                stage4_pair_low <= row_word;
+                stage4_pair_high <= '0;
             end
         end
     end
 
-    // Stage 5: R_new by index and sign, P_new with saturation
+    assign message_write_pair = stage4_pair;
+    assign message_write_low = stage4_pair_low;
+    assign message_write_high = stage4_pair_high;
+
+    // Stage 5: R_new by index and sign, P_new before saturation
     assign {head_row_end, head_hard, head_column, head_q} = edge_head;
     assign {row_sign_product, row_index, row_m2, row_m1} = row_head;
     assign write_active = edge_head_valid & row_head_valid;
-    assign new_magnitude = (write_edge == row_index) ? row_m2 : row_m1;
+    assign new_magnitude = (stage5_edge == row_index) ? row_m2 : row_m1;
     assign new_negative = row_sign_product ^ head_q[7];
-    assign new_message = new_negative ? -{4'd0, new_magnitude} : {4'd0, new_magnitude};
-    assign sum = {head_q[7], head_q} + new_message;
-
-    always_comb begin
-        if (sum[8] && sum[7:0] <= 8'h81) begin
-            p_new = 8'h81;
-        end else if (!sum[8] && sum[7]) begin
-            p_new = 8'h7F;
-        end else begin
-            p_new = sum[7:0];
-        end
-    end
+    assign new_message = new_negative ? {4'hF, ~new_magnitude} : {4'd0, new_magnitude};
+    assign sum = {head_q[7], head_q} + new_message + {8'd0, new_negative};
 
     assign sign_changed = sum[8] ^ head_hard;
     assign request_write = write_active;
@@ -603,12 +628,12 @@ module check_node_lane
     always_ff @(posedge stage5_clock or negedge rst_n) begin
         if (!rst_n) begin
             stage5_valid <= 1'b0;
-            write_edge <= '0;
+            stage5_edge <= '0;
             iteration_failed <= 1'b0;
         end else begin
             stage5_valid <= write_active;
             if (write_active) begin
-                write_edge <= head_row_end ? 5'd0 : write_edge + 5'd1;
+                stage5_edge <= head_row_end ? 5'd0 : stage5_edge + 5'd1;
             end
 
             if (iteration_start) begin
@@ -620,14 +645,24 @@ module check_node_lane
     end
 
     always_ff @(posedge stage5_clock) begin
-        stage5_p_new <= p_new;
+        stage5_sum <= sum;
         stage5_column <= head_column[10:2];
     end
 
-    // Stage 6 request: the write crossbar takes it into the bank's port B
+    // Stage 6: saturate P_new, then the write crossbar takes it into port B
+    always_comb begin
+        if (stage5_sum[8] && stage5_sum[7:0] <= 8'h81) begin
+            p_new = 8'h81;
+        end else if (!stage5_sum[8] && stage5_sum[7]) begin
+            p_new = 8'h7F;
+        end else begin
+            p_new = stage5_sum[7:0];
+        end
+    end
+
     assign write_valid = stage5_valid;
     assign write_address = {half, stage5_column[10:3]};
-    assign write_data = {stage5_p_new, stage5_p_new};
+    assign write_data = {p_new, p_new};
     assign write_mask = stage5_column[2] ? 16'hFF00 : 16'h00FF;
 
 `ifndef SYNTHESIS
@@ -662,8 +697,16 @@ module check_node_lane
     // The row's result formed in position r + 4, so a first write in position w
     // means stage 5 runs in w - 1 and w - r <= 9 holds when at most 4 positions
     // pass in between.
+    // Stage 2 finds its posterior either held or landing
+    posterior_present: assert property (@(posedge clk)
+        (advance && stage1_valid) |-> (!read_queue_empty || read_arrival));
+
+    // The posterior queue never overflows
+    posterior_queue_room: assert property (@(posedge clk)
+        read_store |-> (read_queue_count != 2'd3 || read_take));
+
     row_latency: assert property (@(posedge clk)
-        (advance && write_active && write_edge == 5'd0)
+        (advance && write_active && stage5_edge == 5'd0)
         |-> (latency_head_valid && (position - latency_head) <= 16'd4));
 `endif
 

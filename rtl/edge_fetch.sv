@@ -505,4 +505,13 @@ module edge_fetch
 
     assign ready = (state == FETCH_STREAM) & (queue_count == 3'd4);
 
+`ifndef SYNTHESIS
+    // The queue holds every word of an extracted step
+    window_present: assert property (@(posedge clk)
+        (extract && !(launch && launch_jump)) |-> (queue_count >= ((offset >= 3'd2) ? 3'd2 : 3'd1)));
+
+    // The queue never overflows
+    queue_limit: assert property (@(posedge clk) queue_count <= 3'd4);
+`endif
+
 endmodule

@@ -82,4 +82,10 @@ module edge_fifo #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Overflow and underflow checks
+    fifo_room: assert property (@(posedge clk) store |-> (count != COUNT_BITS'(SLOTS) || take));
+    fifo_pop_valid: assert property (@(posedge clk) pop |-> head_valid);
+`endif
+
 endmodule

@@ -86,7 +86,6 @@ module ldpc_core
     logic [5:0]  iteration_done;
     logic        code_stop;
     logic        run_start;
-    logic        run_stop;
 
     // Fetch
     logic             fetch_ready;
@@ -109,9 +108,15 @@ module ldpc_core
 
     // Scheduler
     logic             advance;
-    logic [3:0][3:0]  read_grant;
+    logic             running;
+    logic [2:0]       cycle_index;
+    logic [3:0]       held_read;
+    logic [3:0][1:0]  held_read_bank;
+    logic [3:0][2:0]  held_read_slot;
+    logic [3:0]       held_write;
+    logic [3:0][1:0]  held_write_bank;
+    logic [3:0][1:0]  held_write_slot;
     logic [3:0]       read_issue;
-    logic [3:0][3:0]  write_grant;
 
     // Lanes
     logic             iteration_start;
@@ -197,7 +202,7 @@ module ldpc_core
         .clk                   (clk),
         .rst_n                 (rst_n),
         .run_start             (run_start),
-        .run_stop              (run_stop),
+        .running               (running),
         .advance               (advance),
         .request_read          (request_read),
         .request_read_bank     (request_read_bank),
@@ -207,22 +212,33 @@ module ldpc_core
         .request_write_address (request_write_address),
         .request_message_read  (request_message_read),
         .request_message_write (request_message_write),
-        .read_grant            (read_grant),
-        .read_issue            (read_issue),
-        .write_grant           (write_grant),
+        .cycle_index           (cycle_index),
+        .held_read             (held_read),
+        .held_read_bank        (held_read_bank),
+        .held_read_slot        (held_read_slot),
+        .held_write            (held_write),
+        .held_write_bank       (held_write_bank),
+        .held_write_slot       (held_write_slot),
         .message_read_grant    (message_read_grant),
         .message_write_grant   (message_write_grant)
     );
 
     address_crossbar u_address_crossbar (
-        .read_grant           (read_grant),
+        .cycle_index          (cycle_index),
+        .held_read            (held_read),
+        .held_read_bank       (held_read_bank),
+        .held_read_slot       (held_read_slot),
         .lane_read_address    (lane_read_address),
+        .read_issue           (read_issue),
         .decoder_read_enable  (decoder_read_enable),
         .decoder_read_address (decoder_read_address)
     );
 
     write_crossbar u_write_crossbar (
-        .write_grant           (write_grant),
+        .cycle_index           (cycle_index),
+        .held_write            (held_write),
+        .held_write_bank       (held_write_bank),
+        .held_write_slot       (held_write_slot),
         .lane_write_address    (lane_write_address),
         .lane_write_data       (lane_write_data),
         .lane_write_mask       (lane_write_mask),
@@ -418,7 +434,10 @@ module ldpc_core
     assign iteration_done = iteration + 6'd1;
     assign code_stop = passed | (iteration_done == iteration_limit);
     assign run_start = (state == CORE_PREPARE) & fetch_ready;
-    assign run_stop = iteration_end & code & code_stop;
+
+    // Positions run from the launch of code A to the end of code B
+    // The finish cycle still takes one empty position, which changes nothing.
+    assign running = (state == CORE_LAUNCH) | (state == CORE_PRELUDE) | (state == CORE_RUN);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
