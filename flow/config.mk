@@ -50,6 +50,8 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 20 20
 # Share of the west part's free height that goes to the lane channel; the edge-fetch channel takes the rest
 export LANE_CHANNEL_SHARE = 0.745
+# Highest cell density, in percent, beside the notch's inner corner
+export NOTCH_CORNER_DENSITY = 40
 
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -60,3 +62,35 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
+
+# Register cloning after the first global placement, ahead of scan stitching
+# Datapath registers of the check-node lanes, the bank scheduler and the ACS array that drive more than the limit are
+# copied, and their loads are shared out by place in groups small enough to leave room for repair.
+export CLONE_REGISTER_PATTERNS = u_ldpc_core.u_lane* u_ldpc_core.u_scheduler.* u_llr_banks.u_bank*.read_data* \
+  u_viterbi_core.u_path_metric_store.* u_viterbi_core.u_branch_metric.*
+export CLONE_FANOUT_LIMIT = 24
+export CLONE_GROUP_SIZE = 20
+
+# Clock tree
+# IHP's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks; the tree builder takes
+# 151 um as its shortest distance between root buffers. The skew limits keep it from spending skew on data paths,
+# since the SRAM clock advance and the port budgets count from the mean register arrival. The hclk tree is brought
+# to the clk tree's delay after the tree step instead of by the tree builder.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_MAX_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew $(CTS_MAX_SKEW) -may_skew 0 -repair_clock_nets -no_tree_balance
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS = 1
+# SDC_FILE is gone by the tree step, so the constraints are passed on under a name of their own
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+# First aim for the SRAM clock pins' advance on the mean register arrival at the slow corner; each memory's own read
+# and input paths then set its advance
+export SRAM_CLOCK_ADVANCE = 1.0
+
+# Routing and fill
+# Fill cells only: the decap cells break the Metal1 spacing rule M1.b beside some neighbours.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

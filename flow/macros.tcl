@@ -99,3 +99,14 @@ if {double([[$macro(code0) getBBox] xMax]) / $dbu + $halo_x > $notch_edge} {
 
 # Keep rows clear of the halos
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Keep the cells sparse beside the notch edge near its inner corner
+# The symbol stream pins, the intake and the wires between the two parts of the L all meet there, and at full
+# density the vertical wires there overflowed the global router.
+set corner_x [expr {round(($notch_x - ([$die xMax] - [$core xMax]) / $dbu) * $dbu)}]
+set corner_y [expr {round($core_notch_y * $dbu)}]
+set corner_blockage [odb::dbBlockage_create $block [expr {$corner_x - round(150 * $dbu)}] \
+  [expr {$corner_y - round(60 * $dbu)}] $corner_x [expr {$corner_y + round(220 * $dbu)}]]
+$corner_blockage setMaxDensity $::env(NOTCH_CORNER_DENSITY)
+puts [format "Macros: cell density at most %.0f%% beside the notch edge, from 60 um below its corner to 220 um above" \
+  $::env(NOTCH_CORNER_DENSITY)]

@@ -8,6 +8,11 @@ set chain_count $::env(SCAN_CHAINS)
 # Place the cells once, so that the chains can follow the placement
 log_cmd global_placement -density $::env(PLACE_DENSITY)
 
+# Copy the datapath registers with the most loads, so that the copies are stitched too
+if {[info exists ::env(CLONE_REGISTER_PATTERNS)]} {
+  source [file join [file dirname [info script]] clone_registers.tcl]
+}
+
 # Driver of a net, as an instance terminal, or the port name for a net driven from outside
 proc net_driver {net} {
   foreach bterm [$net getBTerms] {

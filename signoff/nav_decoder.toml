@@ -1,11 +1,17 @@
 # nav_decoder sign-off configuration
 include = "signoff/nav_decoder.limits.toml"
 design = "design.json"
+# The block holds about 45,000 cells on 2.9 mm2, so every tool gets three times its usual time
+patience = 3
+
+# The routed layout: the hold ECO stage's, which finishes the flow (-D layout=build/nav_decoder for the layout before it)
+[vars]
+layout = "build/nav_decoder/eco"
 
 [files]
 synth = "build/nav_decoder/synth/nav_decoder.v"
-def = "build/nav_decoder/6_final.def"
-gds = "build/nav_decoder/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Functional mode, scan controls held inactive
 [[mode]]
@@ -34,3 +40,115 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and hclk flops"
+
+# The kit's extra rules run on one core over the whole die; they are left out as at a release
+[decks]
+extra_rules = false
+
+# Supply feed points for the power and IR checks
+# Each supply is fed only where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net. The
+# chip's straps run every 400 um from y = 200 um, as the integration notes require, so each TopMetal1 strap is fed
+# at y = 200, 600, 1,000 and 1,400 um wherever it reaches them.
+[power]
+mode = "func"
+sources.VDD = [
+  ["TopMetal1", 85.68, 200.0], ["TopMetal1", 85.68, 600.0], ["TopMetal1", 85.68, 1000.0], ["TopMetal1", 85.68, 1400.0],
+  ["TopMetal1", 161.28, 200.0], ["TopMetal1", 161.28, 600.0], ["TopMetal1", 161.28, 1000.0], ["TopMetal1", 161.28, 1400.0],
+  ["TopMetal1", 236.88, 200.0], ["TopMetal1", 236.88, 600.0], ["TopMetal1", 236.88, 1000.0], ["TopMetal1", 236.88, 1400.0],
+  ["TopMetal1", 312.48, 200.0], ["TopMetal1", 312.48, 600.0], ["TopMetal1", 312.48, 1000.0], ["TopMetal1", 312.48, 1400.0],
+  ["TopMetal1", 388.08, 200.0], ["TopMetal1", 388.08, 600.0], ["TopMetal1", 388.08, 1000.0], ["TopMetal1", 388.08, 1400.0],
+  ["TopMetal1", 463.68, 200.0], ["TopMetal1", 463.68, 600.0], ["TopMetal1", 463.68, 1000.0], ["TopMetal1", 463.68, 1400.0],
+  ["TopMetal1", 539.28, 200.0], ["TopMetal1", 539.28, 600.0], ["TopMetal1", 539.28, 1000.0], ["TopMetal1", 539.28, 1400.0],
+  ["TopMetal1", 614.88, 200.0], ["TopMetal1", 614.88, 600.0], ["TopMetal1", 614.88, 1000.0], ["TopMetal1", 614.88, 1400.0],
+  ["TopMetal1", 690.48, 200.0], ["TopMetal1", 690.48, 600.0], ["TopMetal1", 690.48, 1000.0], ["TopMetal1", 690.48, 1400.0],
+  ["TopMetal1", 766.08, 200.0], ["TopMetal1", 766.08, 600.0], ["TopMetal1", 766.08, 1000.0], ["TopMetal1", 766.08, 1400.0],
+  ["TopMetal1", 841.68, 200.0], ["TopMetal1", 841.68, 600.0], ["TopMetal1", 841.68, 1000.0], ["TopMetal1", 841.68, 1400.0],
+  ["TopMetal1", 917.28, 200.0], ["TopMetal1", 917.28, 600.0], ["TopMetal1", 917.28, 1000.0], ["TopMetal1", 917.28, 1400.0],
+  ["TopMetal1", 992.88, 200.0], ["TopMetal1", 992.88, 600.0], ["TopMetal1", 992.88, 1000.0], ["TopMetal1", 992.88, 1400.0],
+  ["TopMetal1", 1068.48, 200.0], ["TopMetal1", 1068.48, 600.0], ["TopMetal1", 1144.08, 200.0], ["TopMetal1", 1144.08, 600.0],
+  ["TopMetal1", 1219.68, 200.0], ["TopMetal1", 1219.68, 600.0], ["TopMetal1", 1295.28, 200.0], ["TopMetal1", 1295.28, 600.0],
+  ["TopMetal1", 1370.88, 200.0], ["TopMetal1", 1370.88, 600.0], ["TopMetal1", 1446.48, 200.0], ["TopMetal1", 1446.48, 600.0],
+  ["TopMetal1", 1522.08, 200.0], ["TopMetal1", 1522.08, 600.0], ["TopMetal1", 1597.68, 200.0], ["TopMetal1", 1597.68, 600.0],
+  ["TopMetal1", 1673.28, 200.0], ["TopMetal1", 1673.28, 600.0], ["TopMetal1", 1748.88, 200.0], ["TopMetal1", 1748.88, 600.0],
+  ["TopMetal1", 1824.48, 200.0], ["TopMetal1", 1824.48, 600.0], ["TopMetal1", 1900.08, 200.0], ["TopMetal1", 1900.08, 600.0],
+  ["TopMetal1", 1975.68, 200.0], ["TopMetal1", 1975.68, 600.0], ["TopMetal1", 2051.28, 200.0], ["TopMetal1", 2051.28, 600.0],
+  ["TopMetal1", 2126.88, 200.0], ["TopMetal1", 2126.88, 600.0], ["TopMetal1", 2202.48, 200.0], ["TopMetal1", 2202.48, 600.0],
+  ["TopMetal1", 2278.08, 200.0], ["TopMetal1", 2278.08, 600.0], ["TopMetal1", 2353.68, 200.0], ["TopMetal1", 2353.68, 600.0],
+  ["TopMetal1", 2429.28, 200.0], ["TopMetal1", 2429.28, 600.0], ["TopMetal1", 2504.88, 200.0], ["TopMetal1", 2504.88, 600.0],
+  ["TopMetal1", 2580.48, 200.0], ["TopMetal1", 2580.48, 600.0],
+]
+sources.VSS = [
+  ["TopMetal1", 47.88, 200.0], ["TopMetal1", 47.88, 600.0], ["TopMetal1", 47.88, 1000.0], ["TopMetal1", 47.88, 1400.0],
+  ["TopMetal1", 123.48, 200.0], ["TopMetal1", 123.48, 600.0], ["TopMetal1", 123.48, 1000.0], ["TopMetal1", 123.48, 1400.0],
+  ["TopMetal1", 199.08, 200.0], ["TopMetal1", 199.08, 600.0], ["TopMetal1", 199.08, 1000.0], ["TopMetal1", 199.08, 1400.0],
+  ["TopMetal1", 274.68, 200.0], ["TopMetal1", 274.68, 600.0], ["TopMetal1", 274.68, 1000.0], ["TopMetal1", 274.68, 1400.0],
+  ["TopMetal1", 350.28, 200.0], ["TopMetal1", 350.28, 600.0], ["TopMetal1", 350.28, 1000.0], ["TopMetal1", 350.28, 1400.0],
+  ["TopMetal1", 425.88, 200.0], ["TopMetal1", 425.88, 600.0], ["TopMetal1", 425.88, 1000.0], ["TopMetal1", 425.88, 1400.0],
+  ["TopMetal1", 501.48, 200.0], ["TopMetal1", 501.48, 600.0], ["TopMetal1", 501.48, 1000.0], ["TopMetal1", 501.48, 1400.0],
+  ["TopMetal1", 577.08, 200.0], ["TopMetal1", 577.08, 600.0], ["TopMetal1", 577.08, 1000.0], ["TopMetal1", 577.08, 1400.0],
+  ["TopMetal1", 652.68, 200.0], ["TopMetal1", 652.68, 600.0], ["TopMetal1", 652.68, 1000.0], ["TopMetal1", 652.68, 1400.0],
+  ["TopMetal1", 728.28, 200.0], ["TopMetal1", 728.28, 600.0], ["TopMetal1", 728.28, 1000.0], ["TopMetal1", 728.28, 1400.0],
+  ["TopMetal1", 803.88, 200.0], ["TopMetal1", 803.88, 600.0], ["TopMetal1", 803.88, 1000.0], ["TopMetal1", 803.88, 1400.0],
+  ["TopMetal1", 879.48, 200.0], ["TopMetal1", 879.48, 600.0], ["TopMetal1", 879.48, 1000.0], ["TopMetal1", 879.48, 1400.0],
+  ["TopMetal1", 955.08, 200.0], ["TopMetal1", 955.08, 600.0], ["TopMetal1", 955.08, 1000.0], ["TopMetal1", 955.08, 1400.0],
+  ["TopMetal1", 1030.68, 200.0], ["TopMetal1", 1030.68, 600.0], ["TopMetal1", 1030.68, 1000.0], ["TopMetal1", 1030.68, 1400.0],
+  ["TopMetal1", 1106.28, 200.0], ["TopMetal1", 1106.28, 600.0], ["TopMetal1", 1181.88, 200.0], ["TopMetal1", 1181.88, 600.0],
+  ["TopMetal1", 1257.48, 200.0], ["TopMetal1", 1257.48, 600.0], ["TopMetal1", 1333.08, 200.0], ["TopMetal1", 1333.08, 600.0],
+  ["TopMetal1", 1408.68, 200.0], ["TopMetal1", 1408.68, 600.0], ["TopMetal1", 1484.28, 200.0], ["TopMetal1", 1484.28, 600.0],
+  ["TopMetal1", 1559.88, 200.0], ["TopMetal1", 1559.88, 600.0], ["TopMetal1", 1635.48, 200.0], ["TopMetal1", 1635.48, 600.0],
+  ["TopMetal1", 1711.08, 200.0], ["TopMetal1", 1711.08, 600.0], ["TopMetal1", 1786.68, 200.0], ["TopMetal1", 1786.68, 600.0],
+  ["TopMetal1", 1862.28, 200.0], ["TopMetal1", 1862.28, 600.0], ["TopMetal1", 1937.88, 200.0], ["TopMetal1", 1937.88, 600.0],
+  ["TopMetal1", 2013.48, 200.0], ["TopMetal1", 2013.48, 600.0], ["TopMetal1", 2089.08, 200.0], ["TopMetal1", 2089.08, 600.0],
+  ["TopMetal1", 2164.68, 200.0], ["TopMetal1", 2164.68, 600.0], ["TopMetal1", 2240.28, 200.0], ["TopMetal1", 2240.28, 600.0],
+  ["TopMetal1", 2315.88, 200.0], ["TopMetal1", 2315.88, 600.0], ["TopMetal1", 2391.48, 200.0], ["TopMetal1", 2391.48, 600.0],
+  ["TopMetal1", 2467.08, 200.0], ["TopMetal1", 2467.08, 600.0], ["TopMetal1", 2542.68, 200.0], ["TopMetal1", 2542.68, 600.0],
+]
+
+# Coverage exclusions: default arms of state cases whose register can take no unused code
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: begin"]
+reason = "the response state takes only next_state values, which are the six named states, so the two unused codes never occur"
+
+[[coverage.exclude]]
+module = "clk_access"
+text = ["default: begin"]
+reason = "the access state is reset to ACCESS_IDLE and is written only with its three named states, so the fourth code never occurs"
+
+[[coverage.exclude]]
+module = "frame_control"
+text = ["default: begin"]
+reason = "the frame state takes only frame_state_next values, which are the ten named states, so the six unused codes never occur"
+
+# AHB-Lite HTRANS[0] only tells a sequential beat from a non-sequential one, which a register slave does not need
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "HTRANS[0] separates SEQ from NONSEQ; every transfer to this slave is handled alike"
+
+# Clock-domain crossings (functional mode; shift times clk and hclk together)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer u_clk_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb_slave.access_request", "u_control.u_clk_access.access_acknowledge", "u_control.u_clk_access.clk_reset_flag", "u_control.u_domain_status.busy", "u_control.u_domain_status.u_clk_reset_sync.data_out", "u_control.u_settings_crossing.acknowledge", "u_control.u_settings_crossing.request"]
+reason = "single-bit request, acknowledge and status levels, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_settings_crossing.transmit"]
+reason = "the settings copy is held from the request until the acknowledge returns; the clk side loads it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb_slave.transfer_index", "u_control.u_register_file.code_address", "u_control.u_register_file.data_low", "u_control.u_register_file.high_hold"]
+reason = "access kind, code address and write data are held while the access request is out; the clk side reads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_clk_access.access_read_data", "u_control.u_clk_access.access_error"]
+reason = "read data and the error flag are held while the acknowledge is out; the hclk side takes them only on its synchronized acknowledge"

@@ -1,0 +1,11 @@
+run,date,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+r01_place,2026-12-19,bbba25e (rtl/ working copy of 23:37),placement,-0.136,-0.136,-0.459,,,1701027
+r02_place_clones,2026-12-19,bbba25e (rtl/ working copy of 23:37),placement,+0.135,0.000,-0.436,,,1706624
+r03_cts,2026-12-19,bbba25e (rtl/ working copy of 23:37),clock tree,+0.81,0.000,+0.100,,,
+r04_place_rtl,2026-12-20,088efa0,placement,+0.411,0.000,-0.648,,,1656064
+r05_route,2026-12-20,088efa0,GDS,+0.673,0.000,-0.128,41,90,1710870
+r06_grt_notch,2026-12-20,088efa0,global route,,,,1,,1709585
+r07_route,2026-12-20,088efa0 (rtl/ working copy of 00:42),GDS,+0.769,0.000,-0.009,1712,90,1707100
+r08_signoff_full,2026-12-20,088efa0 (rtl/ working copy of 00:42),sign-off,+0.744,,-2.052,,0,1707106
+r09_eco,2026-12-20,088efa0 (rtl/ working copy of 00:42),GDS,+1.157,0.000,+0.087,1324,90,
+r10_signoff_full,2026-12-20,088efa0 (rtl/ working copy of 00:42),sign-off,+0.478,0.000,+0.065,,0,1713009
