@@ -7,6 +7,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
 THREADS ?= 8
 LAYOUT_BUILD := $(abspath $(BUILD_DIR))
+LAYPNR := /usr/local/bin/laypnr
 
 # Sources, from the design description unless given
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
@@ -53,7 +54,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl scan_replace.tcl tracks.tcl \
   fastroute.tcl macros.tcl pins.tcl pdn.tcl)
-PLACE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk scan_stitch.tcl)
+PLACE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk scan_stitch.tcl clone_registers.tcl)
+CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_prepare.tcl cts_finish.tcl) \
+  $(PROJECT_ROOT)/scripts/clock_report.tcl
+ROUTE_SCRIPTS := $(PROJECT_ROOT)/flow/config.mk
 
 # Hand the netlist and a constraint file that sources the project's own to the flow
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -71,6 +75,104 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) $(SDC_FI
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(ORFS) do-place
 
+# Clock tree, global and detailed route, fill and the final database with its GDS
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FILES)
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(ORFS) do-grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Final layout for sign-off
+# The platform's layer map writes each pin shape on its layer's drawing and pin datatypes, so the merged GDS
+# serves as it is.
+$(LAYOUT_BUILD)/6_final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(LAYOUT_BUILD)/6_final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+# Picture of the routed layout for the documents
+LAYOUT_IMAGE := $(PROJECT_ROOT)/doc/layout.png
+
+$(LAYOUT_IMAGE): $(LAYOUT_BUILD)/eco/6_final.def $(PROJECT_ROOT)/flow/layout_image.py
+	klayout -zz -r $(PROJECT_ROOT)/flow/layout_image.py -rd input=$(LAYOUT_BUILD)/eco/6_final.gds -rd output=$@ \
+	  -rd width=800
+	@test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; rm -f $@; false)
+
+.PHONY: layout_image
+layout_image: $(LAYOUT_IMAGE)
+
+# Clock figures of the routed layout with its extracted wires
+CLOCK_LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+CLOCK_LIBERTY_FAST := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+.PHONY: clock_report_route
+clock_report_route: $(RESULTS)/6_final.odb
+	@mkdir -p $(LAYOUT_BUILD)/checks
+	env -u SCAN_CONTROLS_FREE CLOCK_DATABASE=$< CLOCK_SDC=$(FUNC_SDC) \
+	  CLOCK_LIBERTY_SLOW="$(CLOCK_LIBERTY_SLOW)" CLOCK_LIBERTY_FAST="$(CLOCK_LIBERTY_FAST)" \
+	  CLOCK_SPEF_SLOW=$(RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final.spef \
+	  CLOCK_REPORT=$(LAYOUT_BUILD)/checks/clock_report_route.txt \
+	  /usr/local/bin/laypnr -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $(LAYOUT_BUILD)/checks/clock_report_route.log 2>&1; \
+	  status=$$?; grep -E "^(Clock report|FAIL)" $(LAYOUT_BUILD)/checks/clock_report_route.log; exit $$status
+
+# Hold ECO on the routed layout, a flow variant of its own that the final step and the GDS merge then finish
+# The flow's own extraction stands for both corners unless a sign-off run's are given (maximum RC at slow, minimum
+# RC at fast), so the hold margin covers the fast corner's lighter wires.
+ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
+ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
+ECO_HOLD_MARGIN ?= 0.05
+ECO_RESULTS := $(LAYOUT_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
+
+ECO_LOG := $(LAYOUT_BUILD)/logs/ihp-sg13g2/$(DESIGN)/eco
+ECO_RUN = env -u SCAN_CONTROLS_FREE ECO_OUTPUT=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# The functional mode first, then scan shift, whose crossings into the capture flops' data inputs the flow's repair
+# does not see
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/eco_hold.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOG) $(LAYOUT_BUILD)/reports/ihp-sg13g2/$(DESIGN)/eco
+	$(ECO_RUN) ECO_DATABASE=$< ECO_SDC=$(FUNC_SDC) ECO_NAME=6_0_eco_func \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco_hold.tcl > $(ECO_LOG)/6_0_eco_func.log 2>&1 \
+	  || (tail -20 $(ECO_LOG)/6_0_eco_func.log; false)
+	grep "^ECO:" $(ECO_LOG)/6_0_eco_func.log
+	$(ECO_RUN) ECO_DATABASE=$(ECO_RESULTS)/6_0_eco_func.odb ECO_SDC=$(PROJECT_ROOT)/constraints/nav_decoder_shift.sdc \
+	  ECO_NAME=6_1_fill $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco_hold.tcl \
+	  > $(ECO_LOG)/6_0_eco_shift.log 2>&1 || (tail -20 $(ECO_LOG)/6_0_eco_shift.log; false)
+	grep "^ECO:" $(ECO_LOG)/6_0_eco_shift.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+$(LAYOUT_BUILD)/eco/6_final.def: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(LAYOUT_BUILD)/eco
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(LAYOUT_BUILD)/eco/
+
+.PHONY: eco
+eco: $(LAYOUT_BUILD)/eco/6_final.def
+
+.PHONY: cts grt route final
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(LAYOUT_BUILD)/6_final.def $(LAYOUT_BUILD)/6_final.gds
+
 # Placed layout as DEF, for the sign-off command and the floorplan check
 $(LAYOUT_BUILD)/3_place.def: $(RESULTS)/3_place.odb
 	echo "read_db $<; write_def $@" > $(LAYOUT_BUILD)/write_def.tcl
@@ -81,7 +183,6 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(LAYOUT_BUILD)/3_place.def
 
 # Checks on the placed layout
-LAYPNR := /usr/local/bin/laypnr
 PLACED_DB := $(RESULTS)/3_place.odb
 CHECK_DIR := $(LAYOUT_BUILD)/checks
 
