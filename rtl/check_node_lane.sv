@@ -87,7 +87,7 @@ module check_node_lane
     logic [63:0] message_pair;
     logic        old_message_early;
     logic [5:0]  early_old_message;
-    logic [63:0] message_incoming;
+    logic        message_source_arriving;
     logic [63:0] message_source;
     logic [31:0] row_message;
     logic [31:0] old_sign_bits;
@@ -346,6 +346,18 @@ module check_node_lane
     assign read_arrival = read_tag_valid[1];
     assign message_arrival = message_tag_valid[1];
 
+    // Select the arriving word for stage 1 from a flop of its own
+    // The select drives the whole 64-bit word, so it is registered apart from the
+    // arrival flag: it is set when the word lands while its pair's first edge is in stage 2.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            message_source_arriving <= 1'b0;
+        end else begin
+            message_source_arriving <= message_tag_valid[0]
+                                     & (advance ? (stage0_valid & stage0_pair_start) : stage1_pair_start);
+        end
+    end
+
     // Select the bank and byte of the arriving posterior
     assign arrival_word = bank_read_data[read_tag_bank[1]];
     assign arrival_byte = read_tag_byte[1] ? arrival_word[15:8] : arrival_word[7:0];
@@ -394,12 +406,11 @@ module check_node_lane
         message_pair <= message_read_data;
     end
 
-    assign message_incoming = message_arrival ? message_read_data : message_pair;
 
     // Stage 1: old message of the entry from its pair's word
     // The pair's second edge is in stage 1 while its first edge is in stage 2, and
     // both take the word as it arrives.
-    assign message_source = stage1_pair_start ? message_incoming : message_pair;
+    assign message_source = message_source_arriving ? message_read_data : message_pair;
     assign row_message = stage0_row_odd ? message_source[63:32] : message_source[31:0];
     assign old_sign_bits = {15'd0, row_message[31:15]};
     assign old_sign = old_sign_bits[stage0_edge];
