@@ -134,7 +134,7 @@ clock_report_route: $(RESULTS)/6_final.odb
 # RC at fast), so the hold margin covers the fast corner's lighter wires.
 ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
-ECO_HOLD_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.1
 ECO_RESULTS := $(LAYOUT_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
 
 ECO_LOG := $(LAYOUT_BUILD)/logs/ihp-sg13g2/$(DESIGN)/eco
