@@ -1,0 +1,71 @@
+# nav_decoder build and checks
+
+.DEFAULT_GOAL := ci
+REPOSITORY := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON ?= python3
+
+include $(REPOSITORY)/tools/flow.mk
+include $(REPOSITORY)/tools/checks.mk
+include $(REPOSITORY)/tools/equivalence.mk
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# Reference model self-tests
+.PHONY: model_test
+model_test:
+	cd $(PROJECT_ROOT) && $(PYTHON) tests/model/test_ldpc.py
+	cd $(PROJECT_ROOT) && $(PYTHON) tests/model/test_frames.py
+
+# Testbench on the RTL, with the lock and design checks
+.PHONY: bench
+bench:
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
+	  --out $(LAYOUT_BUILD)/signoff_bench -j $(THREADS)
+
+# Mutants of the RTL against the testbench
+.PHONY: mutants
+mutants:
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only mutants \
+	  --out $(LAYOUT_BUILD)/signoff_mutants -j $(THREADS)
+
+# Early sign-off on the placed DEF
+.PHONY: early
+early: signoff_early
+
+# Whole sign-off on the routed design
+# The configuration reads 6_final.def and 6_final.gds from the folder in its variable layout, which is set to the
+# folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise.
+ROUTED_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+
+.PHONY: signoff
+signoff:
+	@if [ ! -f "$(ROUTED_DEF)" ]; then \
+	  echo "signoff: no routed DEF at $(ROUTED_DEF); run the routed flow first or set ROUTED_DEF"; \
+	  exit 1; \
+	fi
+	@if [ "$(notdir $(ROUTED_DEF))" != 6_final.def ]; then \
+	  echo "signoff: $(SIGNOFF_CONFIG) reads 6_final.def, not $(notdir $(ROUTED_DEF))"; \
+	  exit 1; \
+	fi
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -D layout=$(patsubst %/,%,$(dir $(ROUTED_DEF))) \
+	  --out $(LAYOUT_BUILD)/signoff -j $(THREADS)
+
+# Continuous integration
+# The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
+# testbench and the flow pass.
+CI_STEPS := model_test bench place check_floorplan equivalence early mutants
+
+.PHONY: ci
+ci:
+	@ci_start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "CI: $$step started at $$(date +%H:%M:%S)"; \
+	  step_start=$$(date +%s); \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "CI: $$step FAILED after $$(($$(date +%s) - step_start)) s"; \
+	    echo "CI: FAIL after $$(($$(date +%s) - ci_start)) s"; \
+	    exit 1; \
+	  fi; \
+	  echo "CI: $$step passed in $$(($$(date +%s) - step_start)) s"; \
+	done; \
+	echo "CI: PASS, every step in $$(($$(date +%s) - ci_start)) s"
