@@ -80,8 +80,9 @@ equivalence: $(EQUIVALENCE_PREREQUISITES)
 	echo "Equivalence: PASS, the placed netlist equals the RTL"
 
 # The proof on planted faults
-# A NAND2 turned into a NOR2 must make the RTL job find a difference. A clone that holds its own output must keep the
-# clone job from passing; it may end without an answer, since a register without a partner can block the search.
+# A gate before a memory address pin with its function changed must make the RTL job find a difference. A clone
+# that holds its own output must keep the clone job from passing; that job may end without an answer, since a
+# register without a partner can block the search.
 .PHONY: equivalence_fault
 equivalence_fault: $(EQUIVALENCE_PREREQUISITES)
 	$(call equivalence_inputs,$(EQUIVALENCE_DIR)/gate_fault,gate)

@@ -58,18 +58,54 @@ if {[file exists $clone_record]} {
 }
 puts "Equivalence netlist: [llength $clones] register clones"
 
-# Plant a fault for the demonstration that the proof fails
-# A gate fault turns the first NAND2 into a NOR2. A clone fault feeds the first clone's output back to its data
-# input, so that it holds its value while its source moves on.
-if {$fault eq "gate"} {
-  set nor_master [[ord::get_db] findMaster sg13g2_nor2_1]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_nand2_1"} {
-      $inst swapMaster $nor_master
-      puts "Equivalence netlist: fault planted, [$inst getName] is now a sg13g2_nor2_1"
-      break
+# Driver of a net, as an instance terminal
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
+  return ""
+}
+
+# First two-input gate that drives a memory address pin, through buffers and inverters
+# A gate so close to the memory pins makes a difference that shows in the same cycle.
+proc address_gate {block swap} {
+  set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {![string match *ADDR* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      while {[set driver [net_driver $net]] ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          set net [[$inst findITerm A] getNet]
+          continue
+        }
+        if {[dict exists $swap $master]} {
+          return $inst
+        }
+        break
+      }
+    }
+  }
+  return ""
+}
+
+# Plant a fault for the demonstration that the proof fails
+# A gate fault swaps the function of a gate before a memory address pin (NAND2 and NOR2, AND2 and OR2). A clone
+# fault feeds the first clone's output back to its data input, so that it holds its value while its source moves on.
+if {$fault eq "gate"} {
+  set swap {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nand2_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_or2_1 sg13g2_and2_1}
+  set gate [address_gate $block $swap]
+  if {$gate eq ""} {
+    error "Equivalence netlist: no gate before a memory address pin to plant a fault in"
+  }
+  set old_master [[$gate getMaster] getName]
+  $gate swapMaster [[ord::get_db] findMaster [dict get $swap $old_master]]
+  puts "Equivalence netlist: fault planted, [$gate getName] is now a [[$gate getMaster] getName] (was $old_master)"
 } elseif {$fault eq "clone"} {
   if {![llength $clones]} {
     error "Equivalence netlist: no register clone to plant a fault in"
