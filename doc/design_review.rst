@@ -41,9 +41,10 @@ requirements, and S7 from a failing bench run that changed the reset plan. A run
      - A lane writes one posterior a cycle, so a short row after a long one waited
        for the long row's write-back and exceeded the 9 cycles that the schedule
        assumes, and its result overwrote the previous row's.
-     - Two row-result registers a lane. The schedule generator keeps every row's
-       latency at 9 or less, with the accumulated formula of S6. An assertion in the
-       lane checks every row.
+     - Row-result registers in each lane for every row still waiting (three, since
+       degrees 17, 2 and 2 at latencies 6, 9 and 9 leave three live). The schedule
+       generator keeps every row's latency at 9 or less, with the accumulated formula
+       of S6. An assertion in the lane checks every row.
      - Test codes with rows of mixed degree up to 17 and falling-degree runs; the lane
        assertion in every run; the generator's refusal test.
    * - R4

@@ -239,11 +239,19 @@ The position costs n = max(1, c0, c1, c2, c3, u) cycles, where u is the number o
 message accesses and, for bank b with R reads and W writes, cb = R + W when some
 read and some write of b address the same word, and cb = max(R, W) otherwise.
 The results are as if every write of a position were done, in lane order, before any
-read of that position. A write and a later write to the same byte leave the later
+read of that position. The message accesses of a position are served reads first,
+then writes, each in lane order. A write and a later write to the same byte leave the later
 lane's value.
 
 An iteration ends with the position of its last write, or of its last step if that
-comes later. The next iteration, or the
+comes later.
+
+Before code A's first position, the decoder reads both codes' schedules once, a
+stream word a cycle (about 920 cycles for the test codes), to count each lane's rows,
+because a lane with an odd row count writes its last one-row pair word early. This
+pre-scan runs for every L1C frame and lies outside the decode cycle count. A lane
+keeps up to three row results at once: degrees 17, 2 and 2 with latencies 6, 9 and 9
+leave three rows waiting for write-back. The next iteration, or the
 first of code B, reads its first step two cycles after that position's last cycle,
 which leaves two idle cycles for the stop decision. The frame's decode cycle count,
 reported in its status word, runs from the first cycle of code A's first position

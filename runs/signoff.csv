@@ -1,16 +1,16 @@
 name,figure,value
 nav_decoder,bench_ldpc_edges_per_cycle,3.6879
 nav_decoder,bench_viterbi_cycles_per_bit,4
-nav_decoder,cell_area_um2,758673
+nav_decoder,cell_area_um2,764294
 nav_decoder,core_area_um2,4.13579e+06
 nav_decoder,die_area_um2,4.22708e+06
-nav_decoder,excepted_endpoints,2456
+nav_decoder,excepted_endpoints,2512
 nav_decoder,exceptions,12
-nav_decoder,hold_slack_ns,0.06493
+nav_decoder,hold_slack_ns,0.015979
 nav_decoder,max_delays_ns,48.695
 nav_decoder,period_ns,8.695
-nav_decoder,power_mw,32.7259
-nav_decoder,setup_slack_ns,0.478016
-nav_decoder,synth_cells,32714
-nav_decoder,timed_endpoints,30311
-nav_decoder,wire_length_um,2.87864e+06
+nav_decoder,power_mw,32.8748
+nav_decoder,setup_slack_ns,0.864135
+nav_decoder,synth_cells,32582
+nav_decoder,timed_endpoints,30495
+nav_decoder,wire_length_um,2.85329e+06

@@ -1,21 +1,78 @@
 # nav_decoder
 
-nav_decoder is the FEC decoder of a 48-channel GNSS receiver: it deinterleaves soft
-symbols from the tracking engine, decodes GPS L1C with a layered offset min-sum LDPC
-decoder and GPS L2C/L5, Galileo and SBAS with a K=7 Viterbi decoder, checks CRC-24Q,
-and sends the decoded words with their status to the navigation CPU. It is one flat
-IHP SG13G2 block with eight SRAM macros, timed at 115 MHz at the slow corner.
+nav_decoder is the FEC decoder of a 48-channel GNSS receiver. It takes soft symbols a
+frame at a time from the tracking engine, deinterleaves them as they are written,
+decodes GPS L1C with a layered offset min-sum LDPC decoder and GPS L2C/L5, Galileo
+I/NAV, F/NAV, C/NAV and SBAS with a K=7 Viterbi decoder, checks CRC-24Q, and sends
+the decoded words with their status to the navigation CPU. It is one flat IHP SG13G2
+block of about 33,000 cells and eight SRAM macros on an L-shaped outline, timed at
+115 MHz at the slow corner.
 
-The layout picture and the table of targets against measured results are added once
-the first placed run exists.
+![Layout of the routed block](doc/layout.png)
+
+## Targets and results
+
+All figures come from the release run r12 (`runs/r12_release.rst`): the layout built
+by `make eco` in a clean clone of commit cedf85f and the whole `signoff run` on it,
+with the project's own checks on the same layout.
+
+| Target | Specification | Result (r12) |
+|---|---|---|
+| Sign-off, both modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable) |
+| Setup slack, func, slow corner (8.695 ns, 0.26 ns uncertainty, 5% OCV) | at least 0 | +0.864 ns (typical +2.848, fast +3.490) |
+| Hold slack, all modes and corners | at least 0 | +0.016 ns (shift, fast); func +0.090 ns (fast) |
+| LDPC throughput, workload | at least 3.2 edges a cycle | 3.688 |
+| Viterbi throughput, workload (ACS_UNITS = 16) | at most 4.0 cycles a bit | 4.0 |
+| Check-node stage spread, routed, SRAM read excluded | at most 2.61 ns | 1.416 ns |
+| Datapath register fanout, routed | at most 24 loads | 24 |
+| Static IR drop, each rail | at most 3% | 0.062% (0.75 mV), fed at the chip straps' crossings |
+| Utilization over the L | 53% at the floorplan | 52.9% at the floorplan, 57.9% placed |
+| Scan chains | 8 | 8 of 857 or 858 flops, shift simulation passes |
+| Cells | about 28,000 | 32,582 after synthesis |
+| DRC, LVS | clean | DRC 0 markers (main rules), LVS clean |
 
 ## Status
 
-Work in progress: specification, interface and design review are written; RTL,
-testbench and flow are being built. Nothing is signed off.
+Signed off: the whole `signoff run` of r12 ended SIGNOFF PASS, and the project's
+own checks (stage balance, register fanout, scan shift, four-state run, floorplan
+and scan check) passed on the same layout. The RTL is frozen at commit cedf85f (see
+`runs/r12_release.rst`), and a later RTL change needs a reason from a report, a
+review or a failing test. `signoff/pending` lists what is open:
 
-## Using the repository
+- The design is 16% over the planned 28,000 cells, mostly in the LDPC lanes' edge
+  FIFOs and the edge fetch. The locked limits plan 56,000 cells, so the size check
+  does not show it.
+- The hand-off views other than the GDS and the routed DEF (LEF, Liberty at both
+  corners, netlist, SPEF and a stand-alone SDC) have no make target yet, so the
+  block is not ready for chip integration.
+- Global routing leaves overflow around the notch corner, although detailed routing
+  is clean.
+- The kit's extra DRC rules, its density rules and the stricter antenna deck were not
+  run.
 
-The sign-off tool is the installed `signoff` command. The synthesis, layout,
-simulation and equivalence tools, their versions and which step each runs are listed
-in `tools/README.rst`.
+The block is one flat level, so no flat-timing run across a hierarchy applies.
+
+## Documents
+
+- `doc/specification.rst`: the design, its algorithms to the bit and the cycle, the
+  floorplan and the clocking.
+- `doc/interface.rst`: ports, frame words, registers and resets.
+- `doc/design_review.rst`: faults found in the plan and how each is covered.
+- `doc/integration.rst`: what the chip team needs to place the block.
+- `runs/`: a record of each run that decided something, `runs/runs.csv` with one
+  line a run, and `runs/signoff.csv` with the recorded sign-off figures.
+
+## Building and testing
+
+The tools are the installed `signoff` command, which is the project's sign-off, and
+the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, with OpenROAD-flow-scripts and the IHP SG13G2 kit. `build/` is
+the build folder.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-tests, testbench, placement, floorplan check, equivalence, early sign-off, mutants |
+| `make eco` | synthesis to the routed, hold-repaired layout and its GDS |
+| `make signoff` | the whole sign-off on that layout |
+| `make stage_balance_route register_fanout_route scan_shift_route four_state` | the project's own checks |
+| `python3 tests/make_cases.py` | the testbench vectors, from the reference model in `model/` |
