@@ -22,6 +22,12 @@ bench:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
 	  --out $(LAYOUT_BUILD)/signoff_bench -j $(THREADS)
 
+# Line and branch coverage of the testbench runs
+.PHONY: coverage
+coverage:
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only coverage \
+	  --out $(LAYOUT_BUILD)/signoff_coverage -j $(THREADS)
+
 # Mutants of the RTL against the testbench
 .PHONY: mutants
 mutants:
@@ -53,7 +59,7 @@ signoff:
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
 # testbench and the flow pass.
-CI_STEPS := model_test bench place check_floorplan equivalence early mutants
+CI_STEPS := model_test bench coverage place check_floorplan equivalence early mutants
 
 .PHONY: ci
 ci:

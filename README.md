@@ -71,7 +71,7 @@ the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, testbench, placement, floorplan check, equivalence, early sign-off, mutants |
+| `make ci` | the test command: model self-tests, testbench, coverage, placement, floorplan check, equivalence, early sign-off, mutants |
 | `make eco` | synthesis to the routed, hold-repaired layout and its GDS |
 | `make signoff` | the whole sign-off on that layout |
 | `make stage_balance_route register_fanout_route scan_shift_route four_state` | the project's own checks |
