@@ -15,35 +15,98 @@ from the first run that reaches routing.
 Views
 -----
 
+``make views`` writes the views into ``build/nav_decoder/views`` from the routed
+layout after the hold ECO, and then checks each of them. ``VIEWS_LAYOUT`` names the
+folder of that layout (``6_final.odb``, ``6_final.def`` and ``6_final.gds``) and
+``VIEWS_PARASITICS`` the folder of the sign-off run's extracted SPEF. ``make
+check_views`` repeats the checks alone. Each timing view and each constraint file
+is written in a session that holds its corner alone.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-   * - GDS
-     - The routed block with the SRAM layouts merged in. It uses the IHP SG13G2 layers
-       up to TopMetal1 and nothing in the notch.
-   * - LEF
-     - The abstract. SIZE is the bounding box, and an obstruction on the OVERLAP layer
-       gives the L alone, so that your tools treat the notch as free. Metal1 to
-       TopMetal1 are obstructed over the L and nowhere over the notch. Signal pins
-       are on Metal2 and Metal3, supply pins on TopMetal1.
+     - File
+     - How it is checked
+   * - LEF abstract
+     - ``nav_decoder.lef``
+     - Read back by OpenROAD (``read_lef``). Its size must equal the final DEF's
+       bounding box, its OVERLAP shape must cover exactly the L, no obstruction may
+       lie over the notch, TopMetal2 must be free, every signal pin must lie on the
+       south edge or the notch's east-facing edge, and the supply pins must be on
+       TopMetal1 alone.
    * - Liberty, slow
-     - Timing model at 1.08 V and 125 C, standard cells and SRAMs at the slow corner
+     - ``nav_decoder_slow_1p08V_125C.lib``
+     - Read by OpenSTA in a session of its own. Its arcs are counted, and the
+       clock to output of ``m_axis_tdata`` is timed with a propagated clock and
+       20 fF on each port.
    * - Liberty, fast
-     - Timing model at 1.32 V, standard cells at -40 C and SRAMs at -55 C (the kit's
-       only fast SRAM view). It is written in a session of its own, so that it
-       carries the fast clock-to-output and not the slow one.
+     - ``nav_decoder_fast_1p32V_m40C.lib``
+     - As the slow view. Its clock to output must be under 0.8 times the slow one.
    * - Netlist
-     - Verilog of the routed block, with the scan chains stitched. It instantiates
-       ``sg13g2_*`` cells and the two SRAM masters RM_IHPSG13_2P_512x16_c2_bm_bist
-       and RM_IHPSG13_1P_512x64_c2_bm_bist.
+     - ``nav_decoder.v``
+     - Read and linked by OpenROAD. Its instances, master by master, must equal the
+       final DEF's components, fill and decap cells aside.
    * - SPEF
-     - Parasitics of the routed block, at maximum RC for the slow corner and minimum
-       RC for the fast corner, for flat timing of the chip
+     - ``nav_decoder_slow_1p08V_125C.spef``, ``nav_decoder_fast_1p32V_m40C.spef``
+     - Copied from the sign-off run's extraction at maximum RC (slow) and minimum RC
+       (fast), and read when the timing models are written.
    * - SDC
-     - The block's constraints in the functional and shift modes, with its clocks,
-       port budgets, drivers and loads
+     - ``nav_decoder_slow_1p08V_125C.sdc``, ``nav_decoder_fast_1p32V_m40C.sdc``
+     - Written from the same session that measures the mean clock arrival at each
+       corner. It is not yet timed against the block's own constraints.
+   * - GDS
+     - ``nav_decoder.gds``
+     - Copied unchanged from the layout that the sign-off run checked.
+
+The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
+SG13G2 layers up to TopMetal1 and nothing in the notch.
+
+The LEF abstract has SIZE at the bounding box and the L as two rectangles on the
+OVERLAP layer, so that your tools treat the notch as free. Metal1 to TopMetal1 are
+obstructed over the L and nowhere over the notch, and TopMetal2 is not obstructed.
+Signal pins are on Metal2 and Metal3, supply pins on TopMetal1.
+
+The timing models are the block as one Liberty cell at 1.08 V and 125 C (slow), and
+at 1.32 V with standard cells at -40 C and SRAMs at -55 C (fast, the kit's only fast
+SRAM view). Their constraints leave out the drivers of the ports, because a driver
+on the clock pins would be counted into every arc. The clock-domain crossing bounds
+(``set_max_delay -to`` a clock) are not carried into the models, so those paths are
+timed tighter there than in the block's own constraints.
+
+The netlist is the routed block with the scan chains stitched and the antenna diodes
+kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
+RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
+the fill and decap cells.
+
+Each SDC holds the functional mode alone, with the scan controls held at 0. Its port
+delays are numbers. They were computed from the mean clock arrival at the block's
+registers in the release layout at that corner, as the budgets count from it, so
+the slow and the fast file differ only in their port delays. Use the file of the
+corner that you time.
+
+The figures of the release layout's views, from ``make views`` on the release run's
+layout and sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Mean clock arrival at the registers, clk and hclk
+     - 2.895 ns, 2.634 ns
+     - 1.216 ns, 1.155 ns
+   * - Timing arcs of the model (arc sets)
+     - 743 (373)
+     - 743 (373)
+   * - Clock to ``m_axis_tdata``, worst port, 20 fF
+     - 3.827 ns
+     - 1.600 ns
+
+The abstract read back at 2,600.64 x 1,625.40 um with 190 pins (188 signal pins, VDD
+and VSS). The netlist holds 43,491 instances against 120,979 components in the final
+DEF, of which 77,488 are fill cells.
 
 Outline and placement
 ---------------------
