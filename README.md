@@ -42,9 +42,10 @@ review or a failing test. `signoff/pending` lists what is open:
 - The design is 16% over the planned 28,000 cells, mostly in the LDPC lanes' edge
   FIFOs and the edge fetch. The locked limits plan 56,000 cells, so the size check
   does not show it.
-- The hand-off views other than the GDS and the routed DEF (LEF, Liberty at both
-  corners, netlist, SPEF and a stand-alone SDC) have no make target yet, so the
-  block is not ready for chip integration.
+- The hand-off views (`make views`: LEF, Liberty at both corners, netlist, SPEF,
+  one chip SDC per corner, GDS) are built and checked, but the chip SDCs have not
+  been timed against the block's own constraints, and the Liberty models leave out
+  the bounds on the clk-hclk crossings.
 - Global routing leaves overflow around the notch corner, although detailed routing
   is clean.
 - The kit's extra DRC rules, its density rules and the stricter antenna deck were not
@@ -74,5 +75,6 @@ the build folder.
 | `make ci` | the test command: model self-tests, testbench, coverage, placement, floorplan check, equivalence, early sign-off, mutants |
 | `make eco` | synthesis to the routed, hold-repaired layout and its GDS |
 | `make signoff` | the whole sign-off on that layout |
+| `make views` | the hand-off views, from the ECO layout and the sign-off's parasitics |
 | `make stage_balance_route register_fanout_route scan_shift_route four_state` | the project's own checks |
 | `python3 tests/make_cases.py` | the testbench vectors, from the reference model in `model/` |
