@@ -38,13 +38,19 @@ mutants:
 .PHONY: early
 early: signoff_early
 
-# Whole sign-off on the routed design
+# Whole sign-off: the layout is rebuilt up to the hold ECO, the sign-off command runs on it, and the project's own
+# checks follow on the same layout
+.PHONY: signoff
+signoff: eco
+	$(MAKE) signoff_run
+	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route
+
 # The configuration reads 6_final.def and 6_final.gds from the folder in its variable layout, which is set to the
 # folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise.
 ROUTED_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff_run
+signoff_run:
 	@if [ ! -f "$(ROUTED_DEF)" ]; then \
 	  echo "signoff: no routed DEF at $(ROUTED_DEF); run the routed flow first or set ROUTED_DEF"; \
 	  exit 1; \
