@@ -74,7 +74,7 @@ the build folder.
 |---|---|
 | `make ci` | the test command: model self-tests, testbench, coverage, placement, floorplan check, equivalence, early sign-off, mutants |
 | `make eco` | synthesis to the routed, hold-repaired layout and its GDS |
-| `make signoff` | the whole sign-off on that layout |
+| `make signoff` | the layout rebuilt through the ECO, the whole sign-off on it, then the own checks |
 | `make views` | the hand-off views, from the ECO layout and the sign-off's parasitics |
 | `make stage_balance_route register_fanout_route scan_shift_route four_state` | the project's own checks |
 | `python3 tests/make_cases.py` | the testbench vectors, from the reference model in `model/` |
