@@ -50,6 +50,10 @@ review or a failing test. `signoff/pending` lists what is open:
   is clean.
 - The kit's extra DRC rules, its density rules and the stricter antenna deck were not
   run.
+- Before every L1C frame the LDPC core reads both code schedules again (about 920
+  cycles). The throughput figure, counted from the first bank read, leaves this
+  out, and the schedules could be kept across frames while the decoder stays
+  enabled.
 
 The block is one flat level, so no flat-timing run across a hierarchy applies.
 
