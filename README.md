@@ -14,7 +14,9 @@ block of about 33,000 cells and eight SRAM macros on an L-shaped outline, timed 
 
 All figures come from the release run r12 (`runs/r12_release.rst`): the layout built
 by `make eco` in a clean clone of commit cedf85f and the whole `signoff run` on it,
-with the project's own checks on the same layout.
+with the project's own checks on the same layout. Run r13 (`runs/r13_make_signoff.rst`)
+repeated it with `make signoff` in a clean clone of commit f06605a, with the same
+figures and SIGNOFF PASS, the record check included.
 
 | Target | Specification | Result (r12) |
 |---|---|---|
