@@ -7,6 +7,9 @@ PYTHON ?= python3
 include $(REPOSITORY)/tools/flow.mk
 include $(REPOSITORY)/tools/checks.mk
 include $(REPOSITORY)/tools/equivalence.mk
+include $(REPOSITORY)/tools/views.mk
+include $(REPOSITORY)/tools/integration.mk
+include $(REPOSITORY)/scripts/layout_checks.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
