@@ -10,6 +10,7 @@ include $(REPOSITORY)/tools/equivalence.mk
 include $(REPOSITORY)/tools/views.mk
 include $(REPOSITORY)/tools/integration.mk
 include $(REPOSITORY)/scripts/layout_checks.mk
+include $(REPOSITORY)/scripts/pictures.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
