@@ -28,12 +28,9 @@ export SCAN_CONTROLS_FREE = 1
 export HOLD_SLACK_MARGIN = 0.1
 
 # Floorplan
-# The outline is derived from the synthesized area in PRE_FLOORPLAN_TCL, which sets DIE_AREA and CORE_AREA.
+# PRE_FLOORPLAN_TCL sets DIE_AREA and CORE_AREA to the fixed L and reports the netlist's utilization over it against
+# the planned one.
 export OUTLINE_UTILIZATION = 0.53
-export OUTLINE_ASPECT_RATIO = 1.6
-export OUTLINE_NOTCH_WIDTH = 0.6
-export OUTLINE_NOTCH_HEIGHT = 0.5
-export OUTLINE_CORE_MARGIN = 10
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl

@@ -27,8 +27,7 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
-foreach {name wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5 OUTLINE_UTILIZATION 0.53
-                       OUTLINE_ASPECT_RATIO 1.6 OUTLINE_NOTCH_WIDTH 0.6 OUTLINE_NOTCH_HEIGHT 0.5 SCAN_CHAINS 8} {
+foreach {name wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5 OUTLINE_UTILIZATION 0.53 SCAN_CHAINS 8} {
   set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
   result [expr {$value eq $wanted}] "setting $name is $value, wanted $wanted"
 }
@@ -53,6 +52,9 @@ foreach point $points {
   }
 }
 result [expr {[llength $points] == 6 && [llength $notch] == 2}] "outline has six corners and one inner corner"
+set fixed_outline {{0 0} {0 1625400} {1040160 1625400} {1040160 812700} {2600640 812700} {2600640 0}}
+set outline [lmap point $points { lrange $point 0 1 }]
+result [expr {[lsort $outline] eq [lsort $fixed_outline]}] "outline corners $outline, fixed at $fixed_outline"
 lassign $notch notch_x notch_y
 set notch_width [expr {($width - [um $notch_x]) / $width}]
 set notch_height [expr {($height - [um $notch_y]) / $height}]
@@ -288,6 +290,44 @@ foreach bterm [$block getBTerms] {
 }
 set listed [expr {[llength $misplaced] ? [lrange $misplaced 0 9] : "none"}]
 result [expr {![llength $misplaced]}] "pins off their edge: $listed"
+
+# Pins at the fixed positions of the chip's slot
+set table_file $::env(CHECK_PIN_TABLE)
+puts "Check: reading $table_file"
+set channel [open $table_file]
+set listed_pins 0
+set moved {}
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  if {[llength $line] != 6} {
+    result 0 "pin table line not understood: $line"
+    continue
+  }
+  lassign $line name layer x0 y0 x1 y1
+  incr listed_pins
+  set bterm [$block findBTerm $name]
+  set pins [expr {$bterm eq "NULL" ? {} : [$bterm getBPins]}]
+  set boxes [expr {[llength $pins] ? [[lindex $pins 0] getBoxes] : {}}]
+  if {[llength $pins] != 1 || [llength $boxes] != 1} {
+    lappend moved "$name has [llength $pins] pins and [llength $boxes] shapes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set actual [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set wanted [list $layer $x0 $y0 $x1 $y1]
+  set same [expr {[lindex $actual 0] eq $layer}]
+  foreach a [lrange $actual 1 end] w [lrange $wanted 1 end] {
+    if {abs($a - $w) > 0.0005} { set same 0 }
+  }
+  if {!$same} { lappend moved "$name at $actual, fixed at $wanted" }
+}
+close $channel
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
+}]]
+result [expr {$listed_pins == $signal_ports}] "$listed_pins pins in the fixed table, $signal_ports signal ports"
+set listed [expr {[llength $moved] ? [lrange $moved 0 4] : "none"}]
+result [expr {![llength $moved]}] "pins away from their fixed position: [llength $moved], $listed"
 
 # Every supply pin of every instance is on a supply net
 set open_supply 0

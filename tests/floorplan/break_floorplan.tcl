@@ -33,6 +33,14 @@ foreach inst [$block getInsts] {
 place_pin -pin_name clk -layer Metal3 -location [list 0 [expr {[$die yMax] / $dbu / 4}]] -force_to_die_boundary
 puts "Faults: clk moved to the west edge"
 
+# Move the last symbol stream pin one pitch up its edge, where the edge check still passes it
+set pin [lindex [[$block findBTerm {s_axis_tdata[31]}] getBPins] 0]
+set box [$pin getBBox]
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + 3.78}]
+place_pin -pin_name {s_axis_tdata[31]} -layer Metal3 -location [list $pin_x $pin_y] -pin_size {0.8 0.3}
+puts "Faults: s_axis_tdata\[31\] moved up by 3.78 um"
+
 # Cut a scan chain at one flop's scan input
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
