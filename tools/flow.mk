@@ -100,17 +100,6 @@ $(LAYOUT_BUILD)/6_final.def: $(RESULTS)/6_final.odb
 $(LAYOUT_BUILD)/6_final.gds: $(RESULTS)/6_final.gds
 	cp $< $@
 
-# Picture of the routed layout for the documents
-LAYOUT_IMAGE := $(PROJECT_ROOT)/doc/layout.png
-
-$(LAYOUT_IMAGE): $(LAYOUT_BUILD)/eco/6_final.def $(PROJECT_ROOT)/flow/layout_image.py
-	klayout -zz -r $(PROJECT_ROOT)/flow/layout_image.py -rd input=$(LAYOUT_BUILD)/eco/6_final.gds -rd output=$@ \
-	  -rd width=800
-	@test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; rm -f $@; false)
-
-.PHONY: layout_image
-layout_image: $(LAYOUT_IMAGE)
-
 # Clock figures of the routed layout with its extracted wires
 CLOCK_LIBERTY_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
@@ -187,10 +176,13 @@ PLACED_DB := $(RESULTS)/3_place.odb
 CHECK_DIR := $(LAYOUT_BUILD)/checks
 
 # Floorplan and scan targets
+# The pins' fixed positions, which the chip's slot expects
+PIN_TABLE := $(PROJECT_ROOT)/tests/floorplan/pin_positions.tsv
+
 .PHONY: check_floorplan
 check_floorplan: $(PLACED_DB)
 	@mkdir -p $(CHECK_DIR)
-	CHECK_PLACED=$(PLACED_DB) CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	CHECK_PLACED=$(PLACED_DB) CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk CHECK_PIN_TABLE=$(PIN_TABLE) \
 	  $(LAYPNR) -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|Check)|passed, .* failed|Error" $(CHECK_DIR)/floorplan.log; exit $$status
 
@@ -202,13 +194,14 @@ check_floorplan_faults: $(PLACED_DB)
 	  $(LAYPNR) -exit $(PROJECT_ROOT)/tests/floorplan/break_floorplan.tcl > $(CHECK_DIR)/faults.log 2>&1 \
 	  || (tail -20 $(CHECK_DIR)/faults.log; false)
 	grep "^Faults:" $(CHECK_DIR)/faults.log
-	if CHECK_PLACED=$(CHECK_DIR)/faulty_place.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	if CHECK_PLACED=$(CHECK_DIR)/faulty_place.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/config.mk CHECK_PIN_TABLE=$(PIN_TABLE) \
 	  $(LAYPNR) -exit $(PROJECT_ROOT)/scripts/check_floorplan.tcl > $(CHECK_DIR)/faulty_floorplan.log 2>&1; then \
 	  echo "The floorplan check passed a layout with planted faults"; exit 1; fi
 	grep -E "^FAIL|passed, .* failed" $(CHECK_DIR)/faulty_floorplan.log
 	grep -q "^FAIL: [1-9][0-9]* cells in the notch" $(CHECK_DIR)/faulty_floorplan.log
 	grep -q "^FAIL: check .* wanted MX" $(CHECK_DIR)/faulty_floorplan.log
 	grep -q "^FAIL: pins off their edge: clk" $(CHECK_DIR)/faulty_floorplan.log
+	grep -q "^FAIL: pins away from their fixed position: 2, .*s_axis_tdata\\[31\\] at" $(CHECK_DIR)/faulty_floorplan.log
 	grep -q "^FAIL: chain [0-7]: .*0 successors" $(CHECK_DIR)/faulty_floorplan.log
 	@echo "The floorplan check failed on every planted fault"
 
