@@ -53,22 +53,30 @@ $(CHECK_DIR)/scan_route.v: $(ROUTED_DB)
 
 .PHONY: scan_shift_place scan_shift_route
 scan_shift_place: $(CHECK_DIR)/scan_place.v $(SCAN_REPORT)
-	$(PROJECT_ROOT)/scripts/scan_shift.sh $< $(SCAN_REPORT) $(CHECK_DIR)/scan_shift_place
+	THREADS=$(THREADS) $(PROJECT_ROOT)/tools/scan_shift.sh $< $(SCAN_REPORT) $(CHECK_DIR)/scan_shift_place
 
 scan_shift_route: $(CHECK_DIR)/scan_route.v $(SCAN_REPORT)
-	$(PROJECT_ROOT)/scripts/scan_shift.sh $< $(SCAN_REPORT) $(CHECK_DIR)/scan_shift_route
+	THREADS=$(THREADS) $(PROJECT_ROOT)/tools/scan_shift.sh $< $(SCAN_REPORT) $(CHECK_DIR)/scan_shift_route
 
 # Four-state reset simulation of the RTL
 .PHONY: four_state
 four_state:
-	FOUR_STATE_SIMULATE=$(PROJECT_ROOT)/tools/four_state_sim.sh \
+	THREADS=$(THREADS) FOUR_STATE_SIMULATE=$(PROJECT_ROOT)/tools/simulate.sh \
 	  $(PROJECT_ROOT)/scripts/four_state.sh $(LAYOUT_BUILD)/four_state
+
+# Unit testbenches of the datapath and the Viterbi core
+.PHONY: unit_tests
+unit_tests:
+	THREADS=$(THREADS) UNIT_SIMULATE=$(PROJECT_ROOT)/tools/simulate.sh \
+	  $(PROJECT_ROOT)/tests/unit/datapath/run.sh $(LAYOUT_BUILD)/unit/datapath
+	THREADS=$(THREADS) UNIT_SIMULATE=$(PROJECT_ROOT)/tools/simulate.sh \
+	  $(PROJECT_ROOT)/tests/unit/viterbi/run.sh $(LAYOUT_BUILD)/unit/viterbi
 
 # Each check on inputs built to fail it, beside one built to pass
 .PHONY: check_failures
 check_failures:
 	OPENROAD_EXE=$(LAYPNR) $(PROJECT_ROOT)/tests/scripts/test_stage_balance.sh $(LAYOUT_BUILD)/failures/stage_balance
 	OPENROAD_EXE=$(LAYPNR) $(PROJECT_ROOT)/tests/scripts/test_register_fanout.sh $(LAYOUT_BUILD)/failures/register_fanout
-	$(PROJECT_ROOT)/tests/scripts/test_scan_shift.sh $(LAYOUT_BUILD)/failures/scan_shift
-	FOUR_STATE_SIMULATE=$(PROJECT_ROOT)/tools/four_state_sim.sh \
+	THREADS=$(THREADS) $(PROJECT_ROOT)/tests/scripts/test_scan_shift.sh $(LAYOUT_BUILD)/failures/scan_shift
+	THREADS=$(THREADS) FOUR_STATE_SIMULATE=$(PROJECT_ROOT)/tools/simulate.sh \
 	  $(PROJECT_ROOT)/tests/scripts/test_four_state.sh $(LAYOUT_BUILD)/failures/four_state
