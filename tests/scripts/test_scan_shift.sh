@@ -9,7 +9,7 @@ misses=0
 # Run the check on one small netlist and compare the outcome with the expected one
 run_case() {
     local name=$1 expected=$2 message=$3 report=${4:-$work/$1/scan_chains.txt}
-    "$project/scripts/scan_shift.sh" "$work/$name/nav_decoder.v" "$report" "$work/$name/run" > "$work/$name.log" 2>&1
+    "$project/tools/scan_shift.sh" "$work/$name/nav_decoder.v" "$report" "$work/$name/run" > "$work/$name.log" 2>&1
     local status=$?
     local outcome=pass
     [ $status -eq 0 ] || outcome=fail

@@ -1,20 +1,26 @@
 #!/usr/bin/env bash
-# Datapath unit bench: cases, build, and runs with back-pressure, busy ports and clk resets
+# Datapath unit bench: cases, file list, and runs with back-pressure, busy ports and clk resets
 set -euo pipefail
 
+if [ -z "${UNIT_SIMULATE:-}" ]; then
+    echo "usage: UNIT_SIMULATE=COMMAND run.sh [WORK_DIR]"
+    echo "COMMAND runs a four-state simulation: COMMAND FILE_LIST TOP [PLUSARG...] (make unit_tests sets it)"
+    exit 2
+fi
 repository=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$repository/build/datapath_unit}
 seed=${SEED:-1}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 echo "== cases, seed $seed"
 python3 "$repository/tests/unit/datapath/make_cases.py" --seed "$seed" "$build/cases"
 
-echo "== build"
-verilator --binary --timing -j 8 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-    --x-assign unique --x-initial unique \
-    --top-module datapath_unit_tb --Mdir "$build/obj" -o datapath_unit_tb \
+# List the RTL, the kit's SRAM model in its functional form and the bench
+echo "== file list"
+file_list=$build/datapath_unit.f
+echo "+define+FUNCTIONAL" > "$file_list"
+for file in \
     "$repository/rtl/nav_decoder_pkg.sv" \
     "$repository/rtl/sram_2p_512x16.sv" \
     "$repository/rtl/crc24q.sv" \
@@ -24,8 +30,10 @@ verilator --binary --timing -j 8 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wn
     "$repository/rtl/output_stream.sv" \
     "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-    "$repository/tests/unit/datapath/datapath_unit_tb.sv" > "$build/build.log" 2>&1 \
-    || { echo "build failed, see $build/build.log"; exit 1; }
+    "$repository/tests/unit/datapath/datapath_unit_tb.sv"; do
+    [ -r "$file" ] || { echo "$file cannot be read"; exit 1; }
+    echo "$file" >> "$file_list"
+done
 
 # Runs: plain, no stalls at all, heavy stalls, settings changes at every idle cycle, and clk resets
 runs=(
@@ -42,12 +50,13 @@ index=0
 for arguments in "${runs[@]}"; do
     index=$((index + 1))
     echo "== run $index: $arguments"
+    run_status=0
     # shellcheck disable=SC2086
-    "$build/obj/datapath_unit_tb" +cases="$build/cases" $arguments +verilator+rand+reset+2 +verilator+seed+"$index" \
-        > "$build/run$index.log" 2>&1 || true
-    grep -E "^(part|clk reset|ERROR|PASS|FAIL)" "$build/run$index.log" | head -20
-    if ! grep -q "^PASS" "$build/run$index.log"; then
-        echo "run $index failed, see $build/run$index.log"
+    $UNIT_SIMULATE "$file_list" datapath_unit_tb +cases="$build/cases" $arguments \
+        > "$build/run$index.log" 2>&1 || run_status=$?
+    grep -E "^(part|clk reset|ERROR|PASS|FAIL)" "$build/run$index.log" | head -20 || true
+    if [ $run_status -ne 0 ] || ! grep -q "^PASS" "$build/run$index.log"; then
+        echo "run $index failed with status $run_status, see $build/run$index.log"
         status=1
     fi
 done

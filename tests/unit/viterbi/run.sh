@@ -1,18 +1,23 @@
 #!/usr/bin/env bash
-# Viterbi core unit bench: build and run for 32 and 16 ACS units
+# Viterbi core unit bench: cases and runs for 32 and 16 ACS units
 set -euo pipefail
 
+if [ -z "${UNIT_SIMULATE:-}" ]; then
+    echo "usage: UNIT_SIMULATE=COMMAND run.sh [WORK_DIR]"
+    echo "COMMAND runs a four-state simulation: COMMAND FILE_LIST TOP [PLUSARG...] (make unit_tests sets it)"
+    exit 2
+fi
 repository=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$repository/build/viterbi_unit}
 seed=${SEED:-1}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
 status=0
 for units in 32 16; do
     work=$build/acs$units
     mkdir -p "$work"
-    echo "== $units ACS units: package, cases, build"
+    echo "== $units ACS units: package, cases, file list"
 
     # Set the ACS count in a copy of the package
     sed "s/localparam int ACS_UNITS = [0-9]*;/localparam int ACS_UNITS = $units;/" \
@@ -21,9 +26,10 @@ for units in 32 16; do
 
     python3 "$repository/tests/unit/viterbi/make_cases.py" --acs-units "$units" --seed "$seed" "$work/cases.txt"
 
-    verilator --binary --timing -j 8 --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-        --x-assign unique --x-initial unique \
-        --top-module viterbi_unit_tb --Mdir "$work/obj" -o viterbi_unit_tb \
+    # List the RTL, the kit's models of the clock gate cell and the SRAMs, and the bench
+    file_list=$work/viterbi_unit.f
+    echo "+define+FUNCTIONAL" > "$file_list"
+    for file in \
         "$work/nav_decoder_pkg.sv" \
         "$repository/rtl/acs_unit.sv" \
         "$repository/rtl/branch_metric.sv" \
@@ -34,18 +40,21 @@ for units in 32 16; do
         "$repository/rtl/sram_1p_512x64.sv" \
         "$repository/rtl/sram_2p_512x16.sv" \
         "$repository/rtl/clock_gate.sv" \
-        "$repository/tests/scripts/scan_cell_models.sv" \
-        "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-        "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
-        "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-        "$repository/tests/unit/viterbi/viterbi_unit_tb.sv" > "$work/build.log" 2>&1 \
-        || { echo "build failed, see $work/build.log"; exit 1; }
+        "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+        "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+        "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
+        "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+        "$repository/tests/unit/viterbi/viterbi_unit_tb.sv"; do
+        [ -r "$file" ] || { echo "$file cannot be read"; exit 1; }
+        echo "$file" >> "$file_list"
+    done
 
     echo "== $units ACS units: run"
-    if ! "$work/obj/viterbi_unit_tb" +cases="$work/cases.txt" +verilator+rand+reset+2 +verilator+seed+"$seed" \
-        | tee "$work/run.log"; then
+    if ! $UNIT_SIMULATE "$file_list" viterbi_unit_tb +cases="$work/cases.txt" 2>&1 | tee "$work/run.log"; then
         status=1
     fi
+    grep -q "^viterbi unit bench, $units ACS units: [0-9]* passed, 0 failed$" "$work/run.log" || status=1
 done
 exit $status
