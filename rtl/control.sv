@@ -29,6 +29,7 @@ module control (
     output logic [10:0] cfg_code_b_steps,
     output logic [8:0]  cfg_message_base_a,
     output logic [8:0]  cfg_message_base_b,
+    output logic        cfg_applied,
     output logic        config_hold,
     input  logic        frame_idle,
 
@@ -185,6 +186,9 @@ module control (
         cfg_enable, cfg_max_iterations, cfg_offset, cfg_code_a_base, cfg_code_a_steps,
         cfg_code_b_base, cfg_code_b_steps, cfg_message_base_a, cfg_message_base_b
     } = settings_copy;
+
+    // Mark the cycle in which a copy is taken
+    assign cfg_applied = copy_waiting & frame_idle;
 
     // Hold frame starts while a copy waits and while a code access runs
     assign config_hold = copy_waiting | code_access_busy;

@@ -11,6 +11,7 @@ module edge_fetch
     input  logic [10:0]      code_a_steps,
     input  logic [9:0]       code_b_base,
     input  logic [10:0]      code_b_steps,
+    input  logic             settings_applied,
 
     // Decoder control
     input  logic             prepare,
@@ -66,6 +67,10 @@ module edge_fetch
     localparam logic [1:0] TO_PORT = 2'd3;
 
     fetch_state_t state;
+
+    // Pre-scan results kept across frames
+    logic        schedule_known;
+    logic        schedule_write;
 
     // Word generator
     logic        generator_code;
@@ -243,7 +248,7 @@ module edge_fetch
             generator_at_last <= 1'b0;
             side_index <= '0;
         end else if (prepare) begin
-            state <= FETCH_SCAN_A;
+            state <= schedule_known ? FETCH_STREAM : FETCH_SCAN_A;
             generator_code <= 1'b0;
             generator_word <= '0;
             generator_entry <= '0;
@@ -299,6 +304,20 @@ module edge_fetch
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // Keep the row counts, code B's first words and its resume point until the schedule changes
+    // Code writes and settings copies are taken only between frames, so they never meet a pre-scan.
+    assign schedule_write = code0_write & issue;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            schedule_known <= 1'b0;
+        end else if (settings_applied || schedule_write) begin
+            schedule_known <= 1'b0;
+        end else if (state == FETCH_SIDE && side_index == 2'd2) begin
+            schedule_known <= 1'b1;
         end
     end
 
@@ -366,7 +385,7 @@ module edge_fetch
         if (!rst_n) begin
             row_count_a <= '0;
             row_count_b <= '0;
-        end else if (prepare) begin
+        end else if (prepare && !schedule_known) begin
             row_count_a <= '0;
             row_count_b <= '0;
         end else if (arrival && tag_target[1] == TO_SCAN) begin
@@ -512,6 +531,10 @@ module edge_fetch
 
     // The queue never overflows
     queue_limit: assert property (@(posedge clk) queue_count <= 3'd4);
+
+    // The schedule changes only while the fetch is idle
+    schedule_steady: assert property (@(posedge clk) disable iff (!rst_n)
+        (settings_applied || schedule_write) |-> (state == FETCH_IDLE));
 `endif
 
 endmodule

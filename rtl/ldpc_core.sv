@@ -16,6 +16,7 @@ module ldpc_core
     input  logic [10:0]      cfg_code_b_steps,
     input  logic [8:0]       cfg_message_base_a,
     input  logic [8:0]       cfg_message_base_b,
+    input  logic             cfg_applied,
 
     // Frame control
     input  logic             ldpc_start,
@@ -167,6 +168,7 @@ module ldpc_core
         .code_a_steps     (cfg_code_a_steps),
         .code_b_base      (cfg_code_b_base),
         .code_b_steps     (cfg_code_b_steps),
+        .settings_applied (cfg_applied),
         .prepare          (state == CORE_IDLE && ldpc_start),
         .decoder_idle     (state == CORE_IDLE),
         .ready            (fetch_ready),

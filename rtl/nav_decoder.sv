@@ -58,6 +58,7 @@ module nav_decoder
     logic [10:0] cfg_code_b_steps;
     logic [8:0]  cfg_message_base_a;
     logic [8:0]  cfg_message_base_b;
+    logic        cfg_applied;
     logic        config_hold;
     logic        frame_idle;
 
@@ -208,6 +209,7 @@ module nav_decoder
         .cfg_code_b_steps   (cfg_code_b_steps),
         .cfg_message_base_a (cfg_message_base_a),
         .cfg_message_base_b (cfg_message_base_b),
+        .cfg_applied        (cfg_applied),
         .config_hold        (config_hold),
         .frame_idle         (frame_idle),
         .code_request       (code_request),
@@ -337,6 +339,7 @@ module nav_decoder
         .cfg_code_b_steps      (cfg_code_b_steps),
         .cfg_message_base_a    (cfg_message_base_a),
         .cfg_message_base_b    (cfg_message_base_b),
+        .cfg_applied           (cfg_applied),
         .ldpc_start            (ldpc_start),
         .ldpc_half             (ldpc_half),
         .ldpc_done             (ldpc_done),
