@@ -381,11 +381,13 @@ module edge_fetch
         end
     end
 
+    // Clear the counts while the fetch is idle with no kept schedule, so that the frame
+    // start does not reach these registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_count_a <= '0;
             row_count_b <= '0;
-        end else if (prepare && !schedule_known) begin
+        end else if (state == FETCH_IDLE && !schedule_known) begin
             row_count_a <= '0;
             row_count_b <= '0;
         end else if (arrival && tag_target[1] == TO_SCAN) begin
