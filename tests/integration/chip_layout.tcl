@@ -239,7 +239,7 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 -verbose
 repair_antennas sg13g2_antennanp
 check_placement
 progress "globally routed"
@@ -251,4 +251,5 @@ progress "routed"
 check_antennas -report_file $output/chip_antennas.rpt
 write_db $output/chip_route.odb
 write_def $output/chip_route.def
+report_design_area
 progress "wrote $output/chip_route.odb"
