@@ -12,3 +12,4 @@ r10_signoff_full,2026-12-20,088efa0 (rtl/ working copy of 00:42),sign-off,+0.478
 r11_signoff_rebuilt,2026-12-20,8eef6ef,sign-off (invalid: layout rebuilt during the run),+1.195,0.000,-0.031,,,
 r12_release,2026-12-20,cedf85f,sign-off,+0.864,0.000,+0.016,1539,0,1718630
 r13_make_signoff,2026-12-20,f06605a,sign-off,+0.864,0.000,+0.016,1539,0,1718630
+r17_integration_trial,2026-12-20,8cab52a,chip route (integration trial),+4.349,0.000,+0.089,3,0,4238750
