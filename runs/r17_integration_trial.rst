@@ -42,11 +42,13 @@ Layout
 
 The router left no DRC marker, and no chip wire or grid shape enters the L except on
 a block pin of its own net. The design area that the routed session reports,
-4,238,750 um2, counts the block's bounding box and 11,670 um2 of chip cells. Global placement put 19 cells into the notch's channel,
-and the detailed placer moved all of them out, by up to 904 um, so it counts the
-block's whole bounding box as taken. The notch therefore carries the symbol
-stream's wires but no chip cell. Run in OpenROAD itself, the same script keeps the
-cells in the notch, and its placement check then fails on the block's padding.
+4,238,750 um2, counts the block's bounding box and 11,670 um2 of chip cells.
+
+Global placement put 19 cells into the notch, and the detailed placer moved all of
+them out, by up to 904 um, so it counts the block's whole bounding box as taken. The
+notch therefore carries the symbol stream's wires but no chip cell. Run in OpenROAD
+itself, the same script keeps the cells in the notch, and its placement check then
+fails on the block's padding.
 
 108 of the 109 block inputs carry a gate area and all 77 outputs a diffusion area.
 The checker names the block's input pin as the gate of a net that reaches no other
@@ -59,8 +61,8 @@ Port timing
 
 The table gives the worst slack at each interface's pins in the chip, the worst port
 slack of the same interface in the block's sign-off, and the least change between
-the two at one pin. A positive change is the share of a budget that the chip side
-did not use. The chip's clock trees match the block's insertion delay closely. At
+the two at one pin. A positive change is roughly the share of a budget that the chip
+side did not use, less what the derates on the chip's clock trees cost. The chip's clock trees match the block's insertion delay closely. At
 the slow corner the clk registers see their clock 0.165 ns before the block's mean
 register arrival and the hclk registers 0.006 ns after it, and at the fast corner
 0.069 ns and 0.046 ns before it. The tree builder reached that with up to 39 buffer
@@ -210,13 +212,16 @@ Mismatches
 Checks seen to fail
 -------------------
 
-Each check of the trial was run once on a bad input. A copy of the views with the
+The trial's checks were each run once on a bad input. A copy of the views with the
 LEF's metal obstructions and antenna figures removed, and with 10 ns added to the
 slow model's setup of ``s_axis_tdata[0]``, gave 969 wire shapes inside the L, no
 antenna gate at ``haddr[0]`` and a setup slack of -3.853 ns at ``s_axis_tdata[0]``.
 A copy of the routed chip with ``launch_haddr_0`` moved into the L, ``hsel``
-disconnected and the block mirrored failed the placement, connection, keep-out and
-obstruction checks. The strap and feed checks fail on the real input, as shown above.
+disconnected and the block mirrored failed the placement, connection, keep-out,
+obstruction, crossing and antenna checks. A sign-off folder without timing facts
+failed the timing session. The strap and feed checks fail on the real input, as
+shown above. The checks that only confirm what was read (the block's master, the L
+outline and the feed list) were not run on a bad input.
 
 Not checked
 -----------
