@@ -134,12 +134,25 @@ result [expr {[llength $in_outline] == 0}] \
 # A wire may enter the L only on a pin shape of the block's own on that layer, where it meets the pin.
 set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 proc pin_covers {layer net_pins area} {
-  foreach pin [dict get [dict merge [dict create $layer {}] $::pin_shapes] $layer] {
+  if {![dict exists $::pin_shapes $layer]} {
+    return 0
+  }
+  foreach pin [dict get $::pin_shapes $layer] {
     if {[lindex $pin 0] in $net_pins && [inside $area [lrange $pin 1 4] 0.005]} {
       return 1
     }
   }
   return 0
+}
+proc shape_layers {shape} {
+  if {![$shape isVia]} {
+    return [list [[$shape getTechLayer] getName]]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 set intrusions {}
 set signal_shapes 0
@@ -160,29 +173,16 @@ foreach net [$block getNets] {
       while {[$path_iterator getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
         incr signal_shapes
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
-            lappend pieces $layer [box $shape]
-          }
-        } else {
-          lappend pieces [[$shape getTechLayer] getName] [box $shape]
+        foreach layer [shape_layers $shape] {
+          lappend pieces $layer [box $shape]
         }
       }
     }
   }
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if {[$shape isVia]} {
-        set via [$shape getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$shape getTechVia]
-        }
-        foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
-          lappend pieces $layer [box $shape]
-        }
-      } else {
-        lappend pieces [[$shape getTechLayer] getName] [box $shape]
+      foreach layer [shape_layers $shape] {
+        lappend pieces $layer [box $shape]
       }
     }
   }
