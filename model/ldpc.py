@@ -21,6 +21,11 @@ MESSAGE_WRITE_DELAY = 5
 ITERATION_GAP = 2
 MAX_ITERATIONS = 50
 
+# Frame start: code B's first words are read again after the pre-scan, and code A's
+# first position begins 10 cycles after the start when no pre-scan runs
+SIDE_WORDS = 3
+START_CYCLES = 10
+
 # Message memory
 MESSAGE_WORDS = 448
 MESSAGE_MEMORY_WORDS = 512
@@ -384,6 +389,22 @@ def decode_cycles(schedule, iterations_a, iterations_b):
         first, later = cycles[name]
         total += first + later * (iterations - 1)
     return total + ITERATION_GAP * (iterations_a + iterations_b - 1)
+
+
+def stream_words(steps):
+    """Stream words of one iteration of a code; a code of 0 or 1 steps still takes one word."""
+    return max(1, -(-LANES * steps // ENTRIES_PER_WORD))
+
+
+def prescan_cycles(schedule):
+    """Cycles of the pre-scan: every word of code A, every word of code B, then code B's first words."""
+    registers = schedule.registers
+    return stream_words(registers.code_a_steps) + stream_words(registers.code_b_steps) + SIDE_WORDS
+
+
+def start_cycles(schedule, prescan):
+    """Cycles from the cycle in which the frame controller starts the decoder to code A's first position."""
+    return START_CYCLES + (prescan_cycles(schedule) if prescan else 0)
 
 
 def edges_per_cycle(schedule, iteration_pairs):

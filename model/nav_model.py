@@ -1,5 +1,6 @@
 # Frame-level model of nav_decoder
 
+import dataclasses
 from dataclasses import dataclass, field
 
 import crc24q
@@ -191,8 +192,15 @@ class Settings:
 
 @dataclass
 class SettingsChange:
-    """A new settings copy taken by the clk domain between frames."""
+    """A new settings copy taken by the clk domain between frames, the one sent again after hresetn included."""
     settings: Settings
+
+
+@dataclass
+class CodeWrite:
+    """A write of one stream word through the code port, made while the decoder is disabled and idle."""
+    address: int
+    word: int
 
 
 # Decoded stream frame
@@ -216,6 +224,8 @@ class OutputFrame:
     start_state: int = None
     end_state: int = None
     crc_register: int = None
+    prescan: bool = False
+    start_cycles: int = 0
     llrs: list = None
     posteriors: list = None
     index: int = 0
@@ -328,7 +338,8 @@ class NavModel:
     # Reset and settings
 
     def reset_clk(self):
-        """Apply a clk-domain reset between frames: intake, valid flops and counters clear."""
+        """Apply a clk-domain reset between frames: intake, valid flops, counters and the kept pre-scan clear."""
+        self.schedule_known = False
         self.valid = [False] * CHANNELS
         self.frames_done = 0
         self.frames_dropped = 0
@@ -337,7 +348,17 @@ class NavModel:
         self._discarding = False
 
     def set_settings(self, settings):
+        """Apply a settings copy; any copy drops the kept pre-scan, whatever fields it changes."""
         self.settings = settings
+        self.schedule_known = False
+
+    def write_code(self, address, word):
+        """Write one stream word through the code port; the kept pre-scan is dropped."""
+        words = [int(value) for value in self.settings.code_words]
+        words += [0] * (ldpc.STREAM_WORDS - len(words))
+        words[address % ldpc.STREAM_WORDS] = word & ((1 << 64) - 1)
+        self.settings = dataclasses.replace(self.settings, code_words=words)
+        self.schedule_known = False
 
     # Registers
 
@@ -356,7 +377,7 @@ class NavModel:
     # Stream input
 
     def run(self, items, events=None):
-        """Process frames, beats, ClockReset and SettingsChange items in order; return the output frames.
+        """Process frames, beats, ClockReset, SettingsChange and CodeWrite items in order; return the output frames.
 
         events optionally maps an item's position in items to an event, or a list of events, applied before it.
         """
@@ -371,6 +392,8 @@ class NavModel:
                 self.set_settings(item.settings)
             elif isinstance(item, Settings):
                 self.set_settings(item)
+            elif isinstance(item, CodeWrite):
+                self.write_code(item.address, item.word)
             elif isinstance(item, InputFrame):
                 produced += self.push_frame(item)
             elif isinstance(item, Beat):
@@ -472,6 +495,11 @@ class NavModel:
         return output
 
     def _decode_l1c(self, output, llrs):
+        # Pre-scan only the first L1C frame after a reset, a code write or a settings copy
+        output.prescan = not self.schedule_known
+        output.start_cycles = ldpc.start_cycles(self.settings.schedule(), output.prescan)
+        self.schedule_known = True
+
         outcome = decode_ldpc(llrs, self.settings)
         posteriors = outcome.posteriors
         bits = [hard_decision(posteriors[i]) for i in L1C_SUBFRAME2]

@@ -1,6 +1,7 @@
 # Frame model self-test
 
 import copy
+import dataclasses
 import os
 import sys
 import time
@@ -9,9 +10,12 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import crc24q
 import frames
+import ldpc
 import nav_model
 import viterbi
-from nav_model import ClockReset, NavModel
+from nav_model import ClockReset, CodeWrite, NavModel, SettingsChange
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 
 failures = []
 started = time.time()
@@ -409,6 +413,67 @@ def test_frame_errors(settings):
           and NavModel(settings).run([plain])[0].words == NavModel(settings).run([noisy])[0].words)
 
 
+# Schedule pre-scan
+
+def prescan_pattern(outputs):
+    """The pre-scan flag of each decoded L1C frame, as a string of 1 and 0."""
+    return "".join(str(int(output.prescan)) for output in outputs
+                   if output.signal_type == 0 and not output.frame_error)
+
+
+def test_prescan(settings):
+    section("Schedule pre-scan")
+    rng = frames.make_rng(81)
+    l1c = [frames.l1c_frame(channel, rng) for channel in range(3)]
+    viterbi_frame = frames.terminated_frame(4, 4, rng)
+    short_l1c = frames.short_frame(5, 0, 40, rng)
+    clean = settings.schedule()
+    stall = nav_model.Settings.from_files(os.path.join(ROOT, "tests", "cases", "stall_code_stream.hex"),
+                                          os.path.join(ROOT, "tests", "cases", "stall_code_config.hex"))
+
+    # Work out the pre-scan length of both test schedules
+    words_a = ldpc.stream_words(clean.registers.code_a_steps)
+    words_b = ldpc.stream_words(clean.registers.code_b_steps)
+    check(f"code A takes {words_a} words, which ends where code B begins", words_a == clean.registers.code_b_base)
+    check(f"pre-scan of the test codes: {words_a} + {words_b} + 3 = {ldpc.prescan_cycles(clean)} cycles",
+          ldpc.prescan_cycles(clean) == 914)
+    check(f"pre-scan of the stall schedule: {ldpc.prescan_cycles(stall.schedule())} cycles",
+          ldpc.prescan_cycles(stall.schedule()) == 901)
+    check("codes of 0, 1, 2 and 5 steps take 1, 1, 2 and 4 words",
+          [ldpc.stream_words(steps) for steps in (0, 1, 2, 5)] == [1, 1, 2, 4])
+
+    # Pre-scan once after a code load
+    model = NavModel(settings)
+    outputs = model.run([short_l1c, viterbi_frame, l1c[0], viterbi_frame, l1c[1], l1c[2]])
+    check("after a code load only the first decoded L1C frame carries the pre-scan",
+          prescan_pattern(outputs) == "100", prescan_pattern(outputs))
+    starts = [output.start_cycles for output in outputs if output.signal_type == 0 and not output.frame_error]
+    check("code A's first position starts 924 cycles after the start, then 10", starts == [924, 10, 10], str(starts))
+    fresh = NavModel(settings).run([l1c[1]])[0]
+    check("a frame decoded without the pre-scan gives the same words as with it",
+          fresh.prescan and fresh.words == outputs[4].words)
+
+    # Pre-scan again after a code write, even of an unused word
+    outputs = model.run([CodeWrite(1023, 0x123456789ABCDEF), l1c[0], l1c[1]])
+    check("after a code write the next L1C frame carries the pre-scan", prescan_pattern(outputs) == "10",
+          prescan_pattern(outputs))
+
+    # Pre-scan again after a settings copy
+    outputs = model.run([SettingsChange(stall), l1c[0], l1c[1]])
+    check("after a copy that changes the code settings the pre-scan returns, 911 cycles to the first position",
+          prescan_pattern(outputs) == "10" and outputs[0].start_cycles == 911, prescan_pattern(outputs))
+    check("the stall schedule decodes the same bits", outputs[0].bits == l1c[0].message)
+    same_codes = dataclasses.replace(stall, ldpc_config=0x131)
+    outputs = model.run([SettingsChange(same_codes), l1c[2], l1c[0]])
+    check("a copy that leaves the code settings alone also brings the pre-scan back",
+          prescan_pattern(outputs) == "10", prescan_pattern(outputs))
+
+    # Pre-scan again after a clk reset, and not for a dropped L1C frame
+    outputs = model.run([ClockReset(), short_l1c, l1c[1], l1c[2]])
+    check("after a clk reset the first decoded L1C frame carries the pre-scan, not the dropped one",
+          prescan_pattern(outputs) == "10" and outputs[0].frame_error, prescan_pattern(outputs))
+
+
 def main():
     test_crc()
     test_deinterleavers()
@@ -420,6 +485,7 @@ def main():
     test_stale_state(settings)
     test_inav(settings)
     test_frame_errors(settings)
+    test_prescan(settings)
     section("Done")
     if failures:
         print(f"{len(failures)} checks failed:")
