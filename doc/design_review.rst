@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it. E
 row gives the failing case, its severity, the fix now in the specification, and the
 test or run that must show that the fix holds. Rows R1 to R11 come from the first
 review of the plan, rows S1 to S6 from a second review of the plan and the
-requirements, and S7 from a failing bench run that changed the reset plan. A run named here is a run of the top-level testbench
-(``tb/nav_decoder_tb.sv``) unless it says otherwise.
+requirements, S7 from a failing bench run that changed the reset plan, and S8 from
+the throughput figures of the release run. A run named here is a run of the
+top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,13 @@ requirements, and S7 from a failing bench run that changed the reset plan. A run
        on an ``hclk`` edge, and the constraints time it with recovery and removal.
      - Run ``hclk_reset``: a write in the first cycle after each ``hresetn`` reads
        back.
+   * - S8
+     - moderate
+     - Every L1C frame read both schedules again before decoding, only to count each
+       lane's rows and keep code B's first words. With the test codes that took 914
+       cycles, about a fifth of the workload's mean L1C decode, and the throughput
+       figure left it out.
+     - The row counts and code B's first words are kept until a clk-domain reset, a
+       code write or a settings copy, so only the first L1C frame after one of them
+       is pre-scanned.
+     - The ``prescan`` run of the testbench; the model's pre-scan self-test.

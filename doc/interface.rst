@@ -267,6 +267,19 @@ been applied. The copies that the hclk side sends again after a reset do not set
 After CTRL.ENABLE is cleared, a code access can still get ERROR until
 CONFIG_PENDING reads 0, because the clk domain's copy may still have ENABLE set.
 
+The first L1C frame that the decoder takes after a code load carries the schedule
+pre-scan of the specification (section Schedule pre-scan), which reads both codes'
+schedules before decoding starts. Later L1C frames skip it. The pre-scan comes back
+for the first L1C frame after any of these:
+
+- a CODE_DATA_HIGH write that the clk domain carries out
+- a settings copy taken by the clk domain, after a write of any setting (CTRL
+  included, even with an unchanged value) or after ``hresetn``
+- ``rst_n``
+
+A pre-scanned frame leaves the decoder later by the length of the pre-scan, and its
+status word reports the same decode cycle count as it would without the pre-scan.
+
 .. list-table:: Wait states
    :header-rows: 1
 

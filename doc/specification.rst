@@ -246,14 +246,10 @@ lane's value.
 An iteration ends with the position of its last write, or of its last step if that
 comes later.
 
-Before code A's first position, the decoder reads both codes' schedules once, a
-stream word a cycle (about 920 cycles for the test codes), to count each lane's rows,
-because a lane with an odd row count writes its last one-row pair word early. This
-pre-scan runs for every L1C frame and lies outside the decode cycle count. A lane
-keeps up to three row results at once: degrees 17, 2 and 2 with latencies 6, 9 and 9
-leave three rows waiting for write-back. The next iteration, or the
-first of code B, reads its first step two cycles after that position's last cycle,
-which leaves two idle cycles for the stop decision. The frame's decode cycle count,
+A lane keeps up to three row results at once: degrees 17, 2 and 2 with latencies 6,
+9 and 9 leave three rows waiting for write-back. The next iteration, or the first of
+code B, reads its first step two cycles after that position's last cycle, which
+leaves two idle cycles for the stop decision. The frame's decode cycle count,
 reported in its status word, runs from the first cycle of code A's first position
 to the last cycle of code B's last position, inclusive. The throughput figure is
 
@@ -262,6 +258,43 @@ to the last cycle of code B's last position, inclusive. The throughput figure is
 
 over the L1C frames of a run, where edges counts the non-idle entries of a code's
 schedule.
+
+Schedule pre-scan
+~~~~~~~~~~~~~~~~~
+
+A lane with an odd row count writes its last one-row pair word early, so the decoder
+must know each lane's row count before code A's first position. It learns them in a
+pre-scan, which reads every stream word of code A and then every word of code B, one
+word a cycle, and counts each lane's rows. It then reads code B's first three words
+again and keeps them, so that code B's first iteration can start without waiting for
+the memories. A code of s steps takes max(1, ceil(4 s / 5)) stream words, and the
+pre-scan lasts
+
+    prescan = words(A) + words(B) + 3 cycles
+
+which is 621 + 290 + 3 = 914 cycles for the test codes and 901 for the stall schedule.
+
+The decoder keeps the row counts and code B's first words from one pre-scan to the
+next, and pre-scans only the first L1C frame that it decodes after any of these
+events:
+
+- a reset of the clk domain (``rst_n``)
+- a write to a code memory (a CODE_DATA_HIGH write that the clk domain carries out)
+- a settings copy taken by the clk domain, whatever fields it changes, including the
+  copies that the hclk side sends again after either reset
+
+Every later L1C frame skips the pre-scan. Code A's first position starts 10 cycles
+after the cycle in which the frame controller starts the LDPC decoder, or 10 +
+prescan cycles after it when the frame is pre-scanned. The decode cycle count leaves
+the pre-scan out, so a pre-scanned frame reports the same count as any other, but it
+leaves the decoder prescan cycles later. A dropped L1C frame is not decoded, so it neither runs
+nor ends the need for a pre-scan, and Viterbi frames leave the kept counts alone.
+
+Any settings copy clears the kept counts, rather than only one that changes
+CODE_A_BASE, CODE_A_STEPS, CODE_B_BASE or CODE_B_STEPS. Copies are rare once the
+decoder runs, and this rule needs no copy of the code fields and no comparator. Code
+writes and copies are taken only while no frame is in the decoder, so they never
+meet a pre-scan in progress.
 
 Schedule generator
 ~~~~~~~~~~~~~~~~~~
@@ -542,9 +575,13 @@ takes 30% of the box. The chip keeps the notch for the tracking engine's correla
 memories, so the block puts no cell, row, wire, grid or pin in it. The core lies
 10 um inside the outline on every side, the notch's edges included.
 
-The outline is sized so that the macros and standard cells fill 53% of the L-shaped
-core. The table gives the derivation with the standard-cell area estimated before
-synthesis.
+The outline was sized so that the macros and standard cells fill 53% of the L-shaped
+core, and is now fixed, because the chip reserves a slot of exactly this shape and
+routes to the block's pins. The floorplan and pin scripts hold the outline and every
+pin position as numbers, and the floorplan check compares the placed layout with
+them. The first table gives the derivation as it was made before synthesis, and the
+second the one that fixed the outline, made with the cell area of the netlist
+synthesized at RTL freeze (commit cedf85f, release run r12).
 
 .. list-table::
    :header-rows: 1
@@ -571,18 +608,27 @@ synthesis.
      - 2,528.16 x 1,580.04 um, the height rounded up to two rows (7.56 um) and the
        width to the site (0.48 um)
      - solved for (W - 20)(H - 20) - 0.3 W H = core, with W = 1.6 H
-   * - Notch
-     - from (1,011.36, 790.02) to the box's north-east corner, 1,516.80 x 790.02 um
-     -
-   * - Core after rounding
-     - 2,714,528 um2, utilization 52.8%
-     -
 
-The floorplan script repeats this derivation at the floorplan with the synthesized
-netlist's own cell area and prints its figures on lines that begin with
-``Outline:``. Every 0.1 mm2 of standard cells beyond the estimate adds about
-0.19 mm2 to the core and about 57 um to the box's height. The figures in this section
-are estimates until the first synthesis run replaces the cell area.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard-cell area, synthesized at RTL freeze
+     - 563,916 um2
+   * - L-shaped core
+     - (954,336 + 563,916) / 0.53 = 2,864,626 um2
+   * - Box (fixed)
+     - 2,600.64 x 1,625.40 um, 4,227,080 um2
+   * - Notch (fixed)
+     - from (1,040.16, 812.70) to the box's north-east corner, 1,560.48 x 812.70 um
+   * - Core (fixed)
+     - 10.08 um inside the outline at the sides and 11.34 um at the top and bottom,
+       2,867,585 um2, utilization 52.9% at RTL freeze
+
+A later netlist changes the utilization, not the outline. The floorplan script prints
+the utilization of the netlist it is given on a line that begins with ``Outline:``,
+and the floorplan check holds it to 53% within one point.
 
 Note that the synthesized netlist is measured before its flops are exchanged for scan
 flops. Each exchange adds 14.5 um2 (``sg13g2_sdfrbpq_1`` at 63.5 um2 for
