@@ -47,61 +47,78 @@ extra_rules = false
 
 # Supply feed points for the power and IR checks
 # Each supply is fed only where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net. The
-# chip's straps run every 400 um from y = 200 um, as the integration notes require, so each TopMetal1 strap is fed
-# at y = 200, 600, 1,000 and 1,400 um wherever it reaches them.
+# integration notes ask for horizontal VDD straps centred at y = 100, 500, 900 and 1,300 um and VSS straps at y = 300,
+# 700, 1,100 and 1,500 um in the block's coordinates, so each TopMetal1 strap is fed at those heights wherever it
+# reaches them (the east part's straps end at y = 811 um).
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal1", 85.68, 200.0], ["TopMetal1", 85.68, 600.0], ["TopMetal1", 85.68, 1000.0], ["TopMetal1", 85.68, 1400.0],
-  ["TopMetal1", 161.28, 200.0], ["TopMetal1", 161.28, 600.0], ["TopMetal1", 161.28, 1000.0], ["TopMetal1", 161.28, 1400.0],
-  ["TopMetal1", 236.88, 200.0], ["TopMetal1", 236.88, 600.0], ["TopMetal1", 236.88, 1000.0], ["TopMetal1", 236.88, 1400.0],
-  ["TopMetal1", 312.48, 200.0], ["TopMetal1", 312.48, 600.0], ["TopMetal1", 312.48, 1000.0], ["TopMetal1", 312.48, 1400.0],
-  ["TopMetal1", 388.08, 200.0], ["TopMetal1", 388.08, 600.0], ["TopMetal1", 388.08, 1000.0], ["TopMetal1", 388.08, 1400.0],
-  ["TopMetal1", 463.68, 200.0], ["TopMetal1", 463.68, 600.0], ["TopMetal1", 463.68, 1000.0], ["TopMetal1", 463.68, 1400.0],
-  ["TopMetal1", 539.28, 200.0], ["TopMetal1", 539.28, 600.0], ["TopMetal1", 539.28, 1000.0], ["TopMetal1", 539.28, 1400.0],
-  ["TopMetal1", 614.88, 200.0], ["TopMetal1", 614.88, 600.0], ["TopMetal1", 614.88, 1000.0], ["TopMetal1", 614.88, 1400.0],
-  ["TopMetal1", 690.48, 200.0], ["TopMetal1", 690.48, 600.0], ["TopMetal1", 690.48, 1000.0], ["TopMetal1", 690.48, 1400.0],
-  ["TopMetal1", 766.08, 200.0], ["TopMetal1", 766.08, 600.0], ["TopMetal1", 766.08, 1000.0], ["TopMetal1", 766.08, 1400.0],
-  ["TopMetal1", 841.68, 200.0], ["TopMetal1", 841.68, 600.0], ["TopMetal1", 841.68, 1000.0], ["TopMetal1", 841.68, 1400.0],
-  ["TopMetal1", 917.28, 200.0], ["TopMetal1", 917.28, 600.0], ["TopMetal1", 917.28, 1000.0], ["TopMetal1", 917.28, 1400.0],
-  ["TopMetal1", 992.88, 200.0], ["TopMetal1", 992.88, 600.0], ["TopMetal1", 992.88, 1000.0], ["TopMetal1", 992.88, 1400.0],
-  ["TopMetal1", 1068.48, 200.0], ["TopMetal1", 1068.48, 600.0], ["TopMetal1", 1144.08, 200.0], ["TopMetal1", 1144.08, 600.0],
-  ["TopMetal1", 1219.68, 200.0], ["TopMetal1", 1219.68, 600.0], ["TopMetal1", 1295.28, 200.0], ["TopMetal1", 1295.28, 600.0],
-  ["TopMetal1", 1370.88, 200.0], ["TopMetal1", 1370.88, 600.0], ["TopMetal1", 1446.48, 200.0], ["TopMetal1", 1446.48, 600.0],
-  ["TopMetal1", 1522.08, 200.0], ["TopMetal1", 1522.08, 600.0], ["TopMetal1", 1597.68, 200.0], ["TopMetal1", 1597.68, 600.0],
-  ["TopMetal1", 1673.28, 200.0], ["TopMetal1", 1673.28, 600.0], ["TopMetal1", 1748.88, 200.0], ["TopMetal1", 1748.88, 600.0],
-  ["TopMetal1", 1824.48, 200.0], ["TopMetal1", 1824.48, 600.0], ["TopMetal1", 1900.08, 200.0], ["TopMetal1", 1900.08, 600.0],
-  ["TopMetal1", 1975.68, 200.0], ["TopMetal1", 1975.68, 600.0], ["TopMetal1", 2051.28, 200.0], ["TopMetal1", 2051.28, 600.0],
-  ["TopMetal1", 2126.88, 200.0], ["TopMetal1", 2126.88, 600.0], ["TopMetal1", 2202.48, 200.0], ["TopMetal1", 2202.48, 600.0],
-  ["TopMetal1", 2278.08, 200.0], ["TopMetal1", 2278.08, 600.0], ["TopMetal1", 2353.68, 200.0], ["TopMetal1", 2353.68, 600.0],
-  ["TopMetal1", 2429.28, 200.0], ["TopMetal1", 2429.28, 600.0], ["TopMetal1", 2504.88, 200.0], ["TopMetal1", 2504.88, 600.0],
-  ["TopMetal1", 2580.48, 200.0], ["TopMetal1", 2580.48, 600.0],
+  ["TopMetal1", 85.68, 100.0], ["TopMetal1", 85.68, 500.0], ["TopMetal1", 85.68, 900.0],
+  ["TopMetal1", 85.68, 1300.0], ["TopMetal1", 161.28, 100.0], ["TopMetal1", 161.28, 500.0],
+  ["TopMetal1", 161.28, 900.0], ["TopMetal1", 161.28, 1300.0], ["TopMetal1", 236.88, 100.0],
+  ["TopMetal1", 236.88, 500.0], ["TopMetal1", 236.88, 900.0], ["TopMetal1", 236.88, 1300.0],
+  ["TopMetal1", 312.48, 100.0], ["TopMetal1", 312.48, 500.0], ["TopMetal1", 312.48, 900.0],
+  ["TopMetal1", 312.48, 1300.0], ["TopMetal1", 388.08, 100.0], ["TopMetal1", 388.08, 500.0],
+  ["TopMetal1", 388.08, 900.0], ["TopMetal1", 388.08, 1300.0], ["TopMetal1", 463.68, 100.0],
+  ["TopMetal1", 463.68, 500.0], ["TopMetal1", 463.68, 900.0], ["TopMetal1", 463.68, 1300.0],
+  ["TopMetal1", 539.28, 100.0], ["TopMetal1", 539.28, 500.0], ["TopMetal1", 539.28, 900.0],
+  ["TopMetal1", 539.28, 1300.0], ["TopMetal1", 614.88, 100.0], ["TopMetal1", 614.88, 500.0],
+  ["TopMetal1", 614.88, 900.0], ["TopMetal1", 614.88, 1300.0], ["TopMetal1", 690.48, 100.0],
+  ["TopMetal1", 690.48, 500.0], ["TopMetal1", 690.48, 900.0], ["TopMetal1", 690.48, 1300.0],
+  ["TopMetal1", 766.08, 100.0], ["TopMetal1", 766.08, 500.0], ["TopMetal1", 766.08, 900.0],
+  ["TopMetal1", 766.08, 1300.0], ["TopMetal1", 841.68, 100.0], ["TopMetal1", 841.68, 500.0],
+  ["TopMetal1", 841.68, 900.0], ["TopMetal1", 841.68, 1300.0], ["TopMetal1", 917.28, 100.0],
+  ["TopMetal1", 917.28, 500.0], ["TopMetal1", 917.28, 900.0], ["TopMetal1", 917.28, 1300.0],
+  ["TopMetal1", 992.88, 100.0], ["TopMetal1", 992.88, 500.0], ["TopMetal1", 992.88, 900.0],
+  ["TopMetal1", 992.88, 1300.0], ["TopMetal1", 1068.48, 100.0], ["TopMetal1", 1068.48, 500.0],
+  ["TopMetal1", 1144.08, 100.0], ["TopMetal1", 1144.08, 500.0], ["TopMetal1", 1219.68, 100.0],
+  ["TopMetal1", 1219.68, 500.0], ["TopMetal1", 1295.28, 100.0], ["TopMetal1", 1295.28, 500.0],
+  ["TopMetal1", 1370.88, 100.0], ["TopMetal1", 1370.88, 500.0], ["TopMetal1", 1446.48, 100.0],
+  ["TopMetal1", 1446.48, 500.0], ["TopMetal1", 1522.08, 100.0], ["TopMetal1", 1522.08, 500.0],
+  ["TopMetal1", 1597.68, 100.0], ["TopMetal1", 1597.68, 500.0], ["TopMetal1", 1673.28, 100.0],
+  ["TopMetal1", 1673.28, 500.0], ["TopMetal1", 1748.88, 100.0], ["TopMetal1", 1748.88, 500.0],
+  ["TopMetal1", 1824.48, 100.0], ["TopMetal1", 1824.48, 500.0], ["TopMetal1", 1900.08, 100.0],
+  ["TopMetal1", 1900.08, 500.0], ["TopMetal1", 1975.68, 100.0], ["TopMetal1", 1975.68, 500.0],
+  ["TopMetal1", 2051.28, 100.0], ["TopMetal1", 2051.28, 500.0], ["TopMetal1", 2126.88, 100.0],
+  ["TopMetal1", 2126.88, 500.0], ["TopMetal1", 2202.48, 100.0], ["TopMetal1", 2202.48, 500.0],
+  ["TopMetal1", 2278.08, 100.0], ["TopMetal1", 2278.08, 500.0], ["TopMetal1", 2353.68, 100.0],
+  ["TopMetal1", 2353.68, 500.0], ["TopMetal1", 2429.28, 100.0], ["TopMetal1", 2429.28, 500.0],
+  ["TopMetal1", 2504.88, 100.0], ["TopMetal1", 2504.88, 500.0], ["TopMetal1", 2580.48, 100.0],
+  ["TopMetal1", 2580.48, 500.0],
 ]
 sources.VSS = [
-  ["TopMetal1", 47.88, 200.0], ["TopMetal1", 47.88, 600.0], ["TopMetal1", 47.88, 1000.0], ["TopMetal1", 47.88, 1400.0],
-  ["TopMetal1", 123.48, 200.0], ["TopMetal1", 123.48, 600.0], ["TopMetal1", 123.48, 1000.0], ["TopMetal1", 123.48, 1400.0],
-  ["TopMetal1", 199.08, 200.0], ["TopMetal1", 199.08, 600.0], ["TopMetal1", 199.08, 1000.0], ["TopMetal1", 199.08, 1400.0],
-  ["TopMetal1", 274.68, 200.0], ["TopMetal1", 274.68, 600.0], ["TopMetal1", 274.68, 1000.0], ["TopMetal1", 274.68, 1400.0],
-  ["TopMetal1", 350.28, 200.0], ["TopMetal1", 350.28, 600.0], ["TopMetal1", 350.28, 1000.0], ["TopMetal1", 350.28, 1400.0],
-  ["TopMetal1", 425.88, 200.0], ["TopMetal1", 425.88, 600.0], ["TopMetal1", 425.88, 1000.0], ["TopMetal1", 425.88, 1400.0],
-  ["TopMetal1", 501.48, 200.0], ["TopMetal1", 501.48, 600.0], ["TopMetal1", 501.48, 1000.0], ["TopMetal1", 501.48, 1400.0],
-  ["TopMetal1", 577.08, 200.0], ["TopMetal1", 577.08, 600.0], ["TopMetal1", 577.08, 1000.0], ["TopMetal1", 577.08, 1400.0],
-  ["TopMetal1", 652.68, 200.0], ["TopMetal1", 652.68, 600.0], ["TopMetal1", 652.68, 1000.0], ["TopMetal1", 652.68, 1400.0],
-  ["TopMetal1", 728.28, 200.0], ["TopMetal1", 728.28, 600.0], ["TopMetal1", 728.28, 1000.0], ["TopMetal1", 728.28, 1400.0],
-  ["TopMetal1", 803.88, 200.0], ["TopMetal1", 803.88, 600.0], ["TopMetal1", 803.88, 1000.0], ["TopMetal1", 803.88, 1400.0],
-  ["TopMetal1", 879.48, 200.0], ["TopMetal1", 879.48, 600.0], ["TopMetal1", 879.48, 1000.0], ["TopMetal1", 879.48, 1400.0],
-  ["TopMetal1", 955.08, 200.0], ["TopMetal1", 955.08, 600.0], ["TopMetal1", 955.08, 1000.0], ["TopMetal1", 955.08, 1400.0],
-  ["TopMetal1", 1030.68, 200.0], ["TopMetal1", 1030.68, 600.0], ["TopMetal1", 1030.68, 1000.0], ["TopMetal1", 1030.68, 1400.0],
-  ["TopMetal1", 1106.28, 200.0], ["TopMetal1", 1106.28, 600.0], ["TopMetal1", 1181.88, 200.0], ["TopMetal1", 1181.88, 600.0],
-  ["TopMetal1", 1257.48, 200.0], ["TopMetal1", 1257.48, 600.0], ["TopMetal1", 1333.08, 200.0], ["TopMetal1", 1333.08, 600.0],
-  ["TopMetal1", 1408.68, 200.0], ["TopMetal1", 1408.68, 600.0], ["TopMetal1", 1484.28, 200.0], ["TopMetal1", 1484.28, 600.0],
-  ["TopMetal1", 1559.88, 200.0], ["TopMetal1", 1559.88, 600.0], ["TopMetal1", 1635.48, 200.0], ["TopMetal1", 1635.48, 600.0],
-  ["TopMetal1", 1711.08, 200.0], ["TopMetal1", 1711.08, 600.0], ["TopMetal1", 1786.68, 200.0], ["TopMetal1", 1786.68, 600.0],
-  ["TopMetal1", 1862.28, 200.0], ["TopMetal1", 1862.28, 600.0], ["TopMetal1", 1937.88, 200.0], ["TopMetal1", 1937.88, 600.0],
-  ["TopMetal1", 2013.48, 200.0], ["TopMetal1", 2013.48, 600.0], ["TopMetal1", 2089.08, 200.0], ["TopMetal1", 2089.08, 600.0],
-  ["TopMetal1", 2164.68, 200.0], ["TopMetal1", 2164.68, 600.0], ["TopMetal1", 2240.28, 200.0], ["TopMetal1", 2240.28, 600.0],
-  ["TopMetal1", 2315.88, 200.0], ["TopMetal1", 2315.88, 600.0], ["TopMetal1", 2391.48, 200.0], ["TopMetal1", 2391.48, 600.0],
-  ["TopMetal1", 2467.08, 200.0], ["TopMetal1", 2467.08, 600.0], ["TopMetal1", 2542.68, 200.0], ["TopMetal1", 2542.68, 600.0],
+  ["TopMetal1", 47.88, 300.0], ["TopMetal1", 47.88, 700.0], ["TopMetal1", 47.88, 1100.0],
+  ["TopMetal1", 47.88, 1500.0], ["TopMetal1", 123.48, 300.0], ["TopMetal1", 123.48, 700.0],
+  ["TopMetal1", 123.48, 1100.0], ["TopMetal1", 123.48, 1500.0], ["TopMetal1", 199.08, 300.0],
+  ["TopMetal1", 199.08, 700.0], ["TopMetal1", 199.08, 1100.0], ["TopMetal1", 199.08, 1500.0],
+  ["TopMetal1", 274.68, 300.0], ["TopMetal1", 274.68, 700.0], ["TopMetal1", 274.68, 1100.0],
+  ["TopMetal1", 274.68, 1500.0], ["TopMetal1", 350.28, 300.0], ["TopMetal1", 350.28, 700.0],
+  ["TopMetal1", 350.28, 1100.0], ["TopMetal1", 350.28, 1500.0], ["TopMetal1", 425.88, 300.0],
+  ["TopMetal1", 425.88, 700.0], ["TopMetal1", 425.88, 1100.0], ["TopMetal1", 425.88, 1500.0],
+  ["TopMetal1", 501.48, 300.0], ["TopMetal1", 501.48, 700.0], ["TopMetal1", 501.48, 1100.0],
+  ["TopMetal1", 501.48, 1500.0], ["TopMetal1", 577.08, 300.0], ["TopMetal1", 577.08, 700.0],
+  ["TopMetal1", 577.08, 1100.0], ["TopMetal1", 577.08, 1500.0], ["TopMetal1", 652.68, 300.0],
+  ["TopMetal1", 652.68, 700.0], ["TopMetal1", 652.68, 1100.0], ["TopMetal1", 652.68, 1500.0],
+  ["TopMetal1", 728.28, 300.0], ["TopMetal1", 728.28, 700.0], ["TopMetal1", 728.28, 1100.0],
+  ["TopMetal1", 728.28, 1500.0], ["TopMetal1", 803.88, 300.0], ["TopMetal1", 803.88, 700.0],
+  ["TopMetal1", 803.88, 1100.0], ["TopMetal1", 803.88, 1500.0], ["TopMetal1", 879.48, 300.0],
+  ["TopMetal1", 879.48, 700.0], ["TopMetal1", 879.48, 1100.0], ["TopMetal1", 879.48, 1500.0],
+  ["TopMetal1", 955.08, 300.0], ["TopMetal1", 955.08, 700.0], ["TopMetal1", 955.08, 1100.0],
+  ["TopMetal1", 955.08, 1500.0], ["TopMetal1", 1030.68, 300.0], ["TopMetal1", 1030.68, 700.0],
+  ["TopMetal1", 1030.68, 1100.0], ["TopMetal1", 1030.68, 1500.0], ["TopMetal1", 1106.28, 300.0],
+  ["TopMetal1", 1106.28, 700.0], ["TopMetal1", 1181.88, 300.0], ["TopMetal1", 1181.88, 700.0],
+  ["TopMetal1", 1257.48, 300.0], ["TopMetal1", 1257.48, 700.0], ["TopMetal1", 1333.08, 300.0],
+  ["TopMetal1", 1333.08, 700.0], ["TopMetal1", 1408.68, 300.0], ["TopMetal1", 1408.68, 700.0],
+  ["TopMetal1", 1484.28, 300.0], ["TopMetal1", 1484.28, 700.0], ["TopMetal1", 1559.88, 300.0],
+  ["TopMetal1", 1559.88, 700.0], ["TopMetal1", 1635.48, 300.0], ["TopMetal1", 1635.48, 700.0],
+  ["TopMetal1", 1711.08, 300.0], ["TopMetal1", 1711.08, 700.0], ["TopMetal1", 1786.68, 300.0],
+  ["TopMetal1", 1786.68, 700.0], ["TopMetal1", 1862.28, 300.0], ["TopMetal1", 1862.28, 700.0],
+  ["TopMetal1", 1937.88, 300.0], ["TopMetal1", 1937.88, 700.0], ["TopMetal1", 2013.48, 300.0],
+  ["TopMetal1", 2013.48, 700.0], ["TopMetal1", 2089.08, 300.0], ["TopMetal1", 2089.08, 700.0],
+  ["TopMetal1", 2164.68, 300.0], ["TopMetal1", 2164.68, 700.0], ["TopMetal1", 2240.28, 300.0],
+  ["TopMetal1", 2240.28, 700.0], ["TopMetal1", 2315.88, 300.0], ["TopMetal1", 2315.88, 700.0],
+  ["TopMetal1", 2391.48, 300.0], ["TopMetal1", 2391.48, 700.0], ["TopMetal1", 2467.08, 300.0],
+  ["TopMetal1", 2467.08, 700.0], ["TopMetal1", 2542.68, 300.0], ["TopMetal1", 2542.68, 700.0],
 ]
 
 # Coverage exclusions: default arms of state cases whose register can take no unused code
