@@ -119,31 +119,61 @@ clock_report_route: $(RESULTS)/6_final.odb
 	  status=$$?; grep -E "^(Clock report|FAIL)" $(LAYOUT_BUILD)/checks/clock_report_route.log; exit $$status
 
 # Hold ECO on the routed layout, a flow variant of its own that the final step and the GDS merge then finish
-# The flow's own extraction stands for both corners unless a sign-off run's are given (maximum RC at slow, minimum
-# RC at fast), so the hold margin covers the fast corner's lighter wires.
-ECO_SPEF_SLOW ?= $(RESULTS)/6_final.spef
-ECO_SPEF_FAST ?= $(RESULTS)/6_final.spef
-ECO_HOLD_MARGIN ?= 0.1
+# Each pass times the layout on the parasitics that sign-off reads: OpenROAD's extractor with the kit's rules, at
+# 1.12 and 0.88 times the nominal capacitance for the slow and fast corners. laypnr's own extraction read hold up to
+# 0.058 ns more optimistic than sign-off's on the same layout and rules, so OpenROAD extracts from a DEF of each step.
+# The margin covers what still differs: up to 0.022 ns where a slow data edge reaches a register or SRAM pin, and the
+# rerouted wires, which moved slack by 0.001 ns. Sign-off then sees at least 0.028 ns of hold.
+ECO_HOLD_MARGIN ?= 0.05
 ECO_RESULTS := $(LAYOUT_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
 
 ECO_LOG := $(LAYOUT_BUILD)/logs/ihp-sg13g2/$(DESIGN)/eco
-ECO_RUN = env -u SCAN_CONTROLS_FREE ECO_OUTPUT=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ECO_REPORTS := $(LAYOUT_BUILD)/reports/ihp-sg13g2/$(DESIGN)/eco
+ECO_SHIFT_SDC := $(PROJECT_ROOT)/constraints/nav_decoder_shift.sdc
+ECO_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,eco_hold.tcl eco_timing.tcl eco_extract.tcl)
+OPENROAD := /usr/local/bin/openroad
+ECO_ENV = env -u SCAN_CONTROLS_FREE PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ECO_RUN = $(ECO_ENV) ECO_OUTPUT=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+
+# Extraction of one step: the DEF, then the prefix of its parasitics files
+define eco_extract
+	$(ECO_ENV) ECO_DEF=$(1) ECO_PARASITICS=$(2) $(OPENROAD) -no_splash -no_init -threads $(THREADS) \
+	  -exit $(PROJECT_ROOT)/flow/eco_extract.tcl > $(ECO_LOG)/$(notdir $(2))_extract.log 2>&1 \
+	  || (tail -20 $(ECO_LOG)/$(notdir $(2))_extract.log; false)
+	grep "^ECO:" $(ECO_LOG)/$(notdir $(2))_extract.log
+endef
 
 # The functional mode first, then scan shift, whose crossings into the capture flops' data inputs the flow's repair
-# does not see
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(PROJECT_ROOT)/flow/eco_hold.tcl
-	@mkdir -p $(ECO_RESULTS) $(ECO_LOG) $(LAYOUT_BUILD)/reports/ihp-sg13g2/$(DESIGN)/eco
-	$(ECO_RUN) ECO_DATABASE=$< ECO_SDC=$(FUNC_SDC) ECO_NAME=6_0_eco_func \
-	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+# does not see. Each pass reads the parasitics of the layout that it repairs, and both modes are timed once more on
+# the result.
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOG) $(ECO_REPORTS)
+	$(call eco_extract,$(RESULTS)/6_final.def,$(ECO_RESULTS)/6_0_base)
+	$(ECO_RUN) ECO_DATABASE=$< ECO_SDC=$(FUNC_SDC) ECO_MODE=func ECO_NAME=6_0_eco_func \
+	  ECO_SPEF_SLOW=$(ECO_RESULTS)/6_0_base_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_0_base_fast.spef \
+	  ECO_STEP=before ECO_REPORT=$(ECO_REPORTS)/hold_before_func.rpt \
 	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco_hold.tcl > $(ECO_LOG)/6_0_eco_func.log 2>&1 \
 	  || (tail -20 $(ECO_LOG)/6_0_eco_func.log; false)
 	grep "^ECO:" $(ECO_LOG)/6_0_eco_func.log
-	$(ECO_RUN) ECO_DATABASE=$(ECO_RESULTS)/6_0_eco_func.odb ECO_SDC=$(PROJECT_ROOT)/constraints/nav_decoder_shift.sdc \
-	  ECO_NAME=6_1_fill $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco_hold.tcl \
-	  > $(ECO_LOG)/6_0_eco_shift.log 2>&1 || (tail -20 $(ECO_LOG)/6_0_eco_shift.log; false)
+	$(call eco_extract,$(ECO_RESULTS)/6_0_eco_func.def,$(ECO_RESULTS)/6_0_eco_func)
+	$(ECO_RUN) ECO_DATABASE=$(ECO_RESULTS)/6_0_eco_func.odb ECO_SDC=$(ECO_SHIFT_SDC) ECO_MODE=shift ECO_NAME=6_1_fill \
+	  ECO_SPEF_SLOW=$(ECO_RESULTS)/6_0_eco_func_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_0_eco_func_fast.spef \
+	  ECO_STEP=before ECO_REPORT=$(ECO_REPORTS)/hold_before_shift.rpt \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco_hold.tcl > $(ECO_LOG)/6_0_eco_shift.log 2>&1 \
+	  || (tail -20 $(ECO_LOG)/6_0_eco_shift.log; false)
 	grep "^ECO:" $(ECO_LOG)/6_0_eco_shift.log
+	$(call eco_extract,$(ECO_RESULTS)/6_1_fill.def,$(ECO_RESULTS)/6_1_fill)
+	for mode in func shift; do \
+	  sdc=$(FUNC_SDC); if [ $$mode = shift ]; then sdc=$(ECO_SHIFT_SDC); fi; \
+	  $(ECO_ENV) ECO_DATABASE=$(ECO_RESULTS)/6_1_fill.odb ECO_SDC=$$sdc ECO_MODE=$$mode \
+	    ECO_SPEF_SLOW=$(ECO_RESULTS)/6_1_fill_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/6_1_fill_fast.spef \
+	    ECO_STEP=after ECO_REPORT=$(ECO_REPORTS)/hold_after_$$mode.rpt \
+	    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco_timing.tcl > $(ECO_LOG)/6_1_timing_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO_LOG)/6_1_timing_$$mode.log; exit 1; }; \
+	  grep "^ECO: after" $(ECO_LOG)/6_1_timing_$$mode.log; \
+	done
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report
