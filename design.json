@@ -83,7 +83,9 @@
       "+test=hclk_reset",
       "+test=registers",
       "+test=long_backpressure",
-      "+test=ldpc_stall"
+      "+test=ldpc_stall",
+      "+test=prescan",
+      "+test=settings_claim"
     ]
   },
   "spec": "doc/specification.rst",
