@@ -267,6 +267,18 @@ been applied. The copies that the hclk side sends again after a reset do not set
 After CTRL.ENABLE is cleared, a code access can still get ERROR until
 CONFIG_PENDING reads 0, because the clk domain's copy may still have ENABLE set.
 
+A settings copy and a frame start can meet in one clk cycle. The decoder starts no
+frame while a copy waits in the clk domain, so a copy that reaches the clk domain no
+later than the clk edge at which the decoder claims a full half is applied first, and
+that frame decodes with it. A copy that arrives one cycle later waits until the frame
+has left the output unit. The hclk side sends a copy on the hclk edge after the one
+that ends the write's data phase, when no earlier copy is still in its handshake, and
+the clk domain sees it on the second clk edge after that. When the decoder and the
+output unit are idle and the other half is free, the decoder claims a frame's half on
+the clk edge at which ``s_axis_tready`` rises again after the frame's last beat. In
+silicon the synchronizer can take one clk cycle more, so the outcome for a copy that
+arrives within a cycle of the claim is not fixed.
+
 The first L1C frame that the decoder takes after a code load carries the schedule
 pre-scan of the specification (section Schedule pre-scan), which reads both codes'
 schedules before decoding starts. Later L1C frames skip it. The pre-scan comes back
@@ -298,6 +310,73 @@ status word reports the same decode cycle count as it would without the pre-scan
 
 The clk-domain figures are typical and grow by a few cycles with the phase of the two
 clocks.
+
+Throughput
+----------
+
+The intake moves one symbol a clk cycle from its beat register towards the banks, so
+an L1C frame (1,748 symbols in 219 beats) takes 1,739 cycles from its first beat to its
+last when the decoder is idle. While an L1C frame decodes, its lanes hold port B of the
+banks in most cycles and the intake writes only in the others. The next L1C frame
+therefore fills more slowly, and it is complete only about 1,100 to 1,300 cycles after
+that decode ends. A stream of L1C frames leaves one frame every decode count plus
+1,101 to 1,322 cycles, so the intake, not the LDPC decoder, sets the interval between
+L1C frames. The throughput figure of the specification counts decode cycles alone and
+does not show this wait.
+
+The table gives the figures of the testbench's ``prescan`` run at commit 02e5daf (RTL
+of commit d663e24). Six L1C frames at Es/N0 of 1 to 3 dB on the test codes follow each
+other with a beat offered in every clk cycle, and the decoded stream is always ready.
+clk runs at 8.695 ns (8.696 ns as simulated) and hclk at 16.666 ns. Fill runs from a
+frame's first beat to its last, and the interval from the status word of the frame
+before to its own. The frames are numbered from 1 in the stream, and frame 1 fills
+into an idle block, so it is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Decode of the frame before (cycles)
+     - Fill (cycles)
+     - Own decode (cycles)
+     - Interval (cycles)
+     - Interval less own decode (cycles)
+   * - 2
+     - 3,558
+     - 4,865
+     - 3,558
+     - 4,880
+     - 1,322
+   * - 3
+     - 3,558
+     - 4,865
+     - 4,359
+     - 5,681
+     - 1,322
+   * - 4
+     - 4,359
+     - 5,587
+     - 5,131
+     - 6,374
+     - 1,243
+   * - 5
+     - 5,131
+     - 6,217
+     - 3,558
+     - 4,659
+     - 1,101
+   * - 6
+     - 3,558
+     - 4,865
+     - 3,558
+     - 4,880
+     - 1,322
+
+The worst fill of an L1C frame while another decodes is 6,217 cycles (54.1 us), behind
+a decode of 5,131 cycles. Over frames 2 to 6 the interval is 5,295 cycles (46.0 us) on
+average and 6,374 cycles (55.4 us) at most. A frame that needs more iterations
+lengthens its own decode and the fill of the frame behind it alike, so the wait for
+the intake stays near 1,100 to 1,300 cycles a frame.
 
 Resets
 ------
