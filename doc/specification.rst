@@ -563,6 +563,45 @@ Code memory reads
    stream words lie in alternate memories, so each memory is read on average in at
    most two cycles of five. A lane freeze lowers the need further.
 
+Size
+~~~~
+
+The requirements estimate the block at about 28,000 cells. With ACS_UNITS at 16, the
+setting nearest that estimate, the design synthesizes to 32,591 cells with 6,754
+registers and 564,026 um2 of standard cells (commit d663e24, flat synthesis at the
+slow corner). That is the corrected planned size. Nothing is added or left out to
+reach a count. Most of the difference lies in the LDPC lanes and the edge fetch,
+which the plan estimated at about 2,000 and 1,000 cells. A synthesis with the units
+kept apart, which counts a few cells more than the flat netlist, gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ldpc_core without its lanes (edge fetch, scheduler, code memory wrappers)
+     - 7,148
+   * - check_node_lane, each of four
+     - 3,690 to 3,772, 14,855 in all
+   * - viterbi_core
+     - 4,387
+   * - control
+     - 2,219
+   * - intake
+     - 1,405
+   * - output_stream
+     - 1,171
+   * - llr_banks
+     - 788
+   * - frame_control
+     - 662
+   * - check_message_store
+     - 616
+   * - top level
+     - 333
+   * - all units
+     - 33,584
+
 Floorplan
 ---------
 
