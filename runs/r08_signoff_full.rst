@@ -68,3 +68,12 @@ Failing items
 - ``record``: ``runs/signoff.csv`` did not exist yet.
 
 Run r09 takes up the two slack items in the layout.
+
+Worst paths
+-----------
+
+The path reports of this run were not kept, so its worst paths cannot be read now.
+Its output folder, ``build/signoff_full``, was used again by r10, whose figures its
+``report.json`` now carries, and no kept sign-off report holds this run's figures
+(setup +0.744 ns, hold -2.052 ns). The failing hold paths under Failing items are
+all that this record keeps of them.

@@ -73,3 +73,88 @@ Checks of the project on the same layout
 The decks ran with the kit's extra rules left out (``[decks] extra_rules =
 false``), as at a release; the stricter antenna deck of the closing notes was not
 run.
+
+Worst paths
+-----------
+
+The run's path reports were kept in ``build/signoff_full/timing`` and were read
+after this record was first written. That folder belongs to this run: its
+``report.json`` carries the figures above (setup +0.478 ns, shift hold +0.194,
++0.173 and +0.065 ns, 758,673 um2, 0.67 mV) and its files span the run's 21
+minutes. Slow, typical and fast are slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C, times are in ns, and names leave out ``u_control.``,
+``u_viterbi_core.u_path_metric_store.`` and the register suffixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack
+     - Start and end
+     - Stages that take the time
+   * - func, slow, setup
+     - +0.478
+     - ``haddr[4]`` to ``u_ahb_slave.hrdata[12]/D``
+     - 6.72 after the 8.3 input delay. Four hold buffers 2.85 (``hold16346``,
+       ``hold16348``, ``hold17893``, ``hold17894``), ``_29913_`` (and4_1, 96 fF)
+       0.76, ``rebuffer7199`` (inv_1, 106 fF) 0.53.
+   * - func, slow, hold
+     - +0.330
+     - ``g_quarter[0].metric_register[52]`` to
+       ``g_quarter[2].metric_register[52]/SCD`` (scan chain)
+     - Q straight to SCD, 0.32. The capture clock is 0.35 later.
+   * - func, typical, setup
+     - +2.859
+     - ``m_axis_tready`` to ``u_output_stream.frame_dropped/D``
+     - 1.15 after the 3.9 input delay. ``_51619_`` (nor2_1) 0.59, ``_49169_``
+       (nand3_1) 0.46.
+   * - func, typical, hold
+     - +0.184
+     - as at slow
+     - Q straight to SCD, 0.19.
+   * - func, fast, setup
+     - +3.512
+     - as at typical
+     - 0.70 through the same cells.
+   * - func, fast, hold
+     - +0.065
+     - ``u_ahb_slave.hrdata[13]`` to ``u_ahb_slave.hrdata[31]/SCD`` (scan chain)
+     - 0.43. ``hold16390`` (dlygate4sd2_1) 0.26, Q 0.13.
+   * - shift, slow, setup
+     - +17.833
+     - ``u_register_file.data_low[20]`` to ``scan_lockup_0_1/D``
+     - 1.73. ``hold16405`` 0.69, ``rebuffer7712`` (buf_1) 0.56, Q 0.46. The latch
+       is checked when it opens, 20 ns into the 40 ns shift cycle.
+   * - shift, typical, setup
+     - +18.466
+     - as at slow
+     - 1.05.
+   * - shift, fast, setup
+     - +18.819
+     - as at slow
+     - 0.67.
+   * - shift, slow, hold
+     - +0.194
+     - ``u_ahb_slave.access_request`` (hclk) to
+       ``u_clk_access.u_request_sync.first_stage/D`` (clk)
+     - Q straight to D, 0.31. clk captures 0.29 after hclk launches.
+   * - shift, typical, hold
+     - +0.173
+     - as at slow
+     - Q straight to D, 0.19. clk captures 0.11 later.
+   * - shift, fast, hold
+     - +0.065
+     - as func at fast
+     - 0.43, as in func.
+
+The setup slack that fell against r08 sits on an AHB-Lite input path. Of the
+6.72 ns from ``haddr[4]`` to ``hrdata[12]/D``, hold buffers take 2.85 ns, and
+``hold16348`` alone drives four loads in 0.94 ns. The input delay counts from the
+late clock at its reference register and the capture from the early one, with no
+common-path credit, so the 5% derates over the hclk tree and its four delay cells
+cost 0.32 ns. r08's reports were not kept, so the comparison with r08 rests on this
+path alone. Keeping hold buffers off the AHB-Lite input paths and sizing up
+``_29913_`` and ``rebuffer7199`` would be tried next. The worst hold, +0.065 ns at
+fast in both modes, is a scan chain path inside hclk, bounded by hclk's 0.5 ns hold
+uncertainty. The shift holds at slow and typical are now on the request
+synchronizer's input, with clk capturing later than hclk launches, and have margin.

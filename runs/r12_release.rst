@@ -90,3 +90,113 @@ lanes; the plan's intent for that channel is not met, and routing is clean.
 
 The RTL is frozen at commit cedf85f. A later change to rtl/ needs a reason from a
 report, a review or a failing test.
+
+Worst paths
+-----------
+
+The run's path reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in its
+output folder) give the worst path of each mode, corner and check below. Slow,
+typical and fast are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, times are
+in ns, and names leave out ``u_control.``, ``u_ldpc_core.`` and the register
+suffixes. ``python3 scripts/worst_paths.py SIGNOFF_OUT/timing --paths 3`` lists
+these paths. Its stage delays were checked against the reports on the paths of this
+table, and it stops with a message on a report that it cannot read, or whose stage
+delays do not add up to the arrival time (seen on a copy of
+``func/fast_1p32V_m40C/setup.rpt`` cut off in the middle of a path, and on one with
+a stage line taken out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Slack
+     - Start and end
+     - Stages that take the time
+   * - func, slow, setup
+     - +0.864
+     - ``hwrite`` to ``u_ahb_slave.hrdata[11]/D``
+     - 6.39 after the 8.3 input delay. Five hold buffers 2.27 (``hold16083``,
+       ``hold16084``, ``hold16110``, ``hold18712``, ``hold18713``), ``input7064``
+       (buf_1, 148 fF) 0.64, ``rebuffer14057`` (inv_1, 124 fF) 0.60.
+   * - func, slow, hold
+     - +0.360
+     - ``u_lane1.stage1_edge[1]`` to ``u_lane1.stage2_edge[1]/D``
+     - Q straight to D, 0.34. The capture register's gated branch is 0.38 later.
+   * - func, typical, setup
+     - +2.848
+     - ``m_axis_tready`` to ``u_output_stream.crc_failed/D``
+     - 1.31 after the 3.9 input delay. ``_51354_`` (inv_1, 80 fF) 0.47,
+       ``_49004_`` (nand3_1) 0.35, ``_51355_`` (and4_1) 0.33.
+   * - func, typical, hold
+     - +0.217
+     - as at slow
+     - Q straight to D, 0.21.
+   * - func, fast, setup
+     - +3.490
+     - as at typical
+     - 0.81 through the same three cells.
+   * - func, fast, hold
+     - +0.090
+     - ``u_ahb_slave.hrdata[29]`` to ``u_ahb_slave.hrdata[13]/SCD`` (scan chain)
+     - 0.53. ``hold16076`` (dlygate4sd2_1, 111 fF) 0.27, Q 0.14.
+   * - shift, slow, setup
+     - +17.718
+     - ``u_register_file.high_hold[24]`` to ``scan_lockup_0_1/D``
+     - 1.82. ``hold16090`` 1.03, Q (106 fF) 0.78. The latch is checked when it
+       opens, 20 ns into the 40 ns shift cycle.
+   * - shift, typical, setup
+     - +18.433
+     - as at slow
+     - 1.08.
+   * - shift, fast, setup
+     - +18.828
+     - as at slow
+     - 0.68.
+   * - shift, slow, hold
+     - +0.224
+     - ``u_settings_crossing.transmit[17]`` (hclk) to
+       ``u_settings_crossing.settings_copy[17]/D`` (clk)
+     - 0.56. Q 0.31, ``hold18786`` 0.10. clk captures 0.52 after hclk launches.
+   * - shift, typical, hold
+     - +0.139
+     - ``u_register_file.data_low[7]`` (hclk) to
+       ``u_clk_access.code_write_data[7]/D`` (clk)
+     - 0.35. Q 0.19, ``hold18784`` 0.07. clk captures 0.30 later.
+   * - shift, fast, hold
+     - +0.016
+     - ``u_clk_access.access_read_data[23]`` (clk) to ``u_ahb_slave.hrdata[23]/D``
+       (hclk)
+     - 0.49 with no hold buffer. Q (78 fF) 0.25, ``_30116_`` (a22oi_1) 0.19.
+       hclk captures 0.07 after clk launches.
+
+The worst setup path is an AHB-Lite input. The input delay takes 8.3 ns of the
+16.666 ns hclk period and the uncertainty 0.5 ns, and of the 6.39 ns left to
+``hrdata[11]/D`` the hold buffers take 2.27 ns. Three of them were inserted by the
+flow's hold repair, and ``hold18712`` and ``hold18713`` by the ECO's shift pass for
+the clk to hclk paths into the same D pin (they are not in the layout before the
+ECO, and they are among the last 140 hold buffers, which is the shift pass's count).
+Two weak drivers take another 1.24 ns. The input delay counts from the late clock
+at its reference register and the capture from the early one, with no common-path
+credit, so the 5% derates over the hclk tree and its three delay cells cost
+0.27 ns. To gain here, you would size up ``input7064`` and ``rebuffer14057`` and
+have the shift pass pad the read-data paths ahead of the ``hrdata`` multiplexer
+rather than at the D pin that the input paths share.
+
+The next clk paths at slow end at SRAM pins: ``u_scheduler.cycle_index[1]`` to
+``u_llr_banks.u_bank0.u_macro/A_MEN`` (+0.902 ns) and ``u_fetch.queue_count[1]`` to
+``u_code0.u_macro/A_WEN`` (+0.905 ns). The SRAM clock advance, 1.12 and 1.32 ns
+against the launch registers, comes out of their budget, and ``queue_count[1]``
+(sdfrbpq_1) drives 246 fF in 1.38 ns, because the fetch logic stands beside the
+lanes, away from the code memories. A placement region for the edge fetch between
+the code memories and a stronger driver for ``queue_count`` are the next steps for
+these. No path from an SRAM output is among the reported paths.
+
+The worst hold is the clk to hclk read-data path in shift at the fast corner. In
+shift both clocks are driven in phase, hclk captures only 0.07 ns after clk
+launches, and hclk's 0.5 ns hold uncertainty takes almost all of the 0.49 ns path.
+The ECO estimated 165 fF on ``access_read_data[23]/Q`` where extraction finds 78 fF,
+so it left the path unpadded (r14). The func hold at fast is a scan chain path
+inside hclk, bounded by the same uncertainty. r14 times the ECO on sign-off's
+parasitics and reads +0.085 ns in both modes. The other holds (+0.14 to +0.36 ns),
+the shift setup at 25 MHz and the ``m_axis_tready`` paths at typical and fast need
+no work.
