@@ -16,8 +16,8 @@ be one constant plus the model's cycles from the decoder start to code A's first
 position (924 when pre-scanned, 10 otherwise). Between the frames it writes
 LDPC_CONFIG and CTRL with their own values, writes a stream word again and resets the
 clk domain, and it passes a Viterbi frame and two dropped L1C frames, which leave the
-kept pre-scan alone. The run failed on the RTL before the change (that of commit 746827b), with
-six frames 914 cycles late:
+kept pre-scan alone. The run failed on the RTL before the change (that of commit
+746827b), with six frames 914 cycles late:
 
 .. code-block:: text
 
