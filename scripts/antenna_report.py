@@ -42,7 +42,8 @@ except (OSError, ElementTree.ParseError) as error:
     fail(f"cannot read {arguments.report}: {error}")
 
 # Every rule of the deck must have reported
-categories = [category.findtext("name", "").strip("'") for category in root.iter("category") if category.find("name") is not None]
+categories = [category.findtext("name").strip("'") for category in root.iter("category")
+              if category.find("name") is not None]
 missing = [rule for rule in RULES if rule not in categories]
 unknown = [name for name in categories if name not in RULES]
 if missing:
@@ -108,7 +109,8 @@ print(f"Antenna strict: {total} markers on {len(gates)} gates over the limit of 
 
 # List the failing gates, each with its lowest failing rule and its worst ratio
 if failures:
-    for place, (rule, ratio) in sorted(failures.items(), key=lambda entry: -gates.get(entry[0], 0.0))[:arguments.list]:
+    ranked = sorted(failures.items(), key=lambda entry: -gates.get(entry[0], 0.0))
+    for place, (rule, ratio) in ranked[:arguments.list]:
         figure = f"worst ratio {gates[place]:.1f}" if ratio is not None else "no margin"
         print(f"FAIL: gate at ({place[0]:.2f}, {place[1]:.2f}) um, from {rule}, {figure}")
     if len(failures) > arguments.list:
