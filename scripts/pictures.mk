@@ -18,3 +18,30 @@ $(LAYOUT_IMAGE): $(LAYOUT_IMAGE_DEF) $(addprefix $(PROJECT_ROOT)/scripts/,layout
 
 .PHONY: layout_image
 layout_image: $(LAYOUT_IMAGE)
+
+# Global-route congestion of a placed layout, with the flow's tracks and layer adjustments
+# The overflow drawn and summed by region is this route's, or that of another route of the same layout given as its
+# congestion report and the log that holds the router's final table (the flow's own global route, for example).
+CONGESTION_DEF ?= $(LAYOUT_BUILD)/3_place.def
+CONGESTION_DIR ?= $(LAYOUT_BUILD)/congestion
+CONGESTION_IMAGE ?= $(CONGESTION_DIR)/congestion.png
+CONGESTION_OVERFLOW_REPORT ?= $(CONGESTION_DIR)/congestion.rpt
+CONGESTION_OVERFLOW_LOG ?= $(CONGESTION_DIR)/global_route.log
+
+.PHONY: congestion_map
+congestion_map: $(CONGESTION_DEF)
+	@mkdir -p $(CONGESTION_DIR)
+	QT_QPA_PLATFORM=offscreen CONGESTION_FLOW_CONFIG=$(PROJECT_ROOT)/flow/config.mk CONGESTION_LEFS="$(PICTURE_LEFS)" \
+	  CONGESTION_DEF=$(CONGESTION_DEF) CONGESTION_REPORT=$(CONGESTION_DIR)/congestion.rpt \
+	  CONGESTION_HEAT_MAP=$(CONGESTION_DIR)/heat_map.csv \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/congestion_map.tcl \
+	  > $(CONGESTION_DIR)/global_route.log 2>&1 || (tail -20 $(CONGESTION_DIR)/global_route.log; false)
+	grep -E "^Congestion:|^Total " $(CONGESTION_DIR)/global_route.log
+	@! grep -m 3 "GRT-0114" $(CONGESTION_DIR)/global_route.log || \
+	  (echo "Congestion: region adjustments wrapped capacities round in the router, so its figures are void"; false)
+	klayout -zz -r $(PROJECT_ROOT)/scripts/congestion_image.py -rd input=$(CONGESTION_DEF) -rd lefs="$(PICTURE_LEFS)" \
+	  -rd heatmap=$(CONGESTION_DIR)/heat_map.csv -rd report=$(CONGESTION_OVERFLOW_REPORT) \
+	  -rd log=$(CONGESTION_OVERFLOW_LOG) -rd summary=$(CONGESTION_DIR)/summary.txt \
+	  -rd output=$(CONGESTION_IMAGE) -rd width=$(PICTURE_WIDTH)
+	@test $$(stat -c %s $(CONGESTION_IMAGE)) -lt $(PICTURE_SIZE_LIMIT) || \
+	  (echo "$(CONGESTION_IMAGE) is over 300 KB"; rm -f $(CONGESTION_IMAGE); false)
