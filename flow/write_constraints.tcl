@@ -1,114 +1,186 @@
-# Stand-alone functional constraints of one corner
+# Constraint views of one mode
 
-foreach variable {VIEWS_DATABASE VIEWS_SDC VIEWS_ENVIRONMENT VIEWS_LIBERTY VIEWS_SPEF VIEWS_CORNER VIEWS_OUTPUT
-    VIEWS_MODEL_OUTPUT} {
+foreach variable {VIEWS_DATABASE VIEWS_MODE VIEWS_SDC VIEWS_CORNERS VIEWS_OUTPUT VIEWS_MODEL_OUTPUT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "Views: $variable is not set"
     exit 1
   }
 }
-set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set corners $::env(VIEWS_CORNERS)
 set output $::env(VIEWS_OUTPUT)
+set design nav_decoder
 
-# Routed layout at one corner with its extracted wires
-foreach library $::env(VIEWS_LIBERTY) {
-  read_liberty $library
+# Routed layout at every corner with its extracted wires
+# Both corners are loaded, so that the reference pin of each port budget is the register nearest the mean clock
+# arrival at both. The wires are read before the constraints, whose budgets pick that pin from the arrivals.
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env(VIEWS_LIBERTY_$corner) {
+    read_liberty -corner $corner $library
+  }
 }
 read_db $::env(VIEWS_DATABASE)
+foreach corner $corners {
+  read_spef -corner $corner $::env(VIEWS_SPEF_$corner)
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-read_spef $::env(VIEWS_SPEF)
 
-# Measure the mean clock arrival at the registers
-foreach clock {clk hclk} {
-  set arrival($clock) [mean_clock_arrival $clock]
-  set period($clock) [get_property [get_clocks $clock] period]
-  puts [format "Views: %s mean arrival %.4f ns at %s" $clock $arrival($clock) $corner]
-}
-
-# Environment lines, with or without the drivers
-set file [open $::env(VIEWS_ENVIRONMENT)]
-set text [string trim [read $file]]
+# Write the constraints as read, one command a line
+set raw $::env(VIEWS_MODEL_OUTPUT)/constraints_$mode.raw.sdc
+write_sdc -digits 4 $raw
+set file [open $raw]
+set text [read $file]
 close $file
+file delete $raw
+regsub -all {\\\n\s*} $text { } text
 
-# Join continued lines
-regsub -all {\\\n\s*} $text {} text
-set environment [lrange [split $text "\n"] 2 end]
-
-proc input_delays {file clock budget ports} {
-  upvar #0 arrival arrival
-  puts $file [format "set_input_delay -clock %s -max %.4f \[get_ports {%s}\]" $clock [expr {$budget + $arrival($clock)}] $ports]
-  puts $file [format "set_input_delay -clock %s -min %.4f \[get_ports {%s}\]" $clock $arrival($clock) $ports]
-}
-proc output_delays {file clock budget ports} {
-  upvar #0 arrival arrival
-  puts $file [format "set_output_delay -clock %s -max %.4f \[get_ports {%s}\]" $clock [expr {$budget - $arrival($clock)}] $ports]
-  puts $file [format "set_output_delay -clock %s -min %.4f \[get_ports {%s}\]" $clock [expr {-$arrival($clock)}] $ports]
+# Width of each bus
+set widths {}
+foreach port [get_ports *] {
+  if {[regexp {^(\w+)\[\d+\]$} [get_full_name $port] -> bus]} {
+    dict incr widths $bus
+  }
 }
 
-# Write the chip's file and the timing model's file, which leaves out the drivers
-foreach {name with_drivers} [list $output/nav_decoder_$corner.sdc 1 $::env(VIEWS_MODEL_OUTPUT)/timing_model_$corner.sdc 0] {
+# Port list of one command, with whole buses as one pattern
+proc port_list {names} {
+  upvar #0 widths widths
+  set bits {}
+  foreach name $names {
+    if {[regexp {^(\w+)\[\d+\]$} $name -> bus]} {
+      dict incr bits $bus
+    }
+  }
+  set patterns {}
+  foreach name [lsort -dictionary $names] {
+    if {[regexp {^(\w+)\[\d+\]$} $name -> bus] && [dict get $bits $bus] == [dict get $widths $bus]} {
+      set name "$bus\[*\]"
+    }
+    if {$name ni $patterns} {
+      lappend patterns $name
+    }
+  }
+  return "\[get_ports {[join $patterns]}\]"
+}
+
+# Join the commands that differ only in their ports
+# Driving cells name no library, so that each corner takes its own.
+set keys {}
+set ports {}
+foreach line [split $text "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "current_design*" $line]} continue
+  regsub { -library \S+} $line {} line
+  regsub { -input_transition_rise 0\.0000 -input_transition_fall 0\.0000} $line {} line
+  if {[regexp {^(.*) \[get_ports \{([^\}]*)\}\]$} $line -> key port]} {
+    if {![dict exists $ports $key]} {
+      lappend keys $key
+    }
+    dict lappend ports $key $port
+  } else {
+    lappend keys $line
+  }
+}
+
+# Group labels by command
+proc label {command} {
+  switch -glob -- $command {
+    create_clock - set_clock_* - set_propagated_clock {return "Clocks"}
+    set_input_delay - set_output_delay {return "Port budgets"}
+    set_max_delay - set_false_path - set_multicycle_path - set_min_delay {return "Exceptions"}
+    set_load - set_driving_cell {return "Port drivers and loads"}
+    set_case_analysis {return "Scan controls"}
+    set_timing_derate {return "On-chip variation"}
+    default {return "Design rules"}
+  }
+}
+
+proc write_lines {name header lines} {
   set file [open $name w]
-  puts $file "# nav_decoder functional constraints at $corner"
-  puts $file ""
-  puts $file "# Clocks"
-  puts $file [format "create_clock -name clk -period %.3f \[get_ports clk\]" $period(clk)]
-  puts $file "set_clock_uncertainty -setup 0.26 \[get_clocks clk\]"
-  puts $file "set_clock_uncertainty -hold 0.05 \[get_clocks clk\]"
-  puts $file [format "create_clock -name hclk -period %.3f \[get_ports hclk\]" $period(hclk)]
-  puts $file "set_clock_uncertainty -setup 0.5 \[get_clocks hclk\]"
-  puts $file "set_clock_uncertainty -hold 0.5 \[get_clocks hclk\]"
-  puts $file "set_propagated_clock \[all_clocks\]"
-  puts $file ""
-  puts $file "# Scan controls held off"
-  puts $file "set_case_analysis 0 \[get_ports scan_en\]"
-  puts $file "set_case_analysis 0 \[get_ports scan_mode\]"
-  puts $file ""
-  foreach line $environment {
-    if {!$with_drivers && [string match "set_driving_cell*" $line]} continue
+  puts $file [join $header "\n"]
+  set group ""
+  foreach line $lines {
+    set command [lindex [split $line] 0]
+    if {[label $command] ne $group} {
+      set group [label $command]
+      puts $file "\n# $group"
+    }
     puts $file $line
   }
-  puts $file ""
-  puts $file "# Port delays"
-  puts $file [format "# Each budget counts from the mean clock arrival at the registers of the release layout at %s, which" $corner]
-  puts $file [format "# was %.4f ns for clk and %.4f ns for hclk. That arrival is added to input delays and taken from" \
-    $arrival(clk) $arrival(hclk)]
-  puts $file "# output delays, so that the ports are timed against the ideal clock at the block's clock pins."
-  puts $file ""
-  puts $file "# Symbol stream"
-  input_delays $file clk 3.5 {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tid[*] s_axis_tuser[*]}
-  output_delays $file clk 3.5 {s_axis_tready}
-  puts $file ""
-  puts $file "# Decoded stream"
-  input_delays $file clk 3.9 {m_axis_tready}
-  output_delays $file clk 3.9 {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}
-  puts $file ""
-  puts $file "# AHB-Lite slave"
-  input_delays $file hclk 8.3 {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
-  output_delays $file hclk 8.3 {hreadyout hresp hrdata[*]}
-  puts $file ""
-  puts $file "# Resets"
-  input_delays $file clk [expr {0.25 * $period(clk)}] {rst_n}
-  input_delays $file hclk [expr {0.25 * $period(hclk)}] {hresetn}
-  puts $file ""
-  puts $file "# Scan ports"
-  input_delays $file clk [expr {0.25 * $period(clk)}] {scan_en scan_mode scan_in[*]}
-  output_delays $file clk [expr {0.25 * $period(clk)}] {scan_out[*]}
-  puts $file ""
-  puts $file "# Crossings between clk and hclk"
-  puts $file "# The two clocks are asynchronous and every crossing enters a two-stage synchronizer or a handshake whose data"
-  puts $file "# are held until acknowledged, so the path is bounded to one compute clock period and has no hold check."
-  puts $file [format "set_max_delay %.3f -ignore_clock_latency -from \[get_clocks clk\] -to \[get_clocks hclk\]" $period(clk)]
-  puts $file "set_false_path -hold -from \[get_clocks clk\] -to \[get_clocks hclk\]"
-  puts $file "# The same bound holds from the fabric side into the compute side."
-  puts $file [format "set_max_delay %.3f -ignore_clock_latency -from \[get_clocks hclk\] -to \[get_clocks clk\]" $period(clk)]
-  puts $file "set_false_path -hold -from \[get_clocks hclk\] -to \[get_clocks clk\]"
-  puts $file ""
-  puts $file "# Reset inputs"
-  puts $file "# rst_n is asserted asynchronously and released through its reset synchronizer, so its paths are bounded to one"
-  puts $file "# compute clock period and have no hold check."
-  puts $file [format "set_max_delay %.3f -ignore_clock_latency -from \[get_ports rst_n\]" $period(clk)]
-  puts $file "set_false_path -hold -from \[get_ports rst_n\]"
   close $file
-  puts "Views: wrote $name"
+  puts "Views: wrote $name, [llength $lines] commands"
+}
+
+# Block constraints of the mode
+set block_lines {}
+foreach key $keys {
+  if {[dict exists $ports $key]} {
+    lappend block_lines "$key [port_list [dict get $ports $key]]"
+  } else {
+    lappend block_lines $key
+  }
+}
+set header [list "# Generated by flow/write_constraints.tcl from the $mode mode's constraints and the routed layout" \
+  "# Each port budget counts from the clock arrival at the register nearest the mean arrival at both corners."]
+write_lines $output/${design}_$mode.sdc $header $block_lines
+
+if {$mode ne "func"} {
+  exit 0
+}
+
+# Derates of the clock paths
+# Sign-off counts each budget from the clock arrival at a reference register, and takes that arrival late-derated
+# for maximum delays and early-derated for minimum delays.
+set derate(early) 1.0
+set derate(late) 1.0
+foreach key $keys {
+  if {![string match "set_timing_derate *" $key]} continue
+  if {![regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $key -> side value]} {
+    puts "Views: the derate '$key' is not read"
+    exit 1
+  }
+  set derate($side) $value
+}
+puts "Views: clock paths derated by $derate(early) early and $derate(late) late"
+
+# Chip constraints and timing-model constraints of each corner
+# Each budget is moved from the reference register to the ideal clock edge at the block's clock pin by that
+# register's arrival, taken as the mean clock arrival at the registers. The timing model's copy leaves out the
+# drivers, which would be counted into every arc. The chip's copy leaves out the bounds between clk and hclk, which
+# hold inside the block and would otherwise bind the chip's own paths between its clocks.
+foreach corner $corners {
+  foreach clock {clk hclk} {
+    set arrival($clock) [mean_clock_arrival $clock $corner]
+    puts [format "Views: %s mean arrival %.4f ns at %s" $clock $arrival($clock) $corner]
+  }
+  set chip_lines {}
+  set model_lines {}
+  foreach key $keys {
+    set line $key
+    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} \
+        $key -> direction delay clock before after]} {
+      set shift [expr {([string match "*-max*" $before] ? $derate(late) : $derate(early)) * $arrival($clock)}]
+      if {$direction eq "output"} {
+        set shift [expr {-$shift}]
+      }
+      set line [format "set_%s_delay %.4f -clock \[get_clocks {%s}\]%s%s" $direction [expr {$delay + $shift}] $clock $before $after]
+    }
+    if {[dict exists $ports $key]} {
+      append line " [port_list [dict get $ports $key]]"
+    }
+    if {![regexp {^set_(max_delay|false_path|min_delay|multicycle_path) .*-from \[get_clocks} $line]} {
+      lappend chip_lines $line
+    }
+    if {![regexp {^set_driving_cell } $line]} {
+      lappend model_lines $line
+    }
+  }
+  set header [list "# Generated by flow/write_constraints.tcl from the func mode's constraints and the routed layout" \
+    [format "# Port budgets at %s count from the ideal clock edge at the block's clock pins. The mean clock" $corner] \
+    [format "# arrival at the registers (clk %.4f ns, hclk %.4f ns), derated by %s early and %s late," \
+    $arrival(clk) $arrival(hclk) $derate(early) $derate(late)] \
+    "# is added to input delays and taken from output delays."]
+  write_lines $output/${design}_$corner.sdc $header $chip_lines
+  write_lines $::env(VIEWS_MODEL_OUTPUT)/timing_model_$corner.sdc [list "# Timing model constraints for $corner"] $model_lines
 }
