@@ -61,6 +61,92 @@ dict for {master count} $netlist_count {
     incr failures
   }
 }
+# Sinks of a scan path: scan data pins of flops, data pins of lockup latches and scan outputs
+# The search passes through buffers, delay cells and inverters, which repair may put on any net of a chain.
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend sinks $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dllr* $master] && $pin eq "D")} {
+        lappend sinks $iterm
+      } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Trace each scan chain from scan_in to scan_out
+set block [ord::get_db_block]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained 0
+set lengths {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops 0
+  set latches 0
+  while 1 {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      puts "FAIL: chain $chain forks or ends after $flops flops, at [llength $sinks] scan sinks of net [$net getName]"
+      incr failures
+      break
+    }
+    set sink [lindex $sinks 0]
+    if {[string match "*dbBTerm*" $sink]} {
+      if {[$sink getName] ne "scan_out\[$chain\]"} {
+        puts "FAIL: chain $chain ends at [$sink getName]"
+        incr failures
+      }
+      break
+    }
+    set inst [$sink getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      incr flops
+    } else {
+      incr latches
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$flops + $latches > $scan_flops} {
+      puts "FAIL: chain $chain loops"
+      incr failures
+      break
+    }
+  }
+  puts "Views: chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $flops flops, $latches lockup latches"
+  lappend lengths $flops
+  incr chained $flops
+}
+puts "Views: [llength $lengths] scan chains of [join [lsort -integer -unique $lengths] { to }] flops hold $chained of $scan_flops scan flops"
+if {$chained != $scan_flops} {
+  puts "FAIL: [expr {$scan_flops - $chained}] scan flops are on no chain"
+  incr failures
+}
+
 puts "Views: layout $layout_total components, netlist $netlist_total instances, $left_out fill and decap cells left out"
 puts "Views: netlist has [dict get $netlist_count RM_IHPSG13_2P_512x16_c2_bm_bist] RM_IHPSG13_2P_512x16_c2_bm_bist and\
   [dict get $netlist_count RM_IHPSG13_1P_512x64_c2_bm_bist] RM_IHPSG13_1P_512x64_c2_bm_bist"
