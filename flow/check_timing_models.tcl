@@ -1,49 +1,175 @@
 # Timing model check
 
-foreach variable {VIEWS_NETLIST VIEWS_LIBERTY_SLOW VIEWS_LIBERTY_FAST VIEWS_WORK} {
+foreach variable {VIEWS_NETLIST VIEWS_WORK VIEWS_CORNERS VIEWS_BLOCK_SDC VIEWS_MODEL_TOLERANCE VIEWS_CONSTRAINT_TOLERANCE} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "FAIL: $variable is not set"
     exit 1
   }
 }
 
-# Check each model in a session of its own
-# Read together, the models share one cell, and the second corner's clock tree arcs are taken from the first.
-if {![info exists ::env(VIEWS_CHECK_CORNER)]} {
-  set failures 0
-  foreach corner {slow fast} {
-    set ::env(VIEWS_CHECK_CORNER) $corner
-    if {[catch {exec [info nameofexecutable] -no_init -exit [info script] 2>@1} text]} {
-      puts $text
-      puts "FAIL: the $corner model check stopped"
-      exit 1
-    }
-    foreach line [split $text "\n"] {
-      if {[regexp {^(Views|FAIL|PASS):} $line]} {
-        puts $line
-      }
-      regexp {^Views: clock to m_axis_tdata, worst of 32 ports ([0-9.]+) ns} $line -> clock_to_output($corner)
-    }
-    if {![info exists clock_to_output($corner)]} {
-      puts "FAIL: no clock-to-output figure from the $corner model"
-      exit 1
+# Worst setup and hold slack of every port's paths, INF where it has none
+proc worst_slack {port side} {
+  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set worst INF
+  foreach path [find_timing_paths $direction $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
     }
   }
+  return $worst
+}
 
-  # The fast model must be clearly faster
-  set ratio [expr {$clock_to_output(fast) / $clock_to_output(slow)}]
-  puts [format "Views: fast over slow clock to m_axis_tdata %.2f" $ratio]
-  if {$ratio > 0.8} {
-    puts "FAIL: the fast model's clock to output is not clearly below the slow one's"
+proc print_port_slacks {} {
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {clk hclk}} continue
+    puts "Slack: $name [worst_slack $port max] [worst_slack $port min]"
+  }
+}
+
+# Start one session in the background
+# Each model is read in a session of its own, since models read together share one cell and the second corner's
+# clock tree arcs are then taken from the first.
+proc start_session {session corner} {
+  set ::env(VIEWS_CHECK_SESSION) $session
+  set ::env(VIEWS_CHECK_CORNER) $corner
+  return [open "|[list [info nameofexecutable] -no_init -exit [info script]] 2>@1" r]
+}
+
+# Collect a session's port slacks
+proc port_slacks {channel session corner} {
+  set text [read $channel]
+  if {[catch {close $channel}]} {
+    puts [join [lrange [split $text "\n"] end-20 end] "\n"]
+    puts "FAIL: the $session session at $corner stopped"
+    exit 1
+  }
+  set slacks {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Views|FAIL):} $line]} {
+      puts $line
+    }
+    if {[regexp {^Slack: (\S+) (\S+) (\S+)$} $line -> port setup hold]} {
+      dict set slacks $port [list $setup $hold]
+    }
+  }
+  if {[dict size $slacks] == 0} {
+    puts "FAIL: the $session session at $corner timed no port"
+    exit 1
+  }
+  return $slacks
+}
+
+# Compare two sessions port by port
+proc compare {corner first second first_slacks second_slacks tolerance {skipped {}}} {
+  if {[lsort [dict keys $first_slacks]] ne [lsort [dict keys $second_slacks]]} {
+    puts "FAIL: $corner: the $first and $second sessions time different ports"
+    return 1
+  }
+  set failures 0
+  foreach check {setup hold} index {0 1} {
+    set worst_difference 0.0
+    set worst_port ""
+    set worst(first) INF
+    set worst(second) INF
+    dict for {port values} $second_slacks {
+      set slack(second) [lindex $values $index]
+      set slack(first) [lindex [dict get $first_slacks $port] $index]
+      if {$port in $skipped} {
+        if {$slack(first) ne "INF" || $slack(second) ne "INF"} {
+          puts "Views: $corner $check, $port not compared: $slack(first) ns on the $first and $slack(second) ns on the $second"
+        }
+        continue
+      }
+      if {$slack(first) eq "INF" || $slack(second) eq "INF"} {
+        if {$slack(first) ne $slack(second)} {
+          puts "FAIL: $corner $check, $port is timed on only one of the $first ($slack(first)) and the $second ($slack(second))"
+          incr failures
+        }
+        continue
+      }
+      set difference [expr {abs($slack(first) - $slack(second))}]
+      if {$difference > $worst_difference} {
+        set worst_difference $difference
+        set worst_port $port
+      }
+      foreach side {first second} {
+        if {$worst($side) eq "INF" || $slack($side) < $worst($side)} {
+          set worst($side) $slack($side)
+        }
+      }
+    }
+    puts [format "Views: %s %s, worst port slack %.3f ns on the %s and %.3f ns on the %s, largest difference %.3f ns at %s" \
+      $corner $check $worst(first) $first $worst(second) $second $worst_difference $worst_port]
+    if {$worst_difference > $tolerance} {
+      puts "FAIL: $corner $check, the $first and the $second differ by more than $tolerance ns"
+      incr failures
+    }
+  }
+  return $failures
+}
+
+# Model, chip constraints and block constraints, corner by corner
+# The model is timed in the chip constraints of its corner, and the flat block, from its netlist and extracted wires,
+# in the same chip constraints and in its own. The model must agree with the block in the chip constraints, and the
+# chip constraints with the block's own. A bound that ignores clock latency is not compared on the model, which
+# folds that latency into its arcs.
+if {![info exists ::env(VIEWS_CHECK_SESSION)]} {
+  set failures 0
+  foreach corner $::env(VIEWS_CORNERS) {
+    set file [open $::env(VIEWS_SDC_$corner)]
+    set skipped {}
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^set_max_delay -ignore_clock_latency -from \[get_ports \{([^\}]*)\}\]} $line -> names]} {
+        lappend skipped {*}$names
+      }
+    }
+    close $file
+    foreach session {model chip block} {
+      set channel($session) [start_session $session $corner]
+    }
+    foreach session {model chip block} {
+      set slacks($session) [port_slacks $channel($session) $session $corner]
+    }
+    incr failures [compare $corner model "block in chip constraints" $slacks(model) $slacks(chip) \
+      $::env(VIEWS_MODEL_TOLERANCE) $skipped]
+    incr failures [compare $corner "block in chip constraints" "block in its own" $slacks(chip) $slacks(block) \
+      $::env(VIEWS_CONSTRAINT_TOLERANCE)]
+  }
+  if {$failures} {
+    puts "FAIL: $failures timing model checks failed"
     exit 1
   }
   puts "PASS: timing models"
   exit 0
 }
 
-# Read one model
+set session $::env(VIEWS_CHECK_SESSION)
 set corner $::env(VIEWS_CHECK_CORNER)
-set liberty $::env(VIEWS_LIBERTY_[string toupper $corner])
+
+# Flat block in its own constraints or in the chip constraints
+if {$session in {block chip}} {
+  foreach library $::env(VIEWS_LIBERTY_$corner) {
+    read_liberty $library
+  }
+  read_verilog $::env(VIEWS_NETLIST)
+  link_design nav_decoder
+  read_spef $::env(VIEWS_SPEF_$corner)
+  if {$session eq "block"} {
+    read_sdc $::env(VIEWS_BLOCK_SDC)
+  } else {
+    read_sdc $::env(VIEWS_SDC_$corner)
+  }
+  print_port_slacks
+  exit 0
+}
+
+# Read one model, with the cells that the chip constraints name
+foreach library $::env(VIEWS_LIBERTY_$corner) {
+  read_liberty $library
+}
+set liberty $::env(VIEWS_MODEL_$corner)
 read_liberty $liberty
 set cell [lindex [get_lib_cells -quiet */nav_decoder] 0]
 if {$cell eq ""} {
@@ -61,7 +187,7 @@ foreach arc_set [$cell timing_arc_sets] {
   dict incr roles [$arc_set role]
 }
 set counts [join [lmap {role count} $roles {string cat "$role $count"}] {, }]
-puts "Views: $corner model [get_full_name $cell], $sets arc sets, $arcs arcs ($counts)"
+puts "Views: $corner model, $sets arc sets, $arcs arcs ($counts)"
 if {![dict exists $roles "Reg Clk to Q"] || ![dict exists $roles setup] || ![dict exists $roles hold]} {
   puts "FAIL: the $corner model lacks clock-to-output, setup or hold arcs"
   exit 1
@@ -89,23 +215,7 @@ puts $file "endmodule"
 close $file
 read_verilog $wrapper
 link_design check_top
-puts "Views: $corner model linked in a top of [llength $names] netlist ports"
 
-# Measure clock to output of the decoded data
-# The clock is propagated, so the arrival includes the block's insertion delay. With an output delay of 0 on a
-# 100 ns clock, the arrival at each port is the period less its slack.
-create_clock -name clk -period 100 [get_ports clk]
-set_propagated_clock [all_clocks]
-set_load 0.020 [get_ports {m_axis_tdata[*]}]
-set_output_delay 0 -clock clk [get_ports {m_axis_tdata[*]}]
-set worst 0.0
-set count 0
-foreach path [find_timing_paths -path_delay max -to [get_ports {m_axis_tdata[*]}] -group_path_count 64 -endpoint_path_count 1] {
-  set worst [expr {max($worst, 100.0 - [get_property $path slack])}]
-  incr count
-}
-if {$count != 32} {
-  puts "FAIL: $count of the 32 m_axis_tdata ports have a clock-to-output arc in the $corner model"
-  exit 1
-}
-puts [format "Views: clock to m_axis_tdata, worst of 32 ports %.3f ns at %s, 20 fF" $worst $corner]
+# Time it in the chip constraints of its corner
+read_sdc $::env(VIEWS_SDC_$corner)
+print_port_slacks
