@@ -5,8 +5,10 @@ design = "design.json"
 patience = 3
 
 # The routed layout: the hold ECO stage's, which finishes the flow (-D layout=build/nav_decoder for the layout before it)
+# The hand-off views that make views built beside it (-D views=FOLDER for others)
 [vars]
 layout = "build/nav_decoder/eco"
+views = "$layout/../views"
 
 [files]
 synth = "build/nav_decoder/synth/nav_decoder.v"
@@ -169,3 +171,20 @@ reason = "access kind, code address and write data are held while the access req
 scheme = "qualified"
 from = ["u_control.u_clk_access.access_read_data", "u_control.u_clk_access.access_error"]
 reason = "read data and the error flag are held while the acknowledge is out; the hclk side takes them only on its synchronized acknowledge"
+
+# Committed hand-off views against the ones that make views built from the same layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$views/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "$views/*.csv"
