@@ -42,10 +42,12 @@ mutants:
 .PHONY: early
 early: signoff_early
 
-# Whole sign-off: the layout is rebuilt up to the hold ECO, the sign-off command runs on it, and the project's own
-# checks follow on the same layout
+# Whole sign-off: the layout is rebuilt up to the hold ECO, its hand-off views are built from the sign-off command's
+# extraction so that the run can compare them with the committed ones, the sign-off command runs on it, and the
+# project's own checks follow on the same layout
 .PHONY: signoff
 signoff: eco
+	$(MAKE) views_for_signoff
 	$(MAKE) signoff_run
 	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route
 
