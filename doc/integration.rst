@@ -5,12 +5,11 @@ nav_decoder comes to you as a hard block for the L-shaped slot beside the tracki
 engine, whose correlator memories stand in the notch of the L. You place it, connect
 its pins, feed its supply from your TopMetal2 grid, and clock it. Its function, ports
 and registers are in the specification and the interface description. This document
-gives what you need to place and connect it.
+gives what you need to place, connect and time it.
 
-Figures that come from the layout are given here as estimates from the specification's
-floorplan. Those marked "first placed run" are filled in from the first run in the
-repository's run table that reaches placement, and those marked "first routed run"
-from the first run that reaches routing.
+The figures here come from the release layout of run r13 (commit f06605a, the same
+layout as r12) and from the views that ``make views`` wrote from it and checked at
+commit c3b87ac, unless a row names another run.
 
 Views
 -----
@@ -19,8 +18,16 @@ Views
 layout after the hold ECO, and then checks each of them. ``VIEWS_LAYOUT`` names the
 folder of that layout (``6_final.odb``, ``6_final.def`` and ``6_final.gds``) and
 ``VIEWS_PARASITICS`` the folder of the sign-off run's extracted SPEF. ``make
-check_views`` repeats the checks alone. Each timing view and each constraint file
-is written in a session that holds its corner alone.
+check_views`` repeats the checks alone. ``make signoff`` runs the sign-off command's
+extraction first and builds the views from it, so that the sign-off run can compare
+them with the committed ones.
+
+The LEF, both timing models, the constraint files and the pin list are committed in
+``views/``, each with its generator named in its first line. The sign-off's rebuilt
+check requires them to equal a fresh build, Liberty figures within 1%. After a new
+layout, ``make update_views`` rebuilds and checks the views, copies them into
+``views/`` and writes the pin table below. The GDS, the netlist and the SPEF are
+built only.
 
 .. list-table::
    :header-rows: 1
@@ -30,203 +37,415 @@ is written in a session that holds its corner alone.
      - How it is checked
    * - LEF abstract
      - ``nav_decoder.lef``
-     - Read back by OpenROAD (``read_lef``). Its size must equal the final DEF's
-       bounding box, its OVERLAP shape must cover exactly the L, no obstruction may
-       lie over the notch, TopMetal2 must be free, every signal pin must lie on the
-       south edge or the notch's east-facing edge, and the supply pins must be on
-       TopMetal1 alone.
-   * - Liberty, slow
-     - ``nav_decoder_slow_1p08V_125C.lib``
-     - Read by OpenSTA in a session of its own. Its arcs are counted, and the
-       clock to output of ``m_axis_tdata`` is timed with a propagated clock and
-       20 fF on each port.
-   * - Liberty, fast
-     - ``nav_decoder_fast_1p32V_m40C.lib``
-     - As the slow view. Its clock to output must be under 0.8 times the slow one.
+     - Read by OpenROAD. Its size must equal the final DEF's bounding box, its
+       OVERLAP shape must cover exactly the L, no shape may lie over the notch,
+       TopMetal2 must be free, every signal pin must lie on an edge, the supply pins
+       on TopMetal1 alone, and every signal pin must carry a gate and a diffusion
+       area. A placement and a routing trial follow (see below).
+   * - Pin list
+     - ``nav_decoder_pins.csv``
+     - Written from the LEF and the functional constraints. Each pin must lie on the
+       edge that the specification gives its group, on Metal1 to Metal5, with a clock
+       and a budget.
+   * - Liberty, slow and fast
+     - ``nav_decoder_slow_1p08V_125C.lib``, ``nav_decoder_fast_1p32V_m40C.lib``
+     - Each model is timed in the chip constraints of its corner and compared port by
+       port with the flat block, netlist and SPEF, in the same constraints.
+   * - Block constraints
+     - ``nav_decoder_func.sdc``, ``nav_decoder_shift.sdc``
+     - The flat block is timed in the functional file and must give the slack of the
+       chip constraints within 0.02 ns at every port.
+   * - Chip constraints
+     - ``nav_decoder_slow_1p08V_125C.sdc``, ``nav_decoder_fast_1p32V_m40C.sdc``
+     - As above.
    * - Netlist
      - ``nav_decoder.v``
-     - Read and linked by OpenROAD. Its instances, master by master, must equal the
-       final DEF's components, fill and decap cells aside.
+     - Its instances, master by master, must equal the final DEF's components, fill
+       and decap cells aside. Each scan chain is traced from ``scan_in`` to
+       ``scan_out``, and every scan flop must lie on a chain. Every path from or to a
+       port is listed with its clocks, and none may join clk and hclk.
    * - SPEF
      - ``nav_decoder_slow_1p08V_125C.spef``, ``nav_decoder_fast_1p32V_m40C.spef``
      - Copied from the sign-off run's extraction at maximum RC (slow) and minimum RC
-       (fast), and read when the timing models are written.
-   * - SDC
-     - ``nav_decoder_slow_1p08V_125C.sdc``, ``nav_decoder_fast_1p32V_m40C.sdc``
-     - Written from the same session that measures the mean clock arrival at each
-       corner. It is not yet timed against the block's own constraints.
+       (fast), and read by the model writer and the checks.
    * - GDS
      - ``nav_decoder.gds``
      - Copied unchanged from the layout that the sign-off run checked.
 
+``make check_views_faults`` plants two faults and requires each check to fail: a
+copy of the LEF with ``s_axis_tdata[0]`` moved to the south edge, which the pin table
+rejects, and a copy of the netlist in which an AHB-Lite register takes its data from
+``s_axis_tdata[0]``, which the port clock check rejects. At commit c3b87ac both
+failed as required:
+
+.. code-block:: text
+
+   FAIL: s_axis_tdata[0] is on the south edge, and the specification puts it on the notch east-facing edge
+   FAIL: s_axis_tdata[0] has its budget on clk and meets registers on clk+hclk
+
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch.
-
-The LEF abstract has SIZE at the bounding box and the L as two rectangles on the
-OVERLAP layer, so that your tools treat the notch as free. Metal1 to TopMetal1 are
-obstructed over the L and nowhere over the notch, and TopMetal2 is not obstructed.
-Signal pins are on Metal2 and Metal3, supply pins on TopMetal1.
-
-The timing models are the block as one Liberty cell at 1.08 V and 125 C (slow), and
-at 1.32 V with standard cells at -40 C and SRAMs at -55 C (fast, the kit's only fast
-SRAM view). Their constraints leave out the drivers of the ports, because a driver
-on the clock pins would be counted into every arc. The clock-domain crossing bounds
-(``set_max_delay -to`` a clock) are not carried into the models, so those paths are
-timed tighter there than in the block's own constraints.
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the fill and decap cells.
-
-Each SDC holds the functional mode alone, with the scan controls held at 0. Its port
-delays are numbers. They were computed from the mean clock arrival at the block's
-registers in the release layout at that corner, as the budgets count from it, so
-the slow and the fast file differ only in their port delays. Use the file of the
-corner that you time.
-
-The figures of the release layout's views, from ``make views`` on the release run's
-layout and sign-off parasitics:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Slow
-     - Fast
-   * - Mean clock arrival at the registers, clk and hclk
-     - 2.895 ns, 2.634 ns
-     - 1.216 ns, 1.155 ns
-   * - Timing arcs of the model (arc sets)
-     - 743 (373)
-     - 743 (373)
-   * - Clock to ``m_axis_tdata``, worst port, 20 fF
-     - 3.827 ns
-     - 1.600 ns
-
-The abstract read back at 2,600.64 x 1,625.40 um with 190 pins (188 signal pins, VDD
-and VSS). The netlist holds 43,491 instances against 120,979 components in the final
-DEF, of which 77,488 are fill cells.
+the fill and decap cells. It holds 43,491 instances against 120,979 components in
+the final DEF, of which 77,488 are fill and decap cells.
 
 Outline and placement
 ---------------------
 
-The block is an L. Its bounding box is 1.6 times as wide as it is high, and the notch
-takes the north-east 60% of the width and 50% of the height. Place the block in the
-slot with orientation R0 and its origin at the lower-left corner of the bounding box,
-so that the notch lies where your correlator memories stand. Do not rotate or mirror
-the block. Its pins face the south edge and the notch, and its TopMetal1 supply pins
-run vertically to meet your horizontal TopMetal2 straps.
+The block is an L. Place it in the slot with orientation R0 and its origin at the
+lower-left corner of the bounding box, so that the notch lies where your correlator
+memories stand. Do not rotate or mirror the block.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate
-     - Filled from
+     - Value
    * - Bounding box
-     - 2,528.16 x 1,580.04 um
-     - first placed run
+     - 2,600.64 x 1,625.40 um, 1.6 times as wide as high
    * - Notch, from its inner corner to the box's north-east corner
-     - (1,011.36, 790.02) to (2,528.16, 1,580.04), 1,516.80 x 790.02 um
-     - first placed run
+     - (1,040.16, 812.70) to (2,600.64, 1,625.40), 1,560.48 x 812.70 um, 30% of the
+       box
    * - Area of the L
-     - 2.796 mm2
-     - first placed run
+     - 2.959 mm2
 
-The width is a multiple of the 0.48 um site and the height a multiple of two 3.78 um
-rows. Put the origin on a multiple of 0.48 um in x and 3.78 um in y, so that the
-block's rows and tracks, which start at its origin, line up with yours. The notch is
-yours on every layer. The block puts no cell, row, wire, grid or pin in it.
+The LEF has SIZE at the bounding box and the L as two rectangles on the OVERLAP
+layer. Metal1 to TopMetal1 are obstructed over the L and nowhere over the notch, and
+TopMetal2 is not obstructed. The notch is yours on every layer. The block puts no
+cell, row, wire, grid or pin in it.
+
+The block's tracks on Metal1 to Metal5 run at 0.48 um across and 0.42 um up from its
+origin, and its rows are 3.78 um high on 0.48 um sites. Put the origin on a multiple
+of 0.48 um in x and 3.78 um in y, and give your design the same tracks on Metal2 and
+Metal3 at least, so that the pins lie on your tracks. With the platform's own tracks
+the router found no track through most of the block's pins.
+
+The abstract check places the block in a die with a 96.0 um and 94.5 um margin, hangs
+a buffer and a chain of 20 inverters on each signal pin, and runs OpenROAD's global
+and detailed placement. It then routes the 188 pin nets on Metal2 to Metal5.
+
+.. code-block:: text
+
+   Views: placement trial, 0 cells over the L, 10 in the notch, 3938 around the block
+   Views: check_placement reports DPL-0033 with cells in the notch, 1 markers
+   Views: routing trial, 188 of 188 pins reached, 0 violations
+
+OpenROAD's global placer counts the whole bounding box as taken, so it puts few
+cells into the notch, and its detailed placer keeps them there and out of the L.
+``check_placement`` then fails on the block's padding, which it measures against the
+bounding box, and passes once the notch is empty. Its failure with cells in the notch
+is therefore expected. The obstructions cover the pins, so the router reaches each
+pin at its outer edge.
 
 Pins
 ----
 
-All 188 signal pins lie on two edges. The pin order within each group is given in the
-specification (section Floorplan, Pins).
+All 188 signal pins lie on two edges: 143 on the south edge on Metal2, and the 45 of
+the symbol stream on the notch's east-facing inner edge on Metal3. The table is
+written by ``scripts/pin_table.tcl`` from the LEF and the functional constraints,
+which also give each pin's position in ``views/nav_decoder_pins.csv``. A position is
+the centre of the pin along its edge, from the block's origin. The budget is the
+maximum delay that your side may take (see Port budgets), and the minimum is 0 for
+every pin.
+
+.. Pin table begin: generated by scripts/pin_table.tcl, do not edit by hand
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
+   * - Pin
+     - Direction
      - Edge
-     - Layer, pitch
-     - Position (estimate)
-     - Filled from
-   * - Symbol stream, 45 pins
-     - The notch's east-facing inner edge, near its lower end, reached from inside the
-       notch
-     - Metal3, 3.78 um
-     - x = 1,011.36, y = 801.36 to 967.68
-     - first placed run
-   * - clk, rst_n and scan, 20 pins
-     - South edge, between ``u_bank3`` and ``u_check``
-     - Metal2, 3.84 um
-     - x = 966.88 to 1,039.84
-     - first placed run
-   * - Decoded stream, hclk, hresetn and AHB-Lite, 123 pins
-     - South edge, east of ``u_check``
-     - Metal2, 3.84 um
-     - x = 1,864.32 to 2,332.80
-     - first placed run
+     - Layer
+     - Position (um)
+     - Clock
+     - Budget (ns)
+   * - ``clk``
+     - input
+     - south
+     - Metal2
+     - x = 1083.36
+     - clk
+     - clock pin
+   * - ``haddr[11:0]``
+     - input
+     - south
+     - Metal2
+     - x = 2114.40 to 2156.64
+     - hclk
+     - 8.300
+   * - ``hclk``
+     - input
+     - south
+     - Metal2
+     - x = 2076.00
+     - hclk
+     - clock pin
+   * - ``hrdata[31:0]``
+     - output
+     - south
+     - Metal2
+     - x = 2291.04 to 2410.08
+     - hclk
+     - 8.300
+   * - ``hready``
+     - input
+     - south
+     - Metal2
+     - x = 2087.52
+     - hclk
+     - 8.300
+   * - ``hreadyout``
+     - output
+     - south
+     - Metal2
+     - x = 2160.48
+     - hclk
+     - 8.300
+   * - ``hresetn``
+     - input
+     - south
+     - Metal2
+     - x = 2079.84
+     - hclk
+     - 4.167
+   * - ``hresp``
+     - output
+     - south
+     - Metal2
+     - x = 2164.32
+     - hclk
+     - 8.300
+   * - ``hsel``
+     - input
+     - south
+     - Metal2
+     - x = 2083.68
+     - hclk
+     - 8.300
+   * - ``hsize[2:0]``
+     - input
+     - south
+     - Metal2
+     - x = 2102.88 to 2110.56
+     - hclk
+     - 8.300
+   * - ``htrans[1:0]``
+     - input
+     - south
+     - Metal2
+     - x = 2091.36 to 2095.20
+     - hclk
+     - 8.300
+   * - ``hwdata[31:0]``
+     - input
+     - south
+     - Metal2
+     - x = 2168.16 to 2287.20
+     - hclk
+     - 8.300
+   * - ``hwrite``
+     - input
+     - south
+     - Metal2
+     - x = 2099.04
+     - hclk
+     - 8.300
+   * - ``m_axis_tdata[31:0]``
+     - output
+     - south
+     - Metal2
+     - x = 1953.12 to 2072.16
+     - clk
+     - 3.900
+   * - ``m_axis_tlast``
+     - output
+     - south
+     - Metal2
+     - x = 1949.28
+     - clk
+     - 3.900
+   * - ``m_axis_tready``
+     - input
+     - south
+     - Metal2
+     - x = 1945.44
+     - clk
+     - 3.900
+   * - ``m_axis_tvalid``
+     - output
+     - south
+     - Metal2
+     - x = 1941.60
+     - clk
+     - 3.900
+   * - ``rst_n``
+     - input
+     - south
+     - Metal2
+     - x = 1079.52
+     - clk
+     - 2.174
+   * - ``s_axis_tdata[31:0]``
+     - input
+     - notch east-facing
+     - Metal3
+     - y = 873.18 to 990.36
+     - clk
+     - 3.500
+   * - ``s_axis_tid[5:0]``
+     - input
+     - notch east-facing
+     - Metal3
+     - y = 835.38 to 854.28
+     - clk
+     - 3.500
+   * - ``s_axis_tlast``
+     - input
+     - notch east-facing
+     - Metal3
+     - y = 831.60
+     - clk
+     - 3.500
+   * - ``s_axis_tready``
+     - output
+     - notch east-facing
+     - Metal3
+     - y = 827.82
+     - clk
+     - 3.500
+   * - ``s_axis_tuser[3:0]``
+     - input
+     - notch east-facing
+     - Metal3
+     - y = 858.06 to 869.40
+     - clk
+     - 3.500
+   * - ``s_axis_tvalid``
+     - input
+     - notch east-facing
+     - Metal3
+     - y = 824.04
+     - clk
+     - 3.500
+   * - ``scan_en``
+     - input
+     - south
+     - Metal2
+     - x = 1071.84
+     - clk
+     - 2.174
+   * - ``scan_in[7:0]``
+     - input
+     - south
+     - Metal2
+     - x = 1041.12 to 1068.00
+     - clk
+     - 2.174
+   * - ``scan_mode``
+     - input
+     - south
+     - Metal2
+     - x = 1075.68
+     - clk
+     - 2.174
+   * - ``scan_out[7:0]``
+     - output
+     - south
+     - Metal2
+     - x = 1087.20 to 1114.08
+     - clk
+     - 2.174
 
-The LEF carries no antenna figures for the block's pins, so your antenna check cannot
-see the gates behind the block's inputs or the block's wires behind its outputs. Put
-an antenna diode (``sg13g2_antennanp``) beside each block input pin and beside each
-gate input that a block output drives.
+.. Pin table end
+
+The supply pins VDD and VSS are the block's vertical TopMetal1 straps (see Supply
+and IR drop).
+
+Antenna areas
+~~~~~~~~~~~~~
+
+Every signal pin carries ANTENNAGATEAREA and ANTENNADIFFAREA, computed from the
+layout, so that your router and antenna check see what each pin reaches inside the
+block. The gate area sums every cell input on the pin's net and the diffusion area
+every driver and antenna diode on it, from the cells' LEF. Both are given on the top
+layer that the net's wires inside the block reach, because only from that layer on
+are those gates and drivers joined to the pin. The partial metal and cut areas of the
+block's own wires and their cumulative ratios are given too.
+
+Inputs reach 0.109 to 0.725 um2 of gate, and 24 of them also reach an antenna diode
+of 2.015 um2 inside the block. ``htrans[0]`` reaches no gate, because the block does
+not read it. Outputs have 0.632 to 0.709 um2 of driver diffusion and reach no gate.
+These values were checked by hand against the cells' LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Cells on its net inside the block
+     - From the cells' LEF
+     - In the abstract
+   * - ``clk``
+     - ``sg13g2_inv_2`` input
+     - gate 0.4836
+     - gate 0.4836 on Metal5, diffusion 0
+   * - ``haddr[0]``
+     - ``sg13g2_buf_1`` input
+     - gate 0.1807
+     - gate 0.1807 on Metal3, diffusion 0
+   * - ``hwdata[28]``
+     - ``sg13g2_dlygate4sd2_1`` input, ``sg13g2_antennanp``
+     - gate 0.1092, diffusion 2.0154
+     - gate 0.1092, diffusion 2.0154, on Metal5
+   * - ``m_axis_tdata[0]``
+     - ``sg13g2_buf_1`` output
+     - diffusion 0.7086
+     - diffusion 0.7086 on Metal3, gate 0
+   * - ``hrdata[3]``
+     - ``sg13g2_dlygate4sd2_1`` output
+     - diffusion 0.6324
+     - diffusion 0.6324, gate 0
+
+The block's own antenna checks passed at sign-off (r12), and the kit's stricter
+antenna deck found no marker in its GDS (r15). Your nets into the block are yours to
+protect.
 
 Supply and IR drop
 ------------------
 
 The block has one supply, VDD and VSS. Both SRAM supplies (``VDD!`` and
-``VDDARRAY!``) join VDD inside the block. The supply pins are the block's vertical
-TopMetal1 straps, 4.4 um wide, VDD and VSS alternating, with a pitch of 75.6 um for
-each net. Over the west part of the L they run the whole height, and over the east
-part they end below the notch. Their x positions are filled from the first placed
-run.
+``VDDARRAY!``) join VDD inside the block. The supply pins are vertical TopMetal1
+straps, 4.4 um wide, with a pitch of 75.6 um for each net. VDD straps are centred at
+x = 85.68 + 75.6k um and VSS straps at x = 47.88 + 75.6k um. Over the west part of the
+L (x below 1,040.16 um) they run from y = 11 um to 1,614 um, and over the east part
+they end at y = 811 um, below the notch. VDD also has TopMetal1 shapes at x = 24.26
+um and 489.38 um, which the IR analysis does not feed.
 
-Your TopMetal2 straps must cross them as follows.
-
-- Run horizontal straps of VDD and of VSS over the block.
-- Every TopMetal1 strap is crossed by straps of its own net no more than 400 um
-  apart, and no more than 200 um from each of its ends. With the estimated outline,
-  straps of each net at 200, 600, 1,000 and 1,400 um above the block's origin meet
-  this over both parts of the L.
-- Connect each crossing of like nets with TopVia2 cuts over the whole overlap.
+The block's IR analysis feeds each strap only where one of your TopMetal2 straps of
+its own net crosses it, at y = 200, 600, 1,000 and 1,400 um over the west part and
+y = 200 and 600 um over the east part. Run your straps at these heights and connect
+each crossing of like nets with TopVia2 cuts over the whole overlap. The analysis
+gives both nets the same heights, which one strap layer cannot give both. In the
+integration trial (r17) each VSS strap ran 20 um above its VDD strap, so the VSS feed
+points lie 20 um from those analysed. That shift was not analysed.
 
 The specification's limit of 3% a rail covers the whole path from your supply pads
 to the block's cells. In a hierarchy the drops of the levels add, so the limit is
 shared between them. The split proposed here gives your grid 2% a rail, from the pads
-to the crossings on the block's pins, and the block 1% a rail, from the crossings to
-its cells. At 1.2 V that is 24 mV and 12 mV on each of VDD and VSS.
-
-The block's own IR analysis feeds each net only at crossings placed by the rule
-above, so its result holds for your grid when you keep to the rule. The pitch rests
-on these estimates.
+to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate
-   * - Block power at 1.2 V
-     - 100 mW, 83 mA a rail. A vectorless analysis of a trial synthesis gave 76 mW
-       at 10% activity without clock tree and wires, rounded up here.
-   * - Current density in the lane channel
-     - 60 mA/mm2, twice the L's average of 31 mA/mm2
-   * - TopMetal1 strap
-     - 0.021 ohm a square over 4.4 um, 4.8 mohm/um, serving a 75.6 um strip, which
-       draws 4.5 uA/um
-   * - Drop along a strap
-     - 0.43 mV midway between crossings 400 um apart, and 0.43 mV at an end 200 um
-       from the last crossing
-   * - Drop from TopMetal1 to the cell rails
-     - under 1 mV, from the technology LEF's via and Metal1 resistances
-   * - Block total
-     - under 1.5 mV, against its share of 12 mV
-
-The workload's power analysis of the first routed run replaces the power estimate, and
-that run's IR analysis, fed at the crossings, gives the block's real drop.
+     - Value
+   * - Block power on the sustained workload, typical corner (r12)
+     - 32.9 mW, of which 10.5 mW in the clock
+   * - Static IR drop, fed at the crossings above (r12)
+     - 0.062%, 0.75 mV, against the block's share of 12 mV
 
 Clocks, resets and port budgets
 -------------------------------
@@ -242,7 +461,7 @@ Clocks, resets and port budgets
      - 25 MHz from the tester
    * - hclk
      - 60 MHz (16.666 ns), asynchronous to clk, driven as by ``sg13g2_buf_8``
-     - 25 MHz from the tester
+     - 25 MHz from the tester, in phase with clk
    * - rst_n
      - Asserted at any time and released at any time. The block synchronizes the
        release to clk.
@@ -261,7 +480,7 @@ Clocks, resets and modes).
 The port budgets are the time that your side may take, counted from the mean clock
 arrival at the block's registers. An input budget runs from the clock at your
 launching register to the block's pin, and an output budget from the block's pin to
-your capturing register, its setup included. The minimum is 0 both ways.
+your capturing register, its setup included.
 
 .. list-table::
    :header-rows: 1
@@ -284,20 +503,101 @@ your capturing register, its setup included. The minimum is 0 both ways.
 
 Because the budgets count from the block's registers, your tree must bring clk and
 hclk to your registers on these interfaces at the time they reach the block's
-registers. Balance your tree against the insertion delay of the block's clk and hclk
-pins, which the Liberty views give (first routed run). Inputs are modelled as driven
-by ``sg13g2_buf_4``. Outputs are signed off with 20 fF on the streams and scan and
-30 fF on AHB-Lite, so keep your loads at or below those.
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival at the block's registers
+     - Slow
+     - Fast
+   * - clk
+     - 2.895 ns
+     - 1.216 ns
+   * - hclk
+     - 2.634 ns
+     - 1.155 ns
+
+Inputs are modelled as driven by ``sg13g2_buf_4``. Outputs are signed off with 20 fF
+on the streams and scan and 30 fF on AHB-Lite, so keep your loads at or below those.
+
+Inside the block every path between clk and hclk enters a two-stage synchronizer or
+a handshake whose data are held until acknowledged, and the block's constraints bound
+those paths to one clk period. No path from a port to a register, from a register to
+a port, or from port to port joins the two clocks. The port clock check lists every
+such path in the netlist with its clocks: the 52 hclk inputs and 34 hclk outputs meet
+only hclk registers, the 54 clk inputs and 43 clk outputs only clk registers, and no
+input reaches an output through logic alone. ``scan_en``, ``scan_mode`` and
+``htrans[0]`` have no timed path in the functional mode. The bounds therefore stay
+inside the block, and neither the timing models nor the chip constraints need them.
+
+Constraints and timing models
+-----------------------------
+
+``nav_decoder_func.sdc`` and ``nav_decoder_shift.sdc`` are the block's own
+constraints of each mode, as the sign-off reads them, written out with one command a
+line. Their port budgets count from a reference register, the one nearest the mean
+clock arrival at both corners. Use them to time the block alone with its netlist and
+SPEF.
+
+``nav_decoder_slow_1p08V_125C.sdc`` and ``nav_decoder_fast_1p32V_m40C.sdc`` give the
+functional port constraints at each corner against ideal clock edges at the block's
+clock pins. Each budget is moved by the mean clock arrival at the registers, derated
+as the sign-off derates the reference register's arrival (5% late for maximum and 5%
+early for minimum delays). They leave out the bounds between clk and hclk, which would
+otherwise bind your own paths between those clocks. Time a model in them, or take
+your side's budgets from them.
+
+The timing models are the block as one Liberty cell at 1.08 V and 125 C (slow), and
+at 1.32 V with standard cells at -40 C and SRAMs at -55 C (fast, the kit's only fast
+SRAM view). Each was written in a session with its corner alone, from the block's
+functional constraints at that corner without the drivers of the ports. A model has 373 arc sets (743 arcs)
+and describes the functional mode: ``scan_en`` and ``scan_mode`` are held at 0 and
+have no arcs.
+
+The block's 5% derates are in the models' setup and hold arcs. Their delay arcs, the
+clock tree paths and clock to output, carry none, so apply your on-chip variation
+derate to the block's instance as to any cell. The check confirms this: timed in the
+chip constraints with the derates, each model gives the flat block's port slack
+within 0.1 ns, and without them its outputs read about 0.25 ns better than the block
+at the slow corner. ``rst_n`` is bounded to one clk period with the clock latency
+ignored, which a model cannot give, since it folds that latency into its arcs. The
+model reads 5.632 ns at the slow corner where the block reads 2.921 ns, so keep to
+the budget of ``rst_n`` rather than to the model's slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port slack, worst and largest difference
+     - Slow
+     - Fast
+   * - Setup, block in its own constraints
+     - 0.865 ns
+     - 3.491 ns
+   * - Hold, block in its own constraints
+     - 0.441 ns
+     - 0.106 ns
+   * - Largest difference, chip constraints against the block's own
+     - 0.001 ns
+     - 0.003 ns
+   * - Largest difference, model against the block (``hwdata[28]``)
+     - 0.097 ns setup, 0.075 ns hold
+     - 0.042 ns setup, 0.037 ns hold
+
+The check allows 0.15 ns between model and block and 0.02 ns between the two sets of
+constraints.
 
 Scan and memory test
 --------------------
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. You shift them
-with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains are
-balanced, and a lockup latch stands wherever a chain passes between clk and hclk
-registers. Clock gates take ``scan_en`` on their test enable, so gated registers shift
-too. The chains are stitched after the first global placement, and their lengths are
-filled from the first placed run.
+with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains hold all
+6,862 scan flops: six have 858 flops and two (chains 6 and 7) have 857, so 858 shift
+cycles load every chain. Chain 0 passes twice between clk and hclk registers, and a
+lockup latch stands at each pass. These lengths come from tracing the chains in the
+netlist view, and equal those of the flow's stitching and of the scan shift
+simulation on the same layout (r13). Clock gates take ``scan_en`` on their test
+enable, so gated registers shift too.
 
 The SRAMs are not tested by scan. Their enables are held low while ``scan_en`` is 1,
 and their BIST inputs are tied off inside the block, so you cannot reach them. The
@@ -306,13 +606,16 @@ disabled (registers CODE_ADDRESS, CODE_DATA_LOW and CODE_DATA_HIGH in the interf
 description). The LLR banks, the check-message memory and the trace memory are
 reached only by decoding frames.
 
-Routing over the block
-----------------------
+Routing over the block, fill and density
+----------------------------------------
 
 - Metal1 to TopMetal1 over the L belong to the block. Route no wire and place no
   via or cell there.
-- TopMetal2 is yours. Your supply straps go there at the pitch given above.
+- TopMetal2 is yours. Your supply straps go there at the heights given above.
 - Signal wires of yours may cross the block on TopMetal2. The block's timing views
   and SPEF do not include their coupling, so keep clocks and other fast-switching
   nets off TopMetal2 over the block where you can.
 - The notch is yours on every layer.
+- The block's rows hold filler cells, but the block has no metal or active fill and
+  its density was not checked (r12). Fill over and around the block, and the
+  density rules, are yours.
