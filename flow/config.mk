@@ -45,10 +45,21 @@ export REMOVE_ABC_BUFFERS = 1
 # Macros
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_PLACE_HALO = 20 20
+# Upper bank row: distance from the core's west edge (the lower row stands 50 um from it) and between its banks
+# (57.4 um in the lower row)
+export UPPER_BANK_WEST_MARGIN = 20
+export UPPER_BANK_GAP = 57.4
+# Distance from u_trace's top to the core's edge under the notch, for the wires from the notch corner eastwards
+export TRACE_NOTCH_GAP = 30
 # Share of the west part's free height that goes to the lane channel; the edge-fetch channel takes the rest
 export LANE_CHANNEL_SHARE = 0.745
 # Highest cell density, in percent, beside the notch's inner corner
-export NOTCH_CORNER_DENSITY = 40
+export NOTCH_CORNER_DENSITY = 30
+# Placement regions: the code memories' registers alone north of the upper bank row, and the edge fetch at the west
+# end of the lane channel, so that the code memories' buses use the gaps west of and between the upper banks
+export CODE_REGION_UNITS =
+export FETCH_REGION_UNITS =
+export FETCH_REGION_AREAS =
 
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -89,5 +100,7 @@ export FLOW_CONSTRAINTS = $(SDC_FILE)
 export SRAM_CLOCK_ADVANCE = 1.0
 
 # Routing and fill
+# Detailed routing starts only from a global route without overflow.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_check.tcl
 # Fill cells only: the decap cells break the Metal1 spacing rule M1.b beside some neighbours.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -56,10 +56,10 @@ set code0_y [expr {$upper_bank_y + $bank_height + $back_gap}]
 set code1_y [expr {$code0_y + $word_height + $fetch_channel}]
 
 # Rows of the east part
-# u_trace stands below the notch, 30 um from the core edge there.
+# u_trace stands below the notch, TRACE_NOTCH_GAP from the core edge there.
 lassign [outline_notch_corner] notch_x notch_y
 set core_notch_y [expr {$notch_y - ([$core yMin] - [$die yMin]) / $dbu}]
-set trace_y [expr {$core_notch_y - $edge_gap - $word_height}]
+set trace_y [expr {$core_notch_y - $::env(TRACE_NOTCH_GAP) - $word_height}]
 set viterbi_channel [expr {$trace_y - $bottom_y - $word_height}]
 
 # Place on the site and row grid
@@ -73,8 +73,12 @@ proc place_on_grid {inst x y orientation} {
 }
 place_on_grid $macro(bank2) $left_x $bottom_y MX
 place_on_grid $macro(bank3) $second_x $bottom_y MX
-place_on_grid $macro(bank0) $left_x $upper_bank_y R0
-place_on_grid $macro(bank1) $second_x $upper_bank_y R0
+# The upper bank row stands further west than the lower one, with its banks closer together. Every wire between the
+# north-west part and the rest of the block passes beside u_bank1 or between the banks, since the banks block Metal2
+# and Metal4, and most of them take the column between u_bank1 and the notch edge, which gains that width.
+set upper_left_x [expr {$core_left + $::env(UPPER_BANK_WEST_MARGIN)}]
+place_on_grid $macro(bank0) $upper_left_x $upper_bank_y R0
+place_on_grid $macro(bank1) [expr {$upper_left_x + $bank_width + $::env(UPPER_BANK_GAP)}] $upper_bank_y R0
 place_on_grid $macro(code0) $left_x $code0_y MX
 place_on_grid $macro(code1) $left_x $code1_y R0
 place_on_grid $macro(check) $viterbi_x $bottom_y MX
@@ -110,3 +114,6 @@ set corner_blockage [odb::dbBlockage_create $block [expr {$corner_x - round(150 
 $corner_blockage setMaxDensity $::env(NOTCH_CORNER_DENSITY)
 puts [format "Macros: cell density at most %.0f%% beside the notch edge, from 60 um below its corner to 220 um above" \
   $::env(NOTCH_CORNER_DENSITY)]
+
+# Placement regions
+source [file join [file dirname [info script]] regions.tcl]
