@@ -53,11 +53,11 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl scan_replace.tcl tracks.tcl \
-  fastroute.tcl macros.tcl pins.tcl pdn.tcl)
+  fastroute.tcl macros.tcl regions.tcl outline.tcl pins.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk scan_stitch.tcl clone_registers.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_prepare.tcl cts_finish.tcl) \
   $(PROJECT_ROOT)/scripts/clock_report.tcl
-ROUTE_SCRIPTS := $(PROJECT_ROOT)/flow/config.mk
+ROUTE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk global_route_check.tcl)
 
 # Hand the netlist and a constraint file that sources the project's own to the flow
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
