@@ -809,40 +809,38 @@ placement goes on.
 Pins
 ~~~~
 
-The 188 pins stand in three groups. Each group's pins are placed in the order given,
-from the group's first position onwards.
+The 188 pins stand in three groups at fixed positions. Each group's pins are placed in
+the order given, from the group's first position onwards. The positions are those of
+the release layout at RTL freeze, and the floorplan check holds every pin to them.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Edge and position (estimate)
+     - Edge and position
      - Layer, pitch
      - Pins in order
    * - Symbol stream (45 pins)
-     - The notch's east-facing inner edge (x = 1,011.36), from 11.34 um above the
-       notch's inner corner upwards (y = 801.36 to 967.68), beside ``u_bank1`` and the
-       intake
+     - The notch's east-facing inner edge (x = 1,040.16), from 11.34 um above the
+       notch's inner corner upwards (pin centres y = 824.04 to 990.36), beside
+       ``u_bank1`` and the intake
      - Metal3, 3.78 um
      - s_axis_tvalid, s_axis_tready, s_axis_tlast, s_axis_tid[0] to [5],
        s_axis_tuser[0] to [3], s_axis_tdata[0] to [31]
    * - Clock, reset and scan (20 pins)
-     - South edge, in the corridor between ``u_bank3`` and ``u_check``, as near the
-       L's centroid (x = 1,047.38) as the corridor allows (x = 966.88 to 1,039.84)
+     - South edge, in the corridor between ``u_bank3`` and ``u_check``, under the
+       L's centroid (x = 1,077.41): pin centres x = 1,041.12 to 1,114.08
      - Metal2, 3.84 um
      - scan_in[0] to [7], scan_en, scan_mode, rst_n, clk, scan_out[0] to [7]
    * - Decoded stream, fabric clock and AHB-Lite (123 pins)
-     - South edge, from the east end of ``u_check``'s halo (x = 1,864.32 to
-       2,332.80)
+     - South edge, east of ``u_check``'s halo: pin centres x = 1,941.60 to 2,410.08
      - Metal2, 3.84 um
      - m_axis_tvalid, m_axis_tready, m_axis_tlast, m_axis_tdata[0] to [31], hclk,
        hresetn, hsel, hready, htrans[0] to [1], hwrite, hsize[0] to [2], haddr[0] to
        [11], hreadyout, hresp, hwdata[0] to [31], hrdata[0] to [31]
 
-The pin placement script stops with an error when the clock, reset and scan pins do
-not fit the corridor, when the south-east group runs into the corner, or when a port
-is left without a place. The coordinates above follow from the estimated box and
-will be replaced by those of the first placed run.
+The pin placement script stops with an error when a macro stands in front of a pin
+row or when a port is left without a place.
 
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
