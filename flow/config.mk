@@ -100,7 +100,10 @@ export FLOW_CONSTRAINTS = $(SDC_FILE)
 export SRAM_CLOCK_ADVANCE = 1.0
 
 # Routing and fill
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. Timing is not repaired at global routing: its
+# hold buffers, placed on estimated wires, were what left overflow at the notch corner, and the hold ECO repairs on
+# the extracted routed layout instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_check.tcl
 # Fill cells only: the decap cells break the Metal1 spacing rule M1.b beside some neighbours.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
