@@ -55,11 +55,6 @@ export TRACE_NOTCH_GAP = 30
 export LANE_CHANNEL_SHARE = 0.745
 # Highest cell density, in percent, beside the notch's inner corner
 export NOTCH_CORNER_DENSITY = 30
-# Placement regions: the code memories' registers alone north of the upper bank row, and the edge fetch at the west
-# end of the lane channel, so that the code memories' buses use the gaps west of and between the upper banks
-export CODE_REGION_UNITS =
-export FETCH_REGION_UNITS =
-export FETCH_REGION_AREAS =
 
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

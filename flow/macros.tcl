@@ -114,6 +114,3 @@ set corner_blockage [odb::dbBlockage_create $block [expr {$corner_x - round(150 
 $corner_blockage setMaxDensity $::env(NOTCH_CORNER_DENSITY)
 puts [format "Macros: cell density at most %.0f%% beside the notch edge, from 60 um below its corner to 220 um above" \
   $::env(NOTCH_CORNER_DENSITY)]
-
-# Placement regions
-source [file join [file dirname [info script]] regions.tcl]
