@@ -53,7 +53,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl scan_replace.tcl tracks.tcl \
-  fastroute.tcl macros.tcl regions.tcl outline.tcl pins.tcl pdn.tcl)
+  fastroute.tcl macros.tcl outline.tcl pins.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk scan_stitch.tcl clone_registers.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_prepare.tcl cts_finish.tcl) \
   $(PROJECT_ROOT)/scripts/clock_report.tcl
