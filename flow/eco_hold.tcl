@@ -23,6 +23,54 @@ source $platform_dir/setRC.tcl
 # Repair hold with the fill taken out, inside an incremental global route
 remove_fillers
 global_route -start_incremental
+
+# Pad the clock-domain crossings at their launch
+# In shift mode clk and hclk come from one tester clock, so the paths from clk registers into hclk registers, which
+# the functional mode bounds only by a maximum delay, get hold checks with hclk's 0.5 ns uncertainty. Their capture
+# registers share data pins with the AHB-Lite input paths, whose functional setup a delay at the capture end would
+# break, so delay cells go before the first load after the launching register, where only the crossing passes.
+if {$::env(ECO_MODE) eq "shift"} {
+  set delay_cell sg13g2_dlygate4sd3_1
+  set cell_delay 0.2
+  set inserted 0
+  set padded {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set needs {}
+    foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 20 \
+                   -unique_paths_to_endpoint -slack_max $::env(ECO_HOLD_MARGIN)] {
+      set launch [get_property $end startpoint_clock]
+      set capture [get_property $end endpoint_clock]
+      if {$launch eq "" || $capture eq "" || [get_full_name $launch] eq [get_full_name $capture]} continue
+      set start_inst [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+      set load ""
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input" && [get_full_name [get_cells -of_objects $pin]] ne $start_inst} {
+          set load [get_full_name $pin]
+          break
+        }
+      }
+      if {$load eq ""} continue
+      set need [expr {$::env(ECO_HOLD_MARGIN) - [get_property $end slack]}]
+      if {![dict exists $needs $load] || [dict get $needs $load] < $need} {
+        dict set needs $load $need
+      }
+    }
+    if {![dict size $needs]} break
+    dict for {load need} $needs {
+      set count [expr {int(ceil($need / $cell_delay))}]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $load] -buffer_name launch_delay \
+          -net_name launch_delay_net
+        incr inserted
+      }
+      dict set padded $load 1
+    }
+    puts "ECO: round $round, delay cells before [dict size $needs] crossing loads after their launch"
+  }
+  puts "ECO: $inserted delay cells before [dict size $padded] crossing loads"
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 detailed_placement
 check_placement
