@@ -44,12 +44,13 @@ early: signoff_early
 
 # Whole sign-off: the layout is rebuilt up to the hold ECO, its hand-off views are built from the sign-off command's
 # extraction so that the run can compare them with the committed ones, the sign-off command runs on it, and the
-# project's own checks follow on the same layout
+# project's own checks follow on the same layout. SIGNOFF_FLAGS passes more options to the sign-off command, such as
+# --record or --release.
 .PHONY: signoff
 signoff: eco
 	$(MAKE) views_for_signoff
 	$(MAKE) signoff_run
-	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route
+	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict
 
 # The configuration reads 6_final.def and 6_final.gds from the folder in its variable layout, which is set to the
 # folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise.
@@ -66,7 +67,7 @@ signoff_run:
 	  exit 1; \
 	fi
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -D layout=$(patsubst %/,%,$(dir $(ROUTED_DEF))) \
-	  --out $(LAYOUT_BUILD)/signoff -j $(THREADS)
+	  --out $(LAYOUT_BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the

@@ -678,9 +678,13 @@ Macro placement
 ~~~~~~~~~~~~~~~
 
 The macros stand in three columns, and their pins face across the channels that hold
-the logic they serve. The bank column starts 50 um inside the core's west edge. The
-two bank columns are 57.4 um apart, which leaves room for the halos and the crossbar
-wires between them. A corridor 137.4 um wide separates the banks from the column of
+the logic they serve. The lower bank row starts 50 um inside the core's west edge, and
+the upper row 20 um inside it. The banks block Metal2 and Metal4, so every wire
+between the part north of the upper bank row and the rest of the block passes beside
+or between the upper banks, and most take the column between ``u_bank1`` and the
+notch edge, which the upper row's shift widens to 147 um (run r18). The two banks of
+each row are 57.4 um apart, which leaves room for the halos and the crossbar wires
+between them. A corridor 137.4 um wide separates the banks from the column of
 ``u_check`` and ``u_trace`` and carries the clock, reset and scan pins up to the
 centroid. The bottom row stands about 30 um above the core's south edge, and
 ``u_code1`` and ``u_trace`` end at least 30 um below the core's edges above them (the
@@ -690,14 +694,14 @@ and MX orientations are used, so that the Metal4 supply pins of every macro stay
 vertical under the horizontal Metal5 straps.
 
 Positions are snapped to the site (0.48 um) and the row (3.78 um). The lower-left
-corners below are those that the macro placement script gives for the estimated box.
+corners below are those of the fixed outline.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Orientation
-     - Lower left (um, estimate)
+     - Lower left (um)
      - Pins face
      - Reason
    * - ``u_bank2``
@@ -714,35 +718,35 @@ corners below are those that the macro placement script gives for the estimated 
        the scan pins.
    * - ``u_bank0``
      - R0
-     - (60.00, 710.64)
+     - (29.76, 744.66)
      - south, into the lane channel
      - As ``u_bank2``. Its back faces ``u_code0``.
    * - ``u_bank1``
      - R0
-     - (519.84, 710.64)
+     - (490.08, 744.66)
      - south, into the lane channel
      - As ``u_bank2``. The intake sits beside its east end, against the notch.
    * - ``u_code0``
      - MX
-     - (60.00, 1,001.70)
+     - (60.00, 1,031.94)
      - north, into the edge-fetch channel
      - The two code memories face each other across the edge-fetch channel, and the
        fetch reaches the lanes past the east end of ``u_bank1``.
    * - ``u_code1``
      - R0
-     - (60.00, 1,345.68)
+     - (60.00, 1,391.04)
      - south, into the edge-fetch channel
      - As ``u_code0``.
    * - ``u_check``
      - MX
-     - (1,059.84, 37.80)
+     - (1,137.12, 37.80)
      - north, into the Viterbi channel
      - It stands on the south edge next to the corridor, the nearest place to the
        lane channel's east end outside the bank column, and serves the Viterbi
        core's channel state from the same channel.
    * - ``u_trace``
      - R0
-     - (1,059.84, 555.66)
+     - (1,137.12, 578.34)
      - south, into the Viterbi channel
      - The Viterbi core sits between ``u_check`` and ``u_trace``, below the notch.
 
@@ -801,6 +805,14 @@ The intake sits in the strip between ``u_bank1``'s halo and the notch's east-fac
 edge, 58.91 um of rows wide beside ``u_bank1`` and 136.88 um beside the code
 memories. The frame controller and the clk reset synchronizer sit in the corridor,
 and the hclk reset synchronizer sits in the south-east region beside its pin.
+
+Beside the notch edge, from 60 um below its inner corner to 220 um above it and
+150 um wide, the cells are held to 30% density, since the symbol stream pins, the
+intake and the wires between the two parts of the L all meet there (runs r06 and
+r18). The placer leaves the edge-fetch channel almost empty (5.5% in run r18): a
+placement region that kept the edge fetch there, or in the lane channel's west half,
+left more global-route overflow than the free placement, because it added the code
+port or the code memories' buses to the wires that must pass the upper banks.
 
 The floorplan script reports each channel's density at the floorplan. A channel
 above the placement density of 55% means that the floorplan must change before
