@@ -1,8 +1,8 @@
 # Overflow check after global routing
 
 # Detailed routing starts only from a global route without overflow. The flow's last incremental route writes the
-# first report, one entry for each gcell edge that is short of tracks. The incremental routes after repair reroute
-# only the nets that changed, so when they leave overflow every net is routed once more before the check.
+# first report, one entry for each gcell edge that is short of tracks. When the incremental routes after repair leave
+# overflow, the nets around it are rerouted in a few more rounds before the check.
 # The router writes a report only when overflow is left, so a route of this run that wrote none left no overflow.
 proc overflow_in {report} {
   if {![file exists $report] || [file mtime $report] < [file mtime $::env(RESULTS_DIR)/4_cts.odb]} {
@@ -26,15 +26,16 @@ proc overflow_in {report} {
 
 lassign [overflow_in $::env(REPORTS_DIR)/congestion_post_recover_power.rpt] tracks edges
 puts "Global route check: $tracks tracks of overflow on $edges gcell edges after the incremental routes"
-if {$edges > 0} {
-  set report $::env(REPORTS_DIR)/congestion_final.rpt
+for {set round 1} {$edges > 0 && $round <= 5} {incr round} {
+  set report $::env(REPORTS_DIR)/congestion_final_$round.rpt
   file delete -force $report
-  global_route -congestion_report_file $report {*}$::env(GLOBAL_ROUTE_ARGS)
-  write_guides $::env(RESULTS_DIR)/route.guide
-  estimate_parasitics -global_routing
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $report
   lassign [overflow_in $report] tracks edges
-  puts "Global route check: $tracks tracks of overflow on $edges gcell edges after routing every net again"
+  puts "Global route check: $tracks tracks of overflow on $edges gcell edges after rerouting round $round"
 }
 if {$edges > 0} {
   utl::error FLW 932 "Global route check: $tracks tracks of overflow left on $edges gcell edges; detailed routing is not started"
 }
+write_guides $::env(RESULTS_DIR)/route.guide
+estimate_parasitics -global_routing
