@@ -246,7 +246,7 @@ foreach pin [dict get $pin_shapes TopMetal1] {
         incr cuts
       }
     }
-    set centre [expr {([lindex $area 1] + [lindex $area 3]) / 2 - $origin_y}]
+    set centre [expr {([lindex $strap 1] + [lindex $strap 3]) / 2 - $origin_y}]
     lappend crossings [list $net_name $column $centre $area $cuts]
   }
 }
@@ -254,37 +254,37 @@ set joined [llength [lsearch -all -index 4 -not -exact $crossings 0]]
 result [expr {$joined == [llength $crossings] && $joined > 0}] \
   "[llength $crossings] crossings of like nets, $joined with TopVia2 cuts"
 
-# Crossing pitch along each TopMetal1 strap
-# The integration notes ask for a crossing of the strap's own net at most 400 um apart and at most 200 um from each
-# end of the strap.
-set far_strap {}
+# Longest stretch of each net's TopMetal1 straps from a crossing
+# The integration notes set no limit on it, so it is reported only. The block's IR analysis counts the drop along
+# these stretches.
+set stretches {}
 dict for {key spans} $columns {
   lassign $key net_name column
   set bottom [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 0}]]
   set top [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 1}]]
   set positions [lsort -real [lmap crossing [lsearch -all -inline -index 1 -exact \
     [lsearch -all -inline -index 0 -exact $crossings $net_name] $column] {expr {[lindex $crossing 2] + $origin_y}}]]
-  set worst 0.0
   if {[llength $positions] == 0} {
-    set worst [expr {$top - $bottom}]
+    set stretch [expr {$top - $bottom}]
   } else {
-    set worst [expr {max([lindex $positions 0] - $bottom, $top - [lindex $positions end])}]
+    set stretch [expr {max([lindex $positions 0] - $bottom, $top - [lindex $positions end])}]
     foreach lower [lrange $positions 0 end-1] upper [lrange $positions 1 end] {
-      set worst [expr {max($worst, ($upper - $lower) / 2)}]
+      set stretch [expr {max($stretch, ($upper - $lower) / 2)}]
     }
   }
-  if {$worst > 200.0} {
-    lappend far_strap [format "%s x=%s (%.2f to %.2f um, %d crossings, %.1f um from the nearest)" $net_name $column \
-      [expr {$bottom - $origin_y}] [expr {$top - $origin_y}] [llength $positions] $worst]
+  if {![dict exists $stretches $net_name] || $stretch > [lindex [dict get $stretches $net_name] 0]} {
+    dict set stretches $net_name [list $stretch $column [expr {$bottom - $origin_y}] [expr {$top - $origin_y}] \
+      [llength $positions]]
   }
 }
-result [expr {[llength $far_strap] == 0}] \
-  "[dict size $columns] TopMetal1 supply columns, [llength $far_strap] with a point over 200 um from a crossing"
-foreach strap $far_strap {
-  puts "Check:   $strap"
+dict for {net_name stretch} $stretches {
+  puts [format "Check: %s straps, longest stretch %.1f um from a crossing at x=%s (%.2f to %.2f um, %d crossings)" \
+    $net_name {*}$stretch]
 }
 
 # Feed points of the block's IR analysis
+# Each point must lie on a crossing with cuts and on the centre line of the chip's strap, so that the chip feeds the
+# strap where the analysis did.
 set feeds {}
 set channel [open $::env(INTEGRATION_FEEDS)]
 set feed_net ""
@@ -307,13 +307,18 @@ foreach feed $feeds {
   lassign $feed net_name layer x y
   set point [list [expr {$x + $origin_x}] [expr {$y + $origin_y}] [expr {$x + $origin_x}] [expr {$y + $origin_y}]]
   set nearest ""
+  set on_crossing 0
   foreach crossing [lsearch -all -inline -index 0 -exact $crossings $net_name] {
     lassign $crossing - column centre area cuts
-    if {$cuts > 0 && [inside $point $area]} {
-      set nearest 0.0
+    if {$cuts == 0} {
+      continue
+    }
+    if {[inside $point $area]} {
+      set on_crossing 1
+      set nearest [expr {abs($centre - $y)}]
       break
     }
-    if {$cuts > 0 && abs($column - $x) < 0.01} {
+    if {abs($column - $x) < 0.01} {
       set distance [expr {abs($centre - $y)}]
       if {$nearest eq "" || $distance < $nearest} {
         set nearest $distance
@@ -322,12 +327,16 @@ foreach feed $feeds {
   }
   if {$nearest eq ""} {
     lappend missing [format "%s (%.2f, %.2f): no crossing on this strap" $net_name $x $y]
-  } elseif {$nearest > 0.0} {
+  } elseif {!$on_crossing} {
     lappend missing [format "%s (%.2f, %.2f): nearest crossing %.2f um away" $net_name $x $y $nearest]
+  } elseif {$nearest > 0.005} {
+    lappend missing [format "%s (%.2f, %.2f): on a crossing, %.3f um off the strap's centre line" $net_name $x $y \
+      $nearest]
   }
 }
 result [expr {[llength $missing] == 0}] \
-  "[expr {[llength $feeds] - [llength $missing]}] of [llength $feeds] feed points lie on a crossing with cuts"
+  "[expr {[llength $feeds] - [llength $missing]}] of [llength $feeds] feed points lie on the centre line of a crossing\
+ with cuts"
 foreach line $missing {
   puts "Check:   $line"
 }

@@ -174,17 +174,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Chip grid
-# Rails and vertical TopMetal1 straps serve the stand-in cells. The horizontal TopMetal2 straps lie every 400 um,
-# with a VDD strap centred 200 um above the block's origin, and each VSS strap 20 um above its VDD strap.
+# Rails and vertical TopMetal1 straps serve the stand-in cells. The horizontal TopMetal2 straps lie every 400 um
+# for each net, VSS centred 300 um and VDD 100 um above the block's origin, where the block's IR analysis feeds
+# its straps. The pattern starts with a VSS strap, so each VDD strap stands 200 um above one.
 set strap_width 10.0
-set strap_spacing 10.0
 set strap_pitch 400.0
-set first_strap [expr {$block_y + 200.0 - $strap_pitch * floor(($block_y + 200.0 - $core_y) / $strap_pitch)}]
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+set first_strap [expr {$block_y + 300.0 - $strap_pitch * floor(($block_y + 300.0 - $core_y) / $strap_pitch)}]
 define_pdn_grid -name chip -voltage_domains CORE
 add_pdn_stripe -grid chip -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid chip -layer TopMetal1 -width 4.4 -pitch 75.6 -offset 20.0
 add_pdn_stripe -grid chip -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {$first_strap - $core_y}] -starts_with POWER
+  -offset [expr {$first_strap - $core_y}] -starts_with GROUND
 add_pdn_connect -grid chip -layers {Metal1 TopMetal1}
 add_pdn_connect -grid chip -layers {TopMetal1 TopMetal2}
 
