@@ -252,5 +252,6 @@ progress "routed"
 check_antennas -report_file $output/chip_antennas.rpt
 write_db $output/chip_route.odb
 write_def $output/chip_route.def
+write_verilog $output/chip_route.v
 report_design_area
 progress "wrote $output/chip_route.odb"

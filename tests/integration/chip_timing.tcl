@@ -93,6 +93,7 @@ result [expr {$slack_lines > 0 && [dict size $own] > 0 && [dict size $references
   "$slack_lines endpoint slacks and [dict size $references] clock references read from $facts"
 
 # Slack at the block's pins in the chip
+# Each figure is the worst path through the pin, as the timing with the block's netlist finds it at the same pin.
 proc chip_slacks {} {
   set slacks {}
   foreach pin [get_pins u_nav_decoder/*] {
@@ -102,7 +103,13 @@ proc chip_slacks {} {
       continue
     }
     foreach side {max min} {
-      set slack [get_property $pin slack_$side]
+      set slack ""
+      foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+        set path_slack [get_property $path slack]
+        if {$slack eq "" || $path_slack < $slack} {
+          set slack $path_slack
+        }
+      }
       if {$slack ne "" && $slack < 1e29} {
         dict set slacks "$group $side" $name $slack
       }
@@ -206,12 +213,29 @@ foreach group $interfaces {
 }
 
 # Compare again without derates on the block's own arcs
-# The timing model was written with the block's derates in force, so its arcs carry them already, and the chip's
-# derates count them a second time.
+# The integration notes ask for the chip's derates on the block's instance, which scale the model's delay arcs (clock
+# tree and clock to output) and leave its setup and hold arcs as written. The timing with the block's netlist decides
+# which of the two sessions is right.
 set_timing_derate -early 1.0 -cell_delay [get_cells u_nav_decoder]
 set_timing_derate -late 1.0 -cell_delay [get_cells u_nav_decoder]
-compare "Block's arcs without the chip's derates" [chip_slacks] $own $report
+set without_derates [chip_slacks]
+compare "Block's arcs without the chip's derates" $without_derates $own $report
 close $report
+
+# Write both sessions' figures pin by pin for the timing with the block's netlist
+set table [open $output/model_slacks_$corner.tsv w]
+dict for {key pins} $chip {
+  set group [join [lrange $key 0 end-1]]
+  set side [lindex $key end]
+  dict for {pin slack} $pins {
+    set without ""
+    if {[dict exists $without_derates $key $pin]} {
+      set without [dict get $without_derates $key $pin]
+    }
+    puts $table [join [list $pin $group $side $slack $without] \t]
+  }
+}
+close $table
 
 if {$failed} {
   puts "Timing: $failed checks failed at $corner"
