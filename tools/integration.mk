@@ -3,12 +3,16 @@
 # The block's views in a stand-in chip
 # INTEGRATION_VIEWS is the folder of the hand-off views under trial and INTEGRATION_SIGNOFF the sign-off run whose
 # timing facts the chip's port slacks are compared with. The layout, the checks and each corner's timing run in
-# sessions of their own, and the checks and timing run even where one of them fails.
+# sessions of their own, and the checks and timing run even where one of them fails. Each corner is timed with the
+# block's timing model and then with its netlist and SPEF, and the model may differ from the netlist by 0.15 ns at a
+# pin, as in the views' own check.
 INTEGRATION_VIEWS ?= $(LAYOUT_BUILD)/views
 INTEGRATION_SIGNOFF ?= $(LAYOUT_BUILD)/signoff
 INTEGRATION_DIR := $(LAYOUT_BUILD)/integration
 INTEGRATION_SCRIPTS := $(PROJECT_ROOT)/tests/integration
 INTEGRATION_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+INTEGRATION_LIBERTY_slow_1p08V_125C := $(CLOCK_LIBERTY_SLOW)
+INTEGRATION_LIBERTY_fast_1p32V_m40C := $(CLOCK_LIBERTY_FAST)
 INTEGRATION_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 INTEGRATION_VIEWS=$(abspath $(INTEGRATION_VIEWS)) \
   INTEGRATION_OUTPUT=$(INTEGRATION_DIR)
 
@@ -30,6 +34,11 @@ integration_trial:
 	    $(LAYPNR) -exit $(INTEGRATION_SCRIPTS)/chip_timing.tcl > $(INTEGRATION_DIR)/timing_$$corner.log 2>&1 || failed=1; \
 	  grep -E "^(Timing: [a-z]|PASS|FAIL|Error)" $(INTEGRATION_DIR)/timing_$$corner.log | grep -v "worst .* path"; \
 	done; \
+	$(foreach corner,$(INTEGRATION_CORNERS),\
+	  $(INTEGRATION_ENV) INTEGRATION_CORNER=$(corner) INTEGRATION_LIBERTY="$(INTEGRATION_LIBERTY_$(corner))" \
+	    INTEGRATION_TOLERANCE=0.15 sta -no_init -exit $(INTEGRATION_SCRIPTS)/chip_flat_timing.tcl \
+	    > $(INTEGRATION_DIR)/flat_$(corner).log 2>&1 || failed=1; \
+	  grep -E "^(Flat: [a-z]|PASS|FAIL|Error)" $(INTEGRATION_DIR)/flat_$(corner).log;) \
 	echo "Trial: finished in $$(($$(date +%s) - start)) s"; \
 	if [ $$failed -ne 0 ]; then echo "Trial: FAIL, see $(INTEGRATION_DIR)"; exit 1; fi; \
 	echo "Trial: PASS"
