@@ -17,3 +17,4 @@ r14_hold_views,2026-12-20,d9ba952 (ECO on r12's routed layout),ECO and sign-off 
 r15_antenna_drc,2026-12-20,f06605a (r13's layout),drc with extra rules and stricter antennas,,,,,0,
 r18_outline_congestion,2026-12-20,e594739 (RTL d663e24),ECO and sign-off slack,+0.509,0.000,+0.088,0,,1662032
 r19_scan_shift_simulator,2026-12-20,2ac3e63 (r13's layout of f06605a),scan shift simulation (8 chains 0 wrong bits),,,,,,
+r22_integration_trial,2026-12-20,40d866b,chip route (integration trial),+4.753,0.000,+0.095,36,0,4238919
