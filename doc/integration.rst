@@ -7,9 +7,11 @@ its pins, feed its supply from your TopMetal2 grid, and clock it. Its function, 
 and registers are in the specification and the interface description. This document
 gives what you need to place, connect and time it.
 
-The figures here come from the release layout of run r13 (commit f06605a, the same
-layout as r12) and from the views that ``make views`` wrote from it and checked at
-commit c3b87ac, unless a row names another run.
+The figures here come from the layout of run r18 and from the views that ``make
+views`` wrote from it and checked, which are committed at commit dd33a3f. The block's
+sign-off figures come from the whole sign-off run that ``make signoff`` made of that
+layout in a clean clone of commit dd33a3f, and the chip-level figures from the
+integration trial r22 on those views, unless a row names another run.
 
 Views
 -----
@@ -84,13 +86,17 @@ failed as required:
    FAIL: s_axis_tdata[0] has its budget on clk and meets registers on clk+hclk
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
-SG13G2 layers up to TopMetal1 and nothing in the notch.
+SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
+In the sign-off run of commit dd33a3f every check passed on this layout except LVS,
+whose layout extraction crashed at its start, and the kit's extra DRC rules were
+left out. A second sign-off run of the same layout with those rules passed LVS. Its
+DRC results, and those of the kit's stricter antenna deck, are recorded in run r21.
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the fill and decap cells. It holds 43,491 instances against 120,979 components in
-the final DEF, of which 77,488 are fill and decap cells.
+the fill and decap cells. It holds 43,200 instances against 120,523 components in
+the final DEF, of which 77,323 are fill and decap cells.
 
 Outline and placement
 ---------------------
@@ -376,10 +382,11 @@ layer that the net's wires inside the block reach, because only from that layer 
 are those gates and drivers joined to the pin. The partial metal and cut areas of the
 block's own wires and their cumulative ratios are given too.
 
-Inputs reach 0.109 to 0.725 um2 of gate, and 24 of them also reach an antenna diode
+Inputs reach 0.109 to 0.725 um2 of gate, and 19 of them also reach an antenna diode
 of 2.015 um2 inside the block. ``htrans[0]`` reaches no gate, because the block does
 not read it. Outputs have 0.632 to 0.709 um2 of driver diffusion and reach no gate.
-These values were checked by hand against the cells' LEF:
+These values were checked against the netlist view, the routed DEF and the cells'
+LEF at commit dd33a3f:
 
 .. list-table::
    :header-rows: 1
@@ -389,29 +396,29 @@ These values were checked by hand against the cells' LEF:
      - From the cells' LEF
      - In the abstract
    * - ``clk``
-     - ``sg13g2_inv_2`` input
-     - gate 0.4836
-     - gate 0.4836 on Metal5, diffusion 0
+     - ``sg13g2_inv_1`` input
+     - gate 0.2418
+     - gate 0.2418 on Metal5, diffusion 0
    * - ``haddr[0]``
      - ``sg13g2_buf_1`` input
      - gate 0.1807
-     - gate 0.1807 on Metal3, diffusion 0
+     - gate 0.1807 on Metal4, diffusion 0
    * - ``hwdata[28]``
-     - ``sg13g2_dlygate4sd2_1`` input, ``sg13g2_antennanp``
+     - ``sg13g2_dlygate4sd1_1`` input, ``sg13g2_antennanp``
      - gate 0.1092, diffusion 2.0154
      - gate 0.1092, diffusion 2.0154, on Metal5
    * - ``m_axis_tdata[0]``
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
-     - diffusion 0.7086 on Metal3, gate 0
-   * - ``hrdata[3]``
+     - diffusion 0.7086 on Metal2, gate 0
+   * - ``hrdata[18]``
      - ``sg13g2_dlygate4sd2_1`` output
      - diffusion 0.6324
-     - diffusion 0.6324, gate 0
+     - diffusion 0.6324 on Metal3, gate 0
 
-The block's own antenna checks passed at sign-off (r12), and the kit's stricter
-antenna deck found no marker in its GDS (r15). Your nets into the block are yours to
-protect.
+The sign-off's antenna check passed on this layout in the sign-off run of commit
+dd33a3f, and the stricter antenna deck's results are in run r21. Your nets into the
+block are yours to protect.
 
 Supply and IR drop
 ------------------
@@ -421,16 +428,32 @@ The block has one supply, VDD and VSS. Both SRAM supplies (``VDD!`` and
 straps, 4.4 um wide, with a pitch of 75.6 um for each net. VDD straps are centred at
 x = 85.68 + 75.6k um and VSS straps at x = 47.88 + 75.6k um. Over the west part of the
 L (x below 1,040.16 um) they run from y = 11 um to 1,614 um, and over the east part
-they end at y = 811 um, below the notch. VDD also has TopMetal1 shapes at x = 24.26
-um and 489.38 um, which the IR analysis does not feed.
+they end at y = 811 um, below the notch. VDD also has a short TopMetal1 column at
+x = 489.38 um, from y = 11 um to 280 um, which the IR analysis does not feed.
 
-The block's IR analysis feeds each strap only where one of your TopMetal2 straps of
-its own net crosses it, at y = 200, 600, 1,000 and 1,400 um over the west part and
-y = 200 and 600 um over the east part. Run your straps at these heights and connect
-each crossing of like nets with TopVia2 cuts over the whole overlap. The analysis
-gives both nets the same heights, which one strap layer cannot give both. In the
-integration trial (r17) each VSS strap ran 20 um above its VDD strap, so the VSS feed
-points lie 20 um from those analysed. That shift was not analysed.
+Run your TopMetal2 straps horizontally, centred at these heights from the block's
+origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Over the west part
+     - Over the east part
+   * - VDD
+     - y = 100, 500, 900 and 1,300 um
+     - y = 100 and 500 um
+   * - VSS
+     - y = 300, 700, 1,100 and 1,500 um
+     - y = 300 and 700 um
+
+Over the east part only the lower two straps of each net cross the block's straps,
+which end at 811 um. Connect each crossing of like nets with TopVia2 cuts over the
+whole overlap. The block's IR analysis feeds each of its straps only at these
+crossings, 94 VDD and 96 VSS feed points in all. Your VDD strap at 100 um also
+crosses the short VDD column, which adds no feed point to the analysis. In the
+integration trial (r22), 10 um straps at these heights put every one of the 190 feed
+points on the centre line of a like-net crossing with cuts.
 
 The specification's limit of 3% a rail covers the whole path from your supply pads
 to the block's cells. In a hierarchy the drops of the levels add, so the limit is
@@ -442,10 +465,12 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
 
    * - Figure
      - Value
-   * - Block power on the sustained workload, typical corner (r12)
-     - 32.9 mW, of which 10.5 mW in the clock
-   * - Static IR drop, fed at the crossings above (r12)
-     - 0.062%, 0.75 mV, against the block's share of 12 mV
+   * - Block power on the sustained workload, typical corner
+     - 32.63 mW, of which 9.95 mW in the clock
+   * - Static IR drop on VDD, fed at the crossings above
+     - 0.070%, 0.84 mV, against the block's share of 12 mV
+   * - Static IR drop on VSS, fed at the crossings above
+     - 0.045%, 0.54 mV, against the block's share of 12 mV
 
 Clocks, resets and port budgets
 -------------------------------
@@ -512,11 +537,13 @@ registers:
      - Slow
      - Fast
    * - clk
-     - 2.895 ns
-     - 1.216 ns
+     - 3.426 ns
+     - 1.366 ns
    * - hclk
-     - 2.634 ns
-     - 1.155 ns
+     - 3.565 ns
+     - 1.599 ns
+
+These are the arrivals that the chip constraints add to the budgets at each corner.
 
 Inputs are modelled as driven by ``sg13g2_buf_4``. Outputs are signed off with 20 fF
 on the streams and scan and 30 fF on AHB-Lite, so keep your loads at or below those.
@@ -551,53 +578,115 @@ your side's budgets from them.
 The timing models are the block as one Liberty cell at 1.08 V and 125 C (slow), and
 at 1.32 V with standard cells at -40 C and SRAMs at -55 C (fast, the kit's only fast
 SRAM view). Each was written in a session with its corner alone, from the block's
-functional constraints at that corner without the drivers of the ports. A model has 373 arc sets (743 arcs)
-and describes the functional mode: ``scan_en`` and ``scan_mode`` are held at 0 and
-have no arcs.
+functional constraints at that corner without the drivers of the ports. A model has
+373 arc sets (743 arcs) and describes the functional mode: ``scan_en`` and
+``scan_mode`` are held at 0 and have no arcs.
 
 The block's 5% derates are in the models' setup and hold arcs. Their delay arcs, the
 clock tree paths and clock to output, carry none, so apply your on-chip variation
-derate to the block's instance as to any cell. The check confirms this: timed in the
-chip constraints with the derates, each model gives the flat block's port slack
-within 0.1 ns, and without them its outputs read about 0.25 ns better than the block
-at the slow corner. ``rst_n`` is bounded to one clk period with the clock latency
-ignored, which a model cannot give, since it folds that latency into its arcs. The
-model reads 5.632 ns at the slow corner where the block reads 2.921 ns, so keep to
-the budget of ``rst_n`` rather than to the model's slack.
+derate to the block's instance as to any cell. The integration trial (r22) measured
+this by timing the chip once more with the block's netlist and SPEF in place of the
+model. With your derates on the block's instance, the model gives the netlist's slack
+within 0.094 ns at the slow corner and 0.066 ns at the fast corner at every pin.
+Without them, the model's outputs read up to 0.294 ns better than the netlist. The
+netlist timed without derates on the block differs from the model's setup and hold
+arcs by up to 0.504 ns, which shows that those arcs carry the block's derates.
+
+``rst_n`` is bounded to one clk period with the clock latency ignored, which a model
+cannot give, since it folds that latency into its arcs. The model reads 5.658 ns at
+the slow corner where the block reads 2.437 ns, so keep to the budget of ``rst_n``
+rather than to the model's slack.
+
+The table gives the worst slack at each interface's ports in the block's sign-off and
+in the trial's chip, timed with the model and your derates on its instance. The
+trial's chip takes less than the budgets on its side, so its setup slacks are larger
+than the block's. No slack is negative.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port slack, worst and largest difference
-     - Slow
-     - Fast
-   * - Setup, block in its own constraints
-     - 0.865 ns
-     - 3.491 ns
-   * - Hold, block in its own constraints
-     - 0.441 ns
-     - 0.106 ns
-   * - Largest difference, chip constraints against the block's own
-     - 0.001 ns
-     - 0.003 ns
-   * - Largest difference, model against the block (``hwdata[28]``)
-     - 0.097 ns setup, 0.075 ns hold
-     - 0.042 ns setup, 0.037 ns hold
+   * - Interface, check
+     - Block, slow
+     - Chip, slow
+     - Block, fast
+     - Chip, fast
+   * - Symbol stream, setup
+     - 2.107 ns
+     - 4.753 ns
+     - 3.794 ns
+     - 6.931 ns
+   * - Symbol stream, hold
+     - 0.488 ns
+     - 0.814 ns
+     - 0.181 ns
+     - 0.374 ns
+   * - Decoded stream, setup
+     - 1.492 ns
+     - 4.923 ns
+     - 3.465 ns
+     - 7.109 ns
+   * - Decoded stream, hold
+     - 0.579 ns
+     - 0.490 ns
+     - 0.167 ns
+     - 0.095 ns
+   * - AHB-Lite, setup
+     - 0.509 ns
+     - 8.291 ns
+     - 4.983 ns
+     - 13.190 ns
+   * - AHB-Lite, hold
+     - 1.100 ns
+     - 0.889 ns
+     - 0.114 ns
+     - 0.115 ns
+   * - Reset, setup
+     - 2.435 ns
+     - 7.047 ns
+     - 4.890 ns
+     - 7.803 ns
+   * - Reset, hold
+     - 1.170 ns
+     - 1.417 ns
+     - 0.128 ns
+     - 0.132 ns
+   * - Scan, setup
+     - 3.777 ns
+     - 5.297 ns
+     - 5.392 ns
+     - 7.341 ns
+   * - Scan, hold
+     - 0.494 ns
+     - 0.707 ns
+     - 0.152 ns
+     - 0.132 ns
 
-The check allows 0.15 ns between model and block and 0.02 ns between the two sets of
-constraints.
+Hold at the block's outputs can read less in your chip than in the block's sign-off.
+At one pin the trial found up to 0.143 ns less on the decoded stream, 0.259 ns on
+AHB-Lite and 0.365 ns on ``scan_out``. Your hold check takes your capture clock late
+and the block's clock early, and the block's minimum output budget, counted from the
+early-derated arrival at its reference register, leaves that spread out. Allow for
+it in your hold margin on these paths.
+
+The views' own check compares each model with the flat block in the chip
+constraints, and the chip constraints with the block's own, port by port. At commit
+dd33a3f the largest model difference was 0.101 ns for setup and 0.096 ns for hold at
+the slow corner and 0.056 ns and 0.048 ns at the fast corner, all at ``hwdata[28]``,
+against the check's limit of 0.15 ns. The two sets of constraints differed by at most
+0.002 ns, against a limit of 0.02 ns.
 
 Scan and memory test
 --------------------
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. You shift them
 with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains hold all
-6,862 scan flops: six have 858 flops and two (chains 6 and 7) have 857, so 858 shift
-cycles load every chain. Chain 0 passes twice between clk and hclk registers, and a
-lockup latch stands at each pass. These lengths come from tracing the chains in the
-netlist view, and equal those of the flow's stitching and of the scan shift
-simulation on the same layout (r13). Clock gates take ``scan_en`` on their test
-enable, so gated registers shift too.
+6,863 scan flops: seven have 858 flops and one (chain 7) has 857, so 858 shift cycles
+load every chain. Chain 0 passes twice between clk and hclk registers, and a lockup
+latch stands at each pass. These lengths come from tracing the chains in the netlist
+view of commit dd33a3f. They equal those of the flow's stitching report and of the
+scan shift simulation on the same layout in the clean clone of that commit, which
+shifted through all eight chains with no wrong bit. Clock gates take ``scan_en`` on
+their test enable, so gated registers shift too.
 
 The SRAMs are not tested by scan. Their enables are held low while ``scan_en`` is 1,
 and their BIST inputs are tied off inside the block, so you cannot reach them. The
@@ -616,6 +705,6 @@ Routing over the block, fill and density
   and SPEF do not include their coupling, so keep clocks and other fast-switching
   nets off TopMetal2 over the block where you can.
 - The notch is yours on every layer.
-- The block's rows hold filler cells, but the block has no metal or active fill and
-  its density was not checked (r12). Fill over and around the block, and the
-  density rules, are yours.
+- The block's rows hold filler cells, but the block has no metal or active fill, and
+  the sign-off run of commit dd33a3f did not check its density. Fill over and around
+  the block, and the density rules, are yours.
