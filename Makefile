@@ -53,7 +53,8 @@ signoff: eco
 	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict
 
 # The configuration reads 6_final.def and 6_final.gds from the folder in its variable layout, which is set to the
-# folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise.
+# folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise. The layout extractor of the
+# LVS check crashes at start when HOME is unset, so a temporary folder stands in for it then.
 ROUTED_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
 
 .PHONY: signoff_run
@@ -66,8 +67,8 @@ signoff_run:
 	  echo "signoff: $(SIGNOFF_CONFIG) reads 6_final.def, not $(notdir $(ROUTED_DEF))"; \
 	  exit 1; \
 	fi
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) -D layout=$(patsubst %/,%,$(dir $(ROUTED_DEF))) \
-	  --out $(LAYOUT_BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
+	cd $(PROJECT_ROOT) && HOME=$${HOME:-$$(mktemp -d)} signoff run $(SIGNOFF_CONFIG) \
+	  -D layout=$(patsubst %/,%,$(dir $(ROUTED_DEF))) --out $(LAYOUT_BUILD)/signoff -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the

@@ -4,13 +4,13 @@ nav_decoder,bench_viterbi_cycles_per_bit,4
 nav_decoder,cell_area_um2,764294
 nav_decoder,core_area_um2,4.13579e+06
 nav_decoder,die_area_um2,4.22708e+06
-nav_decoder,excepted_endpoints,2512
+nav_decoder,excepted_endpoints,2514
 nav_decoder,exceptions,12
-nav_decoder,hold_slack_ns,0.015979
+nav_decoder,hold_slack_ns,0.087957
 nav_decoder,max_delays_ns,48.695
 nav_decoder,period_ns,8.695
-nav_decoder,power_mw,32.8748
-nav_decoder,setup_slack_ns,0.864135
-nav_decoder,synth_cells,32582
-nav_decoder,timed_endpoints,30495
-nav_decoder,wire_length_um,2.85329e+06
+nav_decoder,power_mw,32.6333
+nav_decoder,setup_slack_ns,0.509061
+nav_decoder,synth_cells,32583
+nav_decoder,timed_endpoints,30501
+nav_decoder,wire_length_um,2.76769e+06
