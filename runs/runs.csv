@@ -18,4 +18,5 @@ r15_antenna_drc,2026-12-20,f06605a (r13's layout),drc with extra rules and stric
 r18_outline_congestion,2026-12-20,e594739 (RTL d663e24),ECO and sign-off slack,+0.509,0.000,+0.088,0,,1662032
 r19_scan_shift_simulator,2026-12-20,2ac3e63 (r13's layout of f06605a),scan shift simulation (8 chains 0 wrong bits),,,,,,
 r22_integration_trial,2026-12-20,40d866b,chip route (integration trial),+4.753,0.000,+0.095,36,0,4238919
-r20_make_signoff,2026-12-20,dd33a3f,sign-off (LVS crashed with HOME unset; passed alone),+0.509,0.000,+0.088,0,0,764294
+r20_make_signoff,2026-12-20,dd33a3f,sign-off (LVS crashed with HOME unset; passed alone),+0.509,0.000,+0.088,0,0,1718630
+r21_extra_rules_signoff,2026-12-20,dd33a3f (r18's layout),sign-off with the kit's extra DRC rules and the stricter antenna deck,+0.509,0.000,+0.088,0,0,1718630
