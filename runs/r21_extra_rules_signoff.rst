@@ -53,8 +53,9 @@ Results
      - 0
 
 The whole run took 60 minutes on four cores, of which the drc check took all but the
-last minute, and every other check passed with the figures of run r20. With no marker
-on either deck, no fix was needed.
+last minute, and every other check passed with the figures of run r20. Its timing
+reports equal run r20's line for line, so the worst paths are those that r20's record
+lists. With no marker on either deck, no fix was needed.
 
 Not checked
 -----------
