@@ -9,9 +9,11 @@ gives what you need to place, connect and time it.
 
 The figures here come from the layout of run r18 and from the views that ``make
 views`` wrote from it and checked, which are committed at commit dd33a3f. The block's
-sign-off figures come from the whole sign-off run that ``make signoff`` made of that
-layout in a clean clone of commit dd33a3f, and the chip-level figures from the
-integration trial r22 on those views, unless a row names another run.
+sign-off figures come from run r20, the whole sign-off that ``make signoff`` made of
+that layout in a clean clone of commit dd33a3f, and the chip-level figures from the
+integration trial r22 on those views, unless a row names another run. Release 1.0
+(commit 961e9ed, run r23) rebuilt the same layout and views and passed the sign-off
+under ``--release``.
 
 Views
 -----
@@ -87,10 +89,10 @@ failed as required:
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
-In the sign-off run of commit dd33a3f every check passed on this layout except LVS,
-whose layout extraction crashed at its start, and the kit's extra DRC rules were
-left out. A second sign-off run of the same layout with those rules passed LVS. Its
-DRC results, and those of the kit's stricter antenna deck, are recorded in run r21.
+Every sign-off check passed on this layout in runs r20 (after a rerun of LVS, whose
+extractor crashed without HOME) and r23. Run r21 passed the whole sign-off with the
+kit's extra DRC rules (862 rules, 0 markers), and the kit's stricter antenna deck
+found 0 markers.
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
@@ -416,8 +418,8 @@ LEF at commit dd33a3f:
      - diffusion 0.6324
      - diffusion 0.6324 on Metal3, gate 0
 
-The sign-off's antenna check passed on this layout in the sign-off run of commit
-dd33a3f, and the stricter antenna deck's results are in run r21. Your nets into the
+The sign-off's antenna check passed on this layout in runs r20 and r23, and the
+stricter antenna deck found 0 markers (run r21). Your nets into the
 block are yours to protect.
 
 Supply and IR drop
@@ -706,5 +708,5 @@ Routing over the block, fill and density
   nets off TopMetal2 over the block where you can.
 - The notch is yours on every layer.
 - The block's rows hold filler cells, but the block has no metal or active fill, and
-  the sign-off run of commit dd33a3f did not check its density. Fill over and around
+  the sign-off runs r20, r21 and r23 did not check its density. Fill over and around
   the block, and the density rules, are yours.
