@@ -567,9 +567,10 @@ Size
 ~~~~
 
 The requirements estimate the block at about 28,000 cells. With ACS_UNITS at 16, the
-setting nearest that estimate, the design synthesizes to 32,591 cells with 6,754
-registers and 564,026 um2 of standard cells (commit d663e24, flat synthesis at the
-slow corner). That is the corrected planned size. Nothing is added or left out to
+setting nearest that estimate, the design synthesizes to 32,583 standard cells and
+the eight SRAM macros, with 6,754 registers and 564,026 um2 of standard cells (commit
+d663e24, flat synthesis at the slow corner; the sign-off's size check of run r20
+counts the same 32,583). That is the corrected planned size. Nothing is added or left out to
 reach a count. Most of the difference lies in the LDPC lanes and the edge fetch,
 which the plan estimated at about 2,000 and 1,000 cells. A synthesis with the units
 kept apart, which counts a few cells more than the flat netlist, gives these counts:
