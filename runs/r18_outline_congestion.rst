@@ -23,8 +23,8 @@ r13's global route left 1,491 tracks of overflow, 1,371 of them in the column be
 congestion report drawn over its placement). The banks block Metal2 and Metal4, so
 every wire between the part north of the upper bank row and the rest of the block
 passes through one of three gaps: 50 um at the west edge, 57.4 um between the banks
-and 118 um between ``u_bank1`` and the notch edge. The last is the nearest to everything in the east,
-and the symbol stream pins and the intake sit in it as well.
+and 118 um between ``u_bank1`` and the notch edge. The last is the nearest to
+everything in the east, and the symbol stream pins and the intake sit in it as well.
 
 Counted on the placed layouts, about 300 nets ran between the north-west part and
 the rest in r13: the code memories' buses towards the edge fetch, and 109 to 143
@@ -142,8 +142,8 @@ Fix
 ---
 
 - The upper bank row stands 20 um from the core's west edge instead of 50 um, so the
-  column between ``u_bank1`` and the notch edge is 147 um wide instead of 118 um. The lower row keeps its
-  place, and no pin moved.
+  column between ``u_bank1`` and the notch edge is 147 um wide instead of 118 um. The
+  lower row keeps its place, and no pin moved.
 - The cell density beside the notch's inner corner is at most 30% (40% before).
 - Timing is not repaired at global routing (``SKIP_INCREMENTAL_REPAIR = 1``).
 - ``flow/global_route_check.tcl`` runs after global routing. When the flow's last
