@@ -1,5 +1,5 @@
-r21: whole sign-off with the kit's extra DRC rules, and the stricter antenna deck, on the r18 layout
-====================================================================================================
+r21: whole sign-off with the kit's extra DRC rules, and the stricter antennas
+=============================================================================
 
 Run r15 ran both decks on r13's layout. This run repeats them on the closed layout of
 run r18, whose routed DEF equals that of run r20's clean clone (commit dd33a3f) line
