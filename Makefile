@@ -11,6 +11,7 @@ include $(REPOSITORY)/tools/views.mk
 include $(REPOSITORY)/tools/integration.mk
 include $(REPOSITORY)/scripts/layout_checks.mk
 include $(REPOSITORY)/scripts/pictures.mk
+include $(REPOSITORY)/scripts/power_analysis.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
