@@ -16,7 +16,10 @@ EQUIVALENCE_REFERENCE := $(EQUIVALENCE_DIR)/reference/reference.v
 
 # Reference from the RTL
 # The RTL ties scan_out to 0, while the placed netlist drives it from the chains, so the port is left out.
-$(EQUIVALENCE_REFERENCE): $(RTL_FILES) $(PROJECT_ROOT)/tools/equivalence.mk
+STAMP_FILES_equivalence_reference = $(RTL_FILES) $(PROJECT_ROOT)/tools/equivalence.mk
+STAMP_VARIABLES_equivalence_reference = EQUIVALENCE_LIBERTY
+
+$(EQUIVALENCE_REFERENCE): $(call stamp,equivalence_reference)
 	@mkdir -p $(dir $@)
 	@echo "Equivalence: writing the reference from the RTL"
 	@gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIVALENCE_LIBERTY)) --remove-port scan_out \

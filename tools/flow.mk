@@ -15,11 +15,29 @@ RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
 FUNC_SDC := $(PROJECT_ROOT)/constraints/nav_decoder.sdc
 SDC_FILES := $(FUNC_SDC) $(PROJECT_ROOT)/constraints/nav_decoder_environment.sdc
 
+# Content keys of the stages' inputs
+# Each stage depends on a key file instead of its sources. The key is rewritten only when the content of an input
+# file or the value of a listed variable changes, so a checkout's file dates neither rerun a stage nor hide a change.
+# Build outputs are still compared by date. The make logic itself is not keyed: remove a key file to rerun its stage.
+STAMP_DIR := $(LAYOUT_BUILD)/stamps
+stamp = $(STAMP_DIR)/$(1).inputs.sha256
+stamp_variables = $(foreach name,$(1),--variable '$(name)=$(subst ','\'',$($(name)))')
+
+# The key is computed even under make -n, so that a dry run shows only the stages that would really run
+$(STAMP_DIR)/%.inputs.sha256: FORCE
+	+@$(PROJECT_ROOT)/scripts/input_stamp.sh $@ $(call stamp_variables,$(STAMP_VARIABLES_$*)) $(STAMP_FILES_$*)
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 SYNTH_DIR := $(LAYOUT_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(PROJECT_ROOT)/tools/synth.tcl
+STAMP_FILES_synth = $(RTL_FILES) $(SDC_FILES) $(PROJECT_ROOT)/tools/synth.tcl
+STAMP_VARIABLES_synth = FLOW_HOME PDK_ROOT
+
+$(SYNTH_NETLIST): $(call stamp,synth)
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
 	  gatesyn --run-record $(SYNTH_DIR)/run.json $(PROJECT_ROOT)/tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) \
@@ -33,7 +51,10 @@ synth: $(SYNTH_NETLIST)
 UNITS := control intake frame_control llr_banks ldpc_core check_node_lane check_message_store viterbi_core output_stream
 UNIT_DIR := $(LAYOUT_BUILD)/units
 
-$(UNIT_DIR)/cell_usage.txt: $(RTL_FILES) $(SDC_FILES) $(PROJECT_ROOT)/tools/synth.tcl
+STAMP_FILES_units = $(STAMP_FILES_synth)
+STAMP_VARIABLES_units = FLOW_HOME PDK_ROOT UNITS
+
+$(UNIT_DIR)/cell_usage.txt: $(call stamp,units)
 	@mkdir -p $(UNIT_DIR)
 	SYNTH_COUNT_UNITS="$(UNITS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
@@ -59,6 +80,24 @@ CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_prepare.tcl cts_f
   $(PROJECT_ROOT)/scripts/clock_report.tcl
 ROUTE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk global_route_check.tcl)
 
+# Keys of the layout stages
+# Each holds the stage's own scripts and the flow's command line. The thread count on that line stays in the key,
+# although 2 and 4 threads gave the same routed layout, because higher counts were not compared.
+STAMP_FILES_1_synth = $(PROJECT_ROOT)/flow/config.mk $(SDC_FILES)
+STAMP_FILES_floorplan = $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
+STAMP_FILES_place = $(PLACE_SCRIPTS)
+STAMP_FILES_cts = $(CTS_SCRIPTS) $(SDC_FILES)
+STAMP_FILES_grt = $(ROUTE_SCRIPTS)
+STAMP_FILES_route = $(PROJECT_ROOT)/flow/config.mk
+STAMP_FILES_final = $(PROJECT_ROOT)/flow/config.mk
+STAMP_VARIABLES_1_synth = ORFS
+STAMP_VARIABLES_floorplan = ORFS
+STAMP_VARIABLES_place = ORFS
+STAMP_VARIABLES_cts = ORFS
+STAMP_VARIABLES_grt = ORFS
+STAMP_VARIABLES_route = ORFS
+STAMP_VARIABLES_final = ORFS
+
 # Hand the netlist and a constraint file that sources the project's own to the flow
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	@mkdir -p $(RESULTS)
@@ -66,29 +105,29 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	echo "source $(FUNC_SDC)" > $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(call stamp,1_synth)
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamp,floorplan)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call stamp,place)
 	$(ORFS) do-place
 
 # Clock tree, global and detailed route, fill and the final database with its GDS
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(SDC_FILES)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call stamp,cts)
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamp,grt)
 	$(ORFS) do-grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call stamp,route)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call stamp,final)
 	$(ORFS) do-finish
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call stamp,final)
 	$(ORFS) do-gds
 
 # Final layout for sign-off
@@ -148,7 +187,12 @@ endef
 # The functional mode first, then scan shift, whose crossings into the capture flops' data inputs the flow's repair
 # does not see. Each pass reads the parasitics of the layout that it repairs, and both modes are timed once more on
 # the result.
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
+STAMP_FILES_eco = $(ECO_SCRIPTS) $(FUNC_SDC) $(ECO_SHIFT_SDC) $(PROJECT_ROOT)/constraints/nav_decoder_environment.sdc
+STAMP_VARIABLES_eco = ECO_RUN THREADS LAYPNR OPENROAD
+STAMP_FILES_eco_final = $(PROJECT_ROOT)/flow/config.mk
+STAMP_VARIABLES_eco_final = ORFS
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(call stamp,eco)
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOG) $(ECO_REPORTS)
 	$(call eco_extract,$(RESULTS)/6_final.def,$(ECO_RESULTS)/6_0_base)
 	$(ECO_RUN) ECO_DATABASE=$< ECO_SDC=$(FUNC_SDC) ECO_MODE=func ECO_NAME=6_0_eco_func \
@@ -175,7 +219,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	  grep "^ECO: after" $(ECO_LOG)/6_1_timing_$$mode.log; \
 	done
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call stamp,eco_final)
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 

@@ -23,9 +23,21 @@ VIEWS_COMMITTED := $(addprefix nav_decoder,.lef _pins.csv _func.sdc _shift.sdc \
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(addprefix $(VIEWS_DIR)/nav_decoder,.v .gds \
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef))
 
+# Keys of the views' scripts and settings
+STAMP_FILES_views_abstract = $(PROJECT_ROOT)/flow/write_abstract.tcl
+STAMP_VARIABLES_views_abstract = VIEWS_ENV THREADS
+STAMP_FILES_views_func = $(FUNC_SDC) $(PROJECT_ROOT)/constraints/nav_decoder_environment.sdc \
+  $(PROJECT_ROOT)/flow/write_constraints.tcl
+STAMP_VARIABLES_views_func = VIEWS_ENV THREADS
+STAMP_FILES_views_shift = $(PROJECT_ROOT)/constraints/nav_decoder_shift.sdc \
+  $(PROJECT_ROOT)/constraints/nav_decoder_environment.sdc $(PROJECT_ROOT)/flow/write_constraints.tcl
+STAMP_VARIABLES_views_shift = VIEWS_ENV THREADS
+STAMP_FILES_views_model = $(PROJECT_ROOT)/flow/write_timing_model.tcl
+STAMP_VARIABLES_views_model = VIEWS_ENV THREADS $(foreach corner,$(VIEWS_CORNERS),VIEWS_LIBERTY_$(corner))
+STAMP_FILES_views_pins = $(PROJECT_ROOT)/scripts/pin_table.tcl
+
 # Abstract and netlist
-$(VIEWS_DIR)/nav_decoder.lef $(VIEWS_DIR)/nav_decoder.v &: $(VIEWS_LAYOUT)/6_final.odb \
-  $(PROJECT_ROOT)/flow/write_abstract.tcl
+$(VIEWS_DIR)/nav_decoder.lef $(VIEWS_DIR)/nav_decoder.v &: $(VIEWS_LAYOUT)/6_final.odb $(call stamp,views_abstract)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(VIEWS_ENV) $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/write_abstract.tcl \
 	  > $(VIEWS_WORK)/abstract.log 2>&1 || (tail -20 $(VIEWS_WORK)/abstract.log; false)
@@ -34,25 +46,25 @@ $(VIEWS_DIR)/nav_decoder.lef $(VIEWS_DIR)/nav_decoder.v &: $(VIEWS_LAYOUT)/6_fin
 # Constraints of each mode, and for the functional mode the chip's and the timing models' constraints of each corner
 VIEWS_FUNC_OUTPUTS := $(VIEWS_DIR)/nav_decoder_func.sdc \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/nav_decoder_$(corner).sdc $(VIEWS_WORK)/timing_model_$(corner).sdc)
-VIEWS_CONSTRAINT_INPUTS := $(VIEWS_LAYOUT)/6_final.odb $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef) \
-  $(PROJECT_ROOT)/constraints/nav_decoder_environment.sdc $(PROJECT_ROOT)/flow/write_constraints.tcl
+VIEWS_CONSTRAINT_INPUTS := $(VIEWS_LAYOUT)/6_final.odb $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef)
 
-$(VIEWS_FUNC_OUTPUTS) &: $(FUNC_SDC) $(VIEWS_CONSTRAINT_INPUTS)
+$(VIEWS_FUNC_OUTPUTS) &: $(VIEWS_CONSTRAINT_INPUTS) $(call stamp,views_func)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	env -u SCAN_CONTROLS_FREE $(VIEWS_ENV) VIEWS_MODE=func VIEWS_SDC=$(FUNC_SDC) VIEWS_MODEL_OUTPUT=$(VIEWS_WORK) \
 	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/write_constraints.tcl \
 	  > $(VIEWS_WORK)/constraints_func.log 2>&1 || (tail -20 $(VIEWS_WORK)/constraints_func.log; false)
 	grep "^Views:" $(VIEWS_WORK)/constraints_func.log
 
-$(VIEWS_DIR)/nav_decoder_shift.sdc: $(PROJECT_ROOT)/constraints/nav_decoder_shift.sdc $(VIEWS_CONSTRAINT_INPUTS)
+$(VIEWS_DIR)/nav_decoder_shift.sdc: $(VIEWS_CONSTRAINT_INPUTS) $(call stamp,views_shift)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	$(VIEWS_ENV) VIEWS_MODE=shift VIEWS_SDC=$< VIEWS_MODEL_OUTPUT=$(VIEWS_WORK) \
+	$(VIEWS_ENV) VIEWS_MODE=shift VIEWS_SDC=$(PROJECT_ROOT)/constraints/nav_decoder_shift.sdc \
+	  VIEWS_MODEL_OUTPUT=$(VIEWS_WORK) \
 	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/write_constraints.tcl \
 	  > $(VIEWS_WORK)/constraints_shift.log 2>&1 || (tail -20 $(VIEWS_WORK)/constraints_shift.log; false)
 	grep "^Views:" $(VIEWS_WORK)/constraints_shift.log
 
 # Timing model of each corner, each in a session with that corner alone
-$(VIEWS_DIR)/nav_decoder_%.lib: $(VIEWS_WORK)/timing_model_%.sdc $(PROJECT_ROOT)/flow/write_timing_model.tcl
+$(VIEWS_DIR)/nav_decoder_%.lib: $(VIEWS_WORK)/timing_model_%.sdc $(call stamp,views_model)
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_LIBERTY="$(VIEWS_LIBERTY_$*)" VIEWS_SPEF=$(VIEWS_PARASITICS)/$*.spef \
 	  VIEWS_MODEL_SDC=$< $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/write_timing_model.tcl \
 	  > $(VIEWS_WORK)/timing_model_$*.log 2>&1 || (tail -20 $(VIEWS_WORK)/timing_model_$*.log; false)
@@ -60,7 +72,7 @@ $(VIEWS_DIR)/nav_decoder_%.lib: $(VIEWS_WORK)/timing_model_%.sdc $(PROJECT_ROOT)
 
 # Pin list from the abstract and the functional constraints, which checks each pin's edge on the way
 $(VIEWS_DIR)/nav_decoder_pins.csv: $(VIEWS_DIR)/nav_decoder.lef $(VIEWS_DIR)/nav_decoder_func.sdc \
-  $(PROJECT_ROOT)/scripts/pin_table.tcl
+  $(call stamp,views_pins)
 	tclsh $(PROJECT_ROOT)/scripts/pin_table.tcl $(VIEWS_DIR)/nav_decoder.lef $(VIEWS_DIR)/nav_decoder_func.sdc $@ \
 	  || (rm -f $@; false)
 
