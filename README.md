@@ -78,7 +78,6 @@ What is noticed and left open, each with its record:
   section).
 - The deinterleaver directions were not checked against the published signal
   definitions, which are not on this machine.
-- The flow reruns a stage when its inputs' dates change, not their content.
 
 ## Documents
 
@@ -100,9 +99,16 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 with OpenROAD-flow-scripts, OpenROAD, KLayout and the IHP SG13G2 kit. `build/` is the
 build folder.
 
+Each stage of the flow reruns when the content of its RTL, constraints or scripts
+changes, or a setting on its command line such as `THREADS`, and not when only their
+dates change. A fresh checkout of the same commit over a kept build folder therefore
+rebuilds nothing, and a changed flow script reruns its own stage and the stages after
+it. `tools/README.rst` says how the stages are keyed.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, testbench, coverage, placement, floorplan check, equivalence, early sign-off, mutants |
+| `make ci` | the test command: model self-tests, unit testbenches, testbench, coverage, placement, floorplan check, equivalence, early sign-off, mutants |
+| `make unit_tests` | the unit testbenches of the datapath and the Viterbi core on the simulator, also run by `make ci` |
 | `make eco` | synthesis to the routed, hold-repaired layout and its GDS |
 | `make signoff` | the layout rebuilt through the ECO, its views, the whole sign-off on it, then the own checks; `SIGNOFF_FLAGS=--record` or `--release` passes options to the sign-off |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO layout, and their checks; `make update_views` copies them into `views/` |
