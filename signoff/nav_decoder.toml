@@ -1,8 +1,10 @@
 # nav_decoder sign-off configuration
 include = "signoff/nav_decoder.limits.toml"
 design = "design.json"
-# The block holds about 45,000 cells on 2.9 mm2, so every tool gets three times its usual time
-patience = 3
+# Every tool keeps its own time-out. In a whole sign-off of the release layout on 8 threads, the longest runs took
+# at most a fifth of theirs: 218 s of 20 minutes for a mutant baseline, 207 s of 20 for a netlist simulation, 397 s of
+# 60 for the layout extraction and 495 s of 180 for a DRC deck.
+patience = 1
 
 # The routed layout: the hold ECO stage's, which finishes the flow (-D layout=build/nav_decoder for the layout before it)
 # The hand-off views that make views built beside it (-D views=FOLDER for others)
