@@ -923,6 +923,91 @@ there, so that the branches to the far corners of the L are of similar length. T
 lanes' stage groups are clocked through their own clock gates (``sg13g2_slgcp_1``),
 which the tree drives as ordinary sinks.
 
+Clock gating
+~~~~~~~~~~~~
+
+Most registers of the block hold their value for long spans of a workload. The LDPC
+side waits while Viterbi frames decode, the Viterbi side while L1C frames decode, the
+intake between frames, and the settings copy and the access registers between host
+writes. In run r24 a free register's clock pin took 4.58 uW at the typical corner
+whatever its data did, and clock pins and the tree together took 25 of the block's
+32.6 mW. Each such register group is therefore clocked through a clock gate
+(``clock_gate``, cell ``sg13g2_slgcp_1``) that opens only in the cycles in which the
+group can take a new value.
+
+The gates follow these rules:
+
+- The enable is a signal that the unit already computes for its own registers: a busy
+  or state flag, a load strobe, a valid, or the OR of the group's own update
+  conditions. It is high in every cycle in which any register of the group would take
+  a new value without the gate, synchronous clears and the first cycle after reset
+  included. Each register keeps its own update condition, so the gate only removes
+  clock edges that would not change the register.
+- A register that loads every cycle (a pipeline copy) joins a gate only where its
+  input is constant whenever the enable is low. Synchronizers and the reset
+  synchronizers stay on the free clock.
+- Asynchronous resets act with the gate closed. A group that is stopped when
+  ``rst_n`` or ``hresetn`` is asserted is reset like any other, and its enable is
+  computed from reset values in the first cycle after the release.
+- The test enable of every gate is ``scan_en``, so in shift every group is clocked and
+  the chains shift exactly as before. In capture (``scan_en`` low) the gates follow their
+  enables, as in functional mode.
+- The enable comes from registers of the gate's own clock. The hclk registers (AHB
+  slave, register file, status) have an hclk gate of their own.
+- The SRAM clock pins stay off the register tree, on taps of their own, and keep their
+  advance (see SRAM clock advance).
+
+Each gate is placed at the centroid of the registers it clocks, and the clock tree
+drives the gates and the ungated leaves as its sinks. Below each gate a small tree of
+its own drives the gate's registers, so that a closed gate also stops the leaf buffers
+below it. The gate cell adds its own delay to the gated branch, which the tree builder
+balances against the free leaves. Hold paths into a gated group are timed and repaired
+like any other, with the gate's delay in the capture clock.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Enable
+   * - check-node lanes
+     - each stage group (release 1.0)
+     - the stage's valid
+   * - path metric store
+     - each half (release 1.0)
+     - its write cycle
+   * - edge fetch
+     - fetch state, generator, queue and tags
+     - fetch active, a pending code access or a start
+   * - SRAM wrappers
+     - read-data register
+     - ``read_pending``
+   * - intake
+     - beat buffer, counters and write buffer
+     - a beat accepted or writes pending
+   * - output stream and CRC
+     - read, CRC and output registers
+     - a frame in output or a beat taken
+   * - clk-side access
+     - access registers
+     - a synchronized access request
+   * - settings crossing (clk side)
+     - settings copy
+     - the copy's load strobe
+   * - frame control, LDPC core control, bank scheduler
+     - frame and decode control
+     - a frame in the decoder, or its start
+   * - Viterbi core, branch metrics, traceback
+     - Viterbi datapath and traceback control
+     - a Viterbi frame in decode or traceback
+   * - AHB slave, register file, event counters (hclk)
+     - host registers
+     - a transfer in progress or an event
+
+The enables of each group, and the reasons they cover every write, are given with its
+RTL. Run r24 measured how often each group changes in the workload and estimated 12 to
+13 mW of saving from these gates.
+
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
