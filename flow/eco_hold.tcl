@@ -71,7 +71,110 @@ if {$::env(ECO_MODE) eq "shift"} {
   puts "ECO: $inserted delay cells before [dict size $padded] crossing loads"
 }
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+# Input pins of a path where a delay cell can go, from the endpoint back towards the start
+proc padding_pins {path} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+    if {[[$block findInst [get_full_name [get_property $pin instance]]] isDoNotTouch]} continue
+    set pins [linsert $pins 0 $pin]
+  }
+  return $pins
+}
+
+# Hold margin, and the setup slack that padding must leave on every path that it joins, at the slow corner, in ns
+# Each clock's worst setup path in release 1.0 had 0.5 to 0.9 ns, so 1 ns keeps padding off every path near them.
+set margin $::env(ECO_HOLD_MARGIN)
+set setup_reserve 1.0
+
+# Take padding off the paths that it does not serve
+# The repair after the tree pads where one cell serves the most endpoints. At the AHB-Lite address and control ports
+# that put delay cells ahead of the read decode, for the hold checks of short branches such as transfer_index, and
+# on transfer_index's outputs, for its scan path, ahead of a crossing. A delay cell on a setup path under 2 ns is
+# taken out when that path's endpoint meets the hold margin without it. On the release 1.0 layout such cells sat on
+# the fabric clock's reads and on crossings at 1.1 to 1.9 ns, and the next one at 2.3 ns. Only the functional
+# constraints show these setup paths, so only this pass moves cells.
+set moved {}
+set moved_loads {}
+if {$::env(ECO_MODE) eq "func"} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([string match hold* $name] || [string match sg13g2_dlygate* [[$inst getMaster] getName]])} continue
+    if {[$inst isDoNotTouch] || [llength [[[$inst findITerm X] getNet] getBTerms]]} continue
+    set output [get_pins $name/X]
+    if {[get_property $output slack_max] >= 2.0} continue
+    set setup_path [lindex [find_timing_paths -path_delay max -through $output] 0]
+    if {$setup_path eq ""} continue
+    set endpoint [get_property $setup_path endpoint]
+    set hold_path [lindex [find_timing_paths -path_delay min -through $output -to $endpoint] 0]
+    if {$hold_path ne ""} {
+      set arrivals {}
+      foreach point [get_property $hold_path points] {
+        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      set delay [expr {[dict get $arrivals $name/X] - [dict get $arrivals $name/A]}]
+      if {[get_property $hold_path slack] - $delay < $margin} continue
+    }
+    lappend moved $name
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend moved_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $moved]} {
+    remove_buffers {*}$moved
+  }
+  puts "ECO: [llength $moved] delay cells taken off setup paths that they do not serve"
+}
+
+# Pad each endpoint that misses hold on its own branch
+# Each cell goes at the pin nearest to the endpoint where every path keeps the setup reserve after it. The cells'
+# least hold gain at the fast corner and most setup cost at the slow corner, in ns, are their median delays on the
+# release 1.0 layout, rounded outwards.
+set padding_cells {sg13g2_buf_1 0.04 0.12 sg13g2_dlygate4sd1_1 0.12 0.37 sg13g2_dlygate4sd3_1 0.24 0.65}
+set branch_cells 0
+set unpadded {}
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin -sort_by_slack]
+  puts "ECO: round $round, [llength $misses] endpoints under $margin ns of hold slack"
+  if {![llength $misses]} break
+  foreach endpoint [lmap path $misses { get_property $path endpoint }] {
+    for {set step 0} {$step < 12} {incr step} {
+      set path [lindex [find_timing_paths -path_delay min -to $endpoint -slack_max $margin] 0]
+      if {$path eq ""} break
+      set need [expr {$margin - [get_property $path slack]}]
+      foreach {cell gain cost} $padding_cells {
+        if {$gain >= $need} break
+      }
+      set chosen ""
+      foreach pin [padding_pins $path] {
+        if {[get_property $pin slack_max] - $cost >= $setup_reserve} {
+          set chosen $pin
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        dict set unpadded [get_full_name $endpoint] 1
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins $chosen -buffer_name hold_delay -net_name hold_delay_net
+      incr branch_cells
+    }
+  }
+}
+puts "ECO: $branch_cells delay cells on endpoint branches, [dict size $unpadded] endpoints without a branch to take them"
+
+# Repair what is left with the resizer
+# It keeps the same setup reserve on the paths that it pads. It also pads endpoints that already meet the margin, so
+# it runs only while one misses.
+if {[worst_slack -min] < $margin} {
+  puts [format "ECO: hold WNS %.3f ns left to the resizer" [worst_slack -min]]
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_reserve -skip_cell_moves
+}
 detailed_placement
 check_placement
 foreach corner {slow fast} {
@@ -79,13 +182,22 @@ foreach corner {slow fast} {
     $::env(ECO_MODE) $corner [worst_slack -min -corner $corner]]
 }
 
-# Take the wires off every net that touches a new cell, so that the router connects them again
+# Take the wires off every net that touches a new cell or lost one, so that the router connects them again
 set touched {}
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach load $moved_loads {
+  lassign $load inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL"} {
     dict set touched [$net getName] $net
   }
 }
