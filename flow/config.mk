@@ -75,23 +75,24 @@ export CLONE_FANOUT_LIMIT = 24
 export CLONE_GROUP_SIZE = 20
 
 # Clock tree
-# IHP's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks; the tree builder takes
-# 151 um as its shortest distance between root buffers. The skew limits keep it from spending skew on data paths,
-# since the SRAM clock advance and the port budgets count from the mean register arrival. The hclk tree is brought
-# to the clk tree's delay after the tree step instead of by the tree builder.
+# IHP's fanout limit of 8 binds the tree as well, so leaf clusters hold at most 8 sinks. No distance between buffers
+# is given: with one, the tree builder repeated every trunk at 151 um and padded the near branches to match, 35 levels
+# deep. Register clock pins may see up to 0.15 ns of slew at the slow corner, which leaves about 0.11 ns at the
+# typical one against the limit of 0.15 ns there, and took a fifth of the tree's power away. The skew limits keep the
+# builder from spending skew on data paths, since the SRAM clock advance and the port budgets count from the mean
+# register arrival. The SRAMs and the hclk delay are dealt with after the tree step.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export CTS_MAX_SKEW = 0.2
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew $(CTS_MAX_SKEW) -may_skew 0 -repair_clock_nets -no_tree_balance
+export CTS_MAX_SLEW = 0.15
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW) \
+  -may_skew 0 -no_tree_balance
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
 # SDC_FILE is gone by the tree step, so the constraints are passed on under a name of their own
 export FLOW_CONSTRAINTS = $(SDC_FILE)
-# First aim for the SRAM clock pins' advance on the mean register arrival at the slow corner; each memory's own read
-# and input paths then set its advance
+# Least advance of each SRAM clock pin on the mean register arrival at the slow corner; input hold can ask for more
 export SRAM_CLOCK_ADVANCE = 1.0
 
 # Routing and fill

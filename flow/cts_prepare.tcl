@@ -55,8 +55,8 @@ detailed_placement
 check_placement
 
 # Take the SRAM clock pins off the tree
-# The tree is built for the registers alone. Each SRAM clock pin is joined again after the tree, at a tap that
-# brings it the clock ahead of the registers, since the tree builder would balance it with them.
+# The tree is built for the registers alone, since the tree builder would balance the SRAMs with them. The SRAM clock
+# pins get a tree of their own after it.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
