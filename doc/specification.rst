@@ -906,9 +906,9 @@ Clocks
      - 40 ns
      - 0.26, 0.05 ns
      - every register but those of the AHB side
-     - from the south pin to a root in the corridor at the height of the L's
-       centroid, then to the lane, edge-fetch and Viterbi channels and the south-east
-       region
+     - register tree from a root in the corridor, six to nine buffer levels deep
+       below the delay cells at its root; a tree of its own for the SRAM clock pins
+       from a root at the pin
    * - hclk
      - 16.666 ns (60 MHz), asynchronous to clk
      - 40 ns
@@ -918,16 +918,28 @@ Clocks
 
 The clk pin enters the south edge in the corridor, as near below the L's centroid
 (about 1,047 um from the west edge and 621 um up at the estimated outline) as the
-corridor allows. The root stands
-there, so that the branches to the far corners of the L are of similar length. The
-lanes' stage groups are clocked through their own clock gates (``sg13g2_slgcp_1``),
-which the tree drives as ordinary sinks.
+corridor allows. The register tree's root stands in the corridor, so that the
+branches to the far corners of the L are of similar length. Its leaves drive at most
+eight clock pins, the fanout limit of the kit's Liberty, and the clock pins may see up
+to 0.15 ns of slew at the slow corner, which leaves about 0.11 ns at the typical
+corner. The tree builder places its buffers where the slew calls for them, with no
+fixed distance between them.
+
+Each clock gate (``sg13g2_slgcp_1``) stands at the centroid of its registers. The
+register tree drives the gates as it drives leaf buffers, and each gate drives the
+subtree of its own group, so that a stopped group also stops the buffers below its
+gate. The gates of the lanes' stage groups reach registers across the whole lane
+channel, up to 2.2 mm apart, and their subtrees take about 1 ns below the gate at the
+slow corner. The free branches are built to match that delay.
+
+SRAM clock pins are not sinks of the register tree. They hang on a small tree of their
+own whose root buffer stands at the clk pin, described in the next section.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
-The tree delivers the clock to the SRAM clock pins about 1 ns before it reaches the
-register leaves at the slow corner. The advance is needed because the SRAM's
+The SRAM clock pins get the clock at least 1 ns before the mean register arrival at the
+slow corner. The advance is needed because the SRAM's
 clock-to-output takes three quarters of the period and because its address and data
 inputs need close to 1 ns of hold at the slow corner. The figures below are read from
 the kit's SRAM Liberty files (``libs.ref/sg13g2_sram/lib``, the files ending in
@@ -999,8 +1011,19 @@ must stay above about 0.8 ns at the slow corner.
 The advance is taken from the input paths. At the slow corner a path from a
 register to an enable pin keeps 8.695 - 1.0 - 0.26 - 0.45 - 0.44 (clock-to-Q) =
 6.5 ns for logic, and a path to an address or data pin about 7.6 ns, which holds the
-address and write crossbars. The exact advance is set from the placed read and hold
-paths and recorded with the run that sets it.
+address and write crossbars.
+
+The SRAM tree starts at a buffer beside the clk pin and is balanced by the tree
+builder, so all twelve SRAM clock pins see the same arrival within about 0.01 ns. Its
+branch to the code memories, whose pins face the edge-fetch channel between them,
+passes three buffers: one below the gap between the upper banks, one in the back gap
+above it, and one at the channel's west end. The gap east of ``u_bank1`` and the
+channel's east end lie beside the symbol stream's pins, where global routing runs
+short first, so this branch keeps out of them. The register tree is then delayed at
+its root by delay cells until every memory has at least 1 ns of advance at the slow
+corner, and more where the input hold of a memory falls short of the 0.1 ns hold
+margin at either corner. The advance that results is recorded with the run that sets
+it.
 
 Lane stage budget
 ~~~~~~~~~~~~~~~~~
