@@ -21,3 +21,4 @@ r22_integration_trial,2026-12-20,40d866b,chip route (integration trial),+4.753,0
 r20_make_signoff,2026-12-20,dd33a3f,sign-off (LVS crashed with HOME unset; passed alone),+0.509,0.000,+0.088,0,0,1718630
 r21_extra_rules_signoff,2026-12-20,dd33a3f (r18's layout),sign-off with the kit's extra DRC rules and the stricter antenna deck,+0.509,0.000,+0.088,0,0,1718630
 r23_release_1_0,2026-12-20,961e9ed,release sign-off (--release),+0.509,0.000,+0.088,0,0,1718630
+r25_clock_tree,2026-12-20,e8d9068,clock tree (global route stopped at 3 tracks of overflow),+1.005,0.000,+0.101,3,,
