@@ -920,8 +920,10 @@ The clk pin enters the south edge in the corridor, as near below the L's centroi
 (about 1,047 um from the west edge and 621 um up at the estimated outline) as the
 corridor allows. The root stands
 there, so that the branches to the far corners of the L are of similar length. The
-lanes' stage groups are clocked through their own clock gates (``sg13g2_slgcp_1``),
-which the tree drives as ordinary sinks.
+lanes' stage groups, the path-metric store and the register groups of the Clock
+gating section are clocked through their own clock gates (``sg13g2_slgcp_1``). The
+tree drives each gate as a sink, and the gate drives its group through buffers of its
+own.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -1001,6 +1003,225 @@ register to an enable pin keeps 8.695 - 1.0 - 0.26 - 0.45 - 0.44 (clock-to-Q) =
 6.5 ns for logic, and a path to an address or data pin about 7.6 ns, which holds the
 address and write crossbars. The exact advance is set from the placed read and hold
 paths and recorded with the run that sets it.
+
+Clock gating
+~~~~~~~~~~~~
+
+Besides the lanes' stage groups and the path-metric store, every register group that
+holds its value for long spans of the workload is clocked through a gate of its own,
+an instance of the ``clock_gate`` wrapper (``sg13g2_slgcp_1``). A gate's enable is a
+signal that the design already computes, and it is high in every cycle in which a
+register of its group would change if that register were clocked in every cycle. Each
+register therefore holds in every cycle the value that it holds in release 1.0, and
+nothing changes at the ports. The enables in the table are written with the signal
+names of the unit that holds the gate. The paths are below ``nav_decoder``, and
+``u_ldpc_core.u_fetch`` is shortened to ``fetch``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 7 22 19
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Runs in the workload (estimate)
+   * - ``fetch.u_side_gate``
+     - ``side_word``, ``resume_word``, ``resume_entry``, ``resume_last``
+     - 205
+     - ``state == FETCH_SIDE``, or ``arrival`` with ``tag_target[1] == TO_SIDE``
+     - three cycles of each pre-scan
+   * - ``fetch.g_queue[k].u_queue_gate``, k = 0 to 3
+     - ``queue_word[k]``
+     - 4 x 60
+     - ``jump`` (k < 3), or ``queue_push`` with ``queue_write == k``
+     - one push in four of a decode
+   * - ``fetch.u_step_gate``
+     - ``next_valid``, ``next_column``, ``next_row_end``, ``next_has_step``,
+       ``next_step``, ``next_is_last``, ``next_is_before_last``, ``extract_code``,
+       ``offset``
+     - 70
+     - ``prepare | advance``
+     - the positions of a decode
+   * - ``fetch.u_row_count_gate``
+     - ``row_count_a``, ``row_count_b``
+     - 64
+     - ``~schedule_known``, or ``arrival`` with ``tag_target[1] == TO_SCAN``
+     - until the first pre-scan ends, and again after a settings copy or code write
+   * - ``fetch.u_fetch_gate``
+     - ``state``, ``generator_*``, ``side_index``, ``queue_read``, ``queue_count``
+     - 36
+     - ``prepare | (state != FETCH_IDLE) | tag_valid[1]``
+     - L1C decodes, 27%
+   * - ``u_ldpc_core.u_core_gate``
+     - the core's frame context, counters and results, ``last_row``
+     - 99
+     - ``ldpc_start | (state != CORE_IDLE) | ldpc_done``
+     - L1C decodes, 27%
+   * - ``u_ldpc_core.u_scheduler.u_scheduler_gate``
+     - every register of the bank scheduler
+     - 87
+     - ``active``, the core's ``state != CORE_IDLE``
+     - L1C decodes, 27%
+   * - ``u_read_gate`` in each of the eight SRAM wrappers
+     - ``read_data``
+     - 4 x 64, 4 x 16
+     - ``read_pending``
+     - the cycles after a read
+   * - ``u_intake.u_beat_gate``
+     - the beat register (``beat_*``), ``accept_count``, ``discard_after``
+     - 54
+     - ``s_axis_tready``
+     - while the stream is open
+   * - ``u_intake.u_symbol_gate``
+     - ``last_beat``, ``length_known``, ``frame_*``, ``work_count``, ``work_data``,
+       ``index_step``, ``wrap_*``, ``llr_index``, ``position``, ``line``
+     - 98
+     - ``beat_valid | (work_count != 0)``
+     - eight cycles a beat, about 30%
+   * - ``u_intake.g_buffer[b].u_buffer_gate``, b = 0 to 3
+     - ``head_*[b]``, ``tail_*[b]``
+     - 4 x 38
+     - ``buffer_push[b] | head_valid[b]``
+     - about a quarter of the intake's cycles
+   * - ``u_output_stream.u_output_gate``
+     - every register but those of ``u_word_gate``
+     - 166
+     - ``output_start | (send_state != SEND_IDLE) | output_done``
+     - while a frame is sent
+   * - ``u_output_stream.u_word_gate``
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``skid_data``, ``skid_last``
+     - 66
+     - ``push | skid_valid``
+     - one cycle in about 32 of a frame's data
+   * - ``u_viterbi_core.u_forward_gate``
+     - every register of the core but ``busy``
+     - 89
+     - ``viterbi_start | forward_active | traceback_start``
+     - Viterbi forward passes, 34%
+   * - ``u_viterbi_core.u_traceback.u_traceback_gate``
+     - every register of the traceback
+     - 76
+     - ``start | read_active | (|read_pending) | finish_delayed | done``
+     - one cycle a trellis step, about 8%
+   * - ``u_frame_control.u_frame_gate``
+     - ``queued_*``, ``stored_end_state``, ``stored_crc``, ``channel_valid``
+     - 100
+     - ``frame_complete``, or ``frame_state`` in ``FRAME_READ_DATA`` or
+       ``FRAME_UPDATE``
+     - two to four cycles a frame
+   * - ``u_control.u_clk_access.u_access_gate``
+     - ``code_address``, ``code_write_data``, ``access_read_data``
+     - 138
+     - ``request_sync | code_access_busy``
+     - during AHB code and counter accesses
+   * - ``u_control.u_settings_crossing.u_copy_gate``
+     - ``settings_copy``
+     - 69
+     - ``copy_waiting``
+     - from a settings request to its copy
+   * - ``u_control.u_event_counters.u_counter_gate``
+     - ``frames_done``, ``frames_dropped``, ``crc_failures``
+     - 48
+     - ``frame_sent``
+     - one cycle a frame
+   * - ``u_control.u_settings_crossing.u_transmit_gate`` (hclk)
+     - ``transmit``
+     - 69
+     - ``dirty``
+     - from a settings write to its send
+   * - ``u_control.u_register_file.u_register_gate`` (hclk)
+     - the settings registers, ``data_low``, ``data_high``, ``high_hold``
+     - 165
+     - ``write_enable | hold_load | code_write_done | code_read_done``
+     - register writes and code accesses
+
+The flop counts are the register bits as the RTL writes them. The workload shares
+come from the workload run of the top-level testbench on the release 1.0 RTL, in
+which the LDPC core decodes 36,416 of 134,003 clk cycles and the Viterbi core's
+forward passes take 45,104. In all, 34 gates join the 37 of release 1.0 and stop
+2,411 registers, 2,177 on clk and 234 on hclk.
+
+Most enables are the group's own load conditions or an OR of them. Four rest on
+what the design does before the group stops, and an assertion in the unit checks
+each of them in every testbench run.
+
+Edge fetch
+   The fetch returns to ``FETCH_IDLE`` one cycle after the core returns to
+   ``CORE_IDLE``, and the core's idle state gives ``advance`` = 0 in the next cycle, so
+   no step is extracted and no jump is taken while the fetch is idle. Reads issued in
+   the last stream cycles still arrive in the first two idle cycles, and
+   ``tag_valid[1]`` keeps ``u_fetch_gate`` running for the queue count they change.
+
+Bank scheduler
+   ``running`` is 0 in ``CORE_FINISH``, so the scheduler clears ``advance``, the
+   message grants and the held requests there and enters ``CORE_IDLE`` at rest. In
+   ``CORE_IDLE`` none of its registers changes until ``run_start``.
+
+Output stream
+   The status word is the last word of a frame, and ``send_state`` returns to
+   ``SEND_IDLE`` in the cycle in which it leaves, with the skid register empty. The
+   last group's reads are granted and collected before its bits are sent, so no read
+   request or grant delay is left in ``SEND_IDLE``. Only the four event flags are still
+   high in the first idle cycle, and ``output_done`` among them keeps the gate open to
+   clear them.
+
+Viterbi core
+   In the cycle after the last issue, ``forward_active`` is 0 and ``traceback_start``
+   is 1. The operation flags ``acs_real``, ``decision_write``, ``decision_address``
+   and ``symbol_read``, and ``cycle_count`` with them, take their last change in that
+   cycle. Afterwards the core's registers wait for ``viterbi_start``.
+
+Scan
+   Every gate takes ``scan_en`` on its test enable (``SCE``). In shift the clock of
+   every group runs whatever its enable holds, so each gated register shifts in its
+   chain as before, and the chains and their lengths stay as they are. In capture the
+   gates follow their enables.
+
+Resets
+   The gates hold no reset of their own. Registers with an asynchronous reset take
+   it without a clock edge, so a reset that comes while a group is stopped sets them
+   at once. Registers without reset load only under their own condition, which the
+   enable covers, so they keep the same values as in release 1.0 across a reset. Right
+   after a clk-domain reset every clk gate is closed but ``u_row_count_gate``, which
+   runs while ``schedule_known`` is 0. Right after ``hresetn`` only
+   ``u_transmit_gate`` runs, because ``dirty`` is 1 and the settings are sent again.
+   A reset of one domain never opens or closes a gate of the other.
+
+SRAM clocks
+   The clock pins of the eight SRAM macros stay on ungated taps of the tree and keep
+   the advance of the previous section. Only the read-data registers at the macro
+   pins move behind ``u_read_gate``, whose enable ``read_pending`` is the flop that
+   already qualified their load. Their leaves must have the insertion delay of the
+   other register leaves, so that the read path keeps the time derived there.
+
+Hold and enable timing
+   A gate adds a cell to the clock path of its group. The tree drives the gates, not
+   their leaves, and each gate drives its group through buffers of its own, so a
+   stopped group also stops its leaf buffers. The tree builder balances the gated
+   leaves to the insertion delay of the ungated ones, so paths from ungated registers
+   into a gated group, and back, see the usual skew, and hold repair covers the rest.
+   A gate's clock pin sees the clock earlier than its leaves by the buffers below it,
+   and the enable path loses that time. Every enable is a register output or a few
+   gates of logic on register outputs, never a port, so the loss is small.
+
+Left ungated
+   The state registers, handshake flags and synchronizers of every unit stay on the
+   free clock, since they change in most cycles in which anything does, or their
+   enable would be as wide as the group. So do the edge fetch's read tags, which take
+   the code-port address and the generator's position in every cycle. The Viterbi
+   core's branch-metric table (40 flops) reloads from the issue counters in every
+   cycle, and a clk-domain reset moves those counters, so no enable that the design
+   computes covers it. ``hrdata`` and the register file's ``code_address`` load on the
+   AHB address phase, which comes straight from the input ports, and a gate there
+   would put the input budget on its enable pin. The lanes' arrival tags and
+   posterior queue pointers, and the path-metric store's operand selects and start
+   registers, follow the pipeline in every cycle.
+
+The locked testbench must pass unchanged. Beyond it, the gated RTL is proved
+sequentially equal to the release 1.0 RTL with the gates read as enables and
+registers matched by name, and the equivalence of the flow proves the netlist against
+the gated RTL.
 
 Lane stage budget
 ~~~~~~~~~~~~~~~~~
