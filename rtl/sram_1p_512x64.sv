@@ -16,6 +16,7 @@ module sram_1p_512x64 (
     logic        macro_read;
     logic        read_pending;
     logic [63:0] macro_read_data;
+    logic        read_clock;
 
     // Hold the memory idle during scan shift
     assign macro_enable = enable & ~scan_en;
@@ -51,10 +52,15 @@ module sram_1p_512x64 (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= macro_read_data;
-        end
+    clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_pending),
+        .scan_en   (scan_en),
+        .gated_clk (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+        read_data <= macro_read_data;
     end
 
 endmodule

@@ -18,6 +18,7 @@ module sram_2p_512x16 (
     logic        read_pending;
     logic [15:0] macro_read_data;
     logic [15:0] unused_port_b_data;
+    logic        read_clock;
 
     // Hold the memory idle during scan shift
     assign port_a_enable = read_enable & ~scan_en;
@@ -70,10 +71,15 @@ module sram_2p_512x16 (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (read_pending) begin
-            read_data <= macro_read_data;
-        end
+    clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_pending),
+        .scan_en   (scan_en),
+        .gated_clk (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+        read_data <= macro_read_data;
     end
 
 endmodule
