@@ -3,8 +3,10 @@
 module bank_scheduler (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
 
     // Run control
+    input  logic            active,
     input  logic            run_start,
     input  logic            running,
     output logic            advance,
@@ -64,6 +66,10 @@ module bank_scheduler (
     logic [2:0]      next_cycle;
     logic [3:0]      next_message_read_grant;
     logic [3:0]      next_message_write_grant;
+
+    // Register clock
+    logic            scheduler_enable;
+    logic            scheduler_clock;
 
     // Thermometer count of four request bits: bit k is set when k or more are set
     function automatic logic [4:0] at_least(input logic [3:0] bits);
@@ -212,8 +218,22 @@ module bank_scheduler (
         end
     end
 
+    // Gate every register while the core is idle
+    // The finish cycle, in which running is 0, clears advance, the grants and the held
+    // requests, so that nothing is left to change in the idle core.
+    // The gate is also open in reset. A reset held from power-up has no edge, so a
+    // simulator takes the asynchronous reset branch only on a clock edge.
+    assign scheduler_enable = ~rst_n | active;
+
+    clock_gate u_scheduler_gate (
+        .clk       (clk),
+        .enable    (scheduler_enable),
+        .scan_en   (scan_en),
+        .gated_clk (scheduler_clock)
+    );
+
     // Position state
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clock or negedge rst_n) begin
         if (!rst_n) begin
             advance <= 1'b0;
             cycle_index <= '0;
@@ -247,7 +267,7 @@ module bank_scheduler (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scheduler_clock) begin
         if (next_position) begin
             held_read_bank <= request_read_bank;
             held_read_slot <= read_slot;
@@ -257,5 +277,12 @@ module bank_scheduler (
             held_message_write_slot <= message_write_slot;
         end
     end
+
+`ifndef SYNTHESIS
+    // The idle core finds the scheduler at rest
+    idle_at_rest: assert property (@(posedge clk) disable iff (!rst_n)
+        !active |-> (!run_start && !running && !advance && message_read_grant == '0 && message_write_grant == '0
+                     && held_read == '0 && held_write == '0 && held_message_read == '0 && held_message_write == '0));
+`endif
 
 endmodule

@@ -5,6 +5,7 @@ module edge_fetch
 (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     // Settings
     input  logic [9:0]       code_a_base,
@@ -154,6 +155,18 @@ module edge_fetch
     // Pre-scan row counts
     logic [3:0][1:0] row_increment;
 
+    // Group clocks
+    logic       fetch_enable;
+    logic       fetch_clock;
+    logic       step_enable;
+    logic       step_clock;
+    logic       row_count_enable;
+    logic       row_count_clock;
+    logic       side_enable;
+    logic       side_clock;
+    logic [3:0] queue_load;
+    logic [3:0] queue_clock;
+
     // Generate the stream words of the selected code
     assign generator_base = generator_code ? code_b_base : code_a_base;
     assign generator_limit = {1'b0, generator_code ? code_b_steps : code_a_steps, 2'b00};
@@ -239,7 +252,7 @@ module edge_fetch
     assign code1_write_data = code_write_data;
 
     // Sequence the pre-scan, code B's first words and the stream
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fetch_clock or negedge rst_n) begin
         if (!rst_n) begin
             state <= FETCH_IDLE;
             generator_code <= 1'b0;
@@ -322,7 +335,7 @@ module edge_fetch
     end
 
     // Keep where code B resumes after its first three words
-    always_ff @(posedge clk) begin
+    always_ff @(posedge side_clock) begin
         if (state == FETCH_SIDE && side_index == 2'd2) begin
             resume_word <= generator_word_step;
             resume_entry <= generator_entry_step;
@@ -383,7 +396,7 @@ module edge_fetch
 
     // Clear the counts while the fetch is idle with no kept schedule, so that the frame
     // start does not reach these registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge row_count_clock or negedge rst_n) begin
         if (!rst_n) begin
             row_count_a <= '0;
             row_count_b <= '0;
@@ -402,7 +415,7 @@ module edge_fetch
     end
 
     // Keep code B's first three words
-    always_ff @(posedge clk) begin
+    always_ff @(posedge side_clock) begin
         if (arrival && tag_target[1] == TO_SIDE) begin
             side_word[tag_side[1]] <= arrival_word[59:0];
         end
@@ -451,7 +464,7 @@ module edge_fetch
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge step_clock or negedge rst_n) begin
         if (!rst_n) begin
             next_valid <= '0;
             next_has_step <= 1'b0;
@@ -485,7 +498,7 @@ module edge_fetch
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge step_clock) begin
         if (extract) begin
             for (int l = 0; l < 4; l++) begin
                 next_column[l] <= lane_entry[l][10:0];
@@ -498,7 +511,7 @@ module edge_fetch
     assign queue_push = arrival & (tag_target[1] == TO_QUEUE) & ~jump;
     assign queue_write = queue_read + queue_count[1:0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge fetch_clock or negedge rst_n) begin
         if (!rst_n) begin
             queue_read <= '0;
             queue_count <= '0;
@@ -514,17 +527,72 @@ module edge_fetch
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (jump) begin
-            queue_word[0] <= side_word[0];
-            queue_word[1] <= side_word[1];
-            queue_word[2] <= side_word[2];
-        end else if (queue_push) begin
-            queue_word[queue_write] <= arrival_word[59:0];
+    // Load each queue word through its own gate
+    // A jump refills words 0 to 2 with code B's first words and leaves word 3.
+    for (genvar k = 0; k < 4; k++) begin : g_queue
+        assign queue_load[k] = (jump & (k < 3)) | (queue_push & (queue_write == 2'(k)));
+
+        clock_gate u_queue_gate (
+            .clk       (clk),
+            .enable    (queue_load[k]),
+            .scan_en   (scan_en),
+            .gated_clk (queue_clock[k])
+        );
+
+        logic [59:0] word;
+
+        if (k < 3) begin : g_refill
+            always_ff @(posedge queue_clock[k]) begin
+                word <= jump ? side_word[k] : arrival_word[59:0];
+            end
+        end else begin : g_push
+            always_ff @(posedge queue_clock[k]) begin
+                word <= arrival_word[59:0];
+            end
         end
+
+        assign queue_word[k] = word;
     end
 
     assign ready = (state == FETCH_STREAM) & (queue_count == 3'd4);
+
+    // Gate the sequencer, the step registers, the row counts and code B's first words
+    // The sequencer's enable keeps arrival, because reads issued in the last stream
+    // cycles still land in the first two idle cycles and move the queue count.
+    // The gates of reset registers are also open in reset. A reset held from power-up has
+    // no edge, so a simulator takes the asynchronous reset branch only on a clock edge.
+    assign fetch_enable = ~rst_n | prepare | (state != FETCH_IDLE) | arrival;
+    assign step_enable = ~rst_n | prepare | advance;
+    assign row_count_enable = ~rst_n | ~schedule_known | (arrival & (tag_target[1] == TO_SCAN));
+    assign side_enable = (state == FETCH_SIDE) | (arrival & (tag_target[1] == TO_SIDE));
+
+    clock_gate u_fetch_gate (
+        .clk       (clk),
+        .enable    (fetch_enable),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_clock)
+    );
+
+    clock_gate u_step_gate (
+        .clk       (clk),
+        .enable    (step_enable),
+        .scan_en   (scan_en),
+        .gated_clk (step_clock)
+    );
+
+    clock_gate u_row_count_gate (
+        .clk       (clk),
+        .enable    (row_count_enable),
+        .scan_en   (scan_en),
+        .gated_clk (row_count_clock)
+    );
+
+    clock_gate u_side_gate (
+        .clk       (clk),
+        .enable    (side_enable),
+        .scan_en   (scan_en),
+        .gated_clk (side_clock)
+    );
 
 `ifndef SYNTHESIS
     // The queue holds every word of an extracted step
@@ -537,6 +605,10 @@ module edge_fetch
     // The schedule changes only while the fetch is idle
     schedule_steady: assert property (@(posedge clk) disable iff (!rst_n)
         (settings_applied || schedule_write) |-> (state == FETCH_IDLE));
+
+    // No step is taken while the fetch is idle, so its closed gates miss no change
+    idle_without_step: assert property (@(posedge clk) disable iff (!rst_n)
+        (state == FETCH_IDLE) |-> !advance);
 `endif
 
 endmodule

@@ -138,6 +138,10 @@ module ldpc_core
     logic [3:0][15:0] lane_write_mask;
     logic [3:0]       lane_failed;
 
+    // Core register clock
+    logic             core_enable;
+    logic             core_clock;
+
     // Code memories
     sram_1p_512x64 u_code0 (
         .clk        (clk),
@@ -164,6 +168,7 @@ module ldpc_core
     edge_fetch u_fetch (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .code_a_base      (cfg_code_a_base),
         .code_a_steps     (cfg_code_a_steps),
         .code_b_base      (cfg_code_b_base),
@@ -203,6 +208,8 @@ module ldpc_core
     bank_scheduler u_scheduler (
         .clk                   (clk),
         .rst_n                 (rst_n),
+        .scan_en               (scan_en),
+        .active                (message_active),
         .run_start             (run_start),
         .running               (running),
         .advance               (advance),
@@ -254,7 +261,7 @@ module ldpc_core
     assign iteration_start = (state == CORE_LAUNCH);
 
     // Index of each lane's last row in the code of the iteration
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge core_clock or negedge rst_n) begin
         if (!rst_n) begin
             last_row <= '0;
         end else if (iteration_start) begin
@@ -441,7 +448,19 @@ module ldpc_core
     // The finish cycle still takes one empty position, which changes nothing.
     assign running = (state == CORE_LAUNCH) | (state == CORE_PRELUDE) | (state == CORE_RUN);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Gate the core's registers from the frame start to the cycle after done
+    // The gate is also open in reset. A reset held from power-up has no edge, so a
+    // simulator takes the asynchronous reset branch only on a clock edge.
+    assign core_enable = ~rst_n | ldpc_start | (state != CORE_IDLE) | ldpc_done;
+
+    clock_gate u_core_gate (
+        .clk       (clk),
+        .enable    (core_enable),
+        .scan_en   (scan_en),
+        .gated_clk (core_clock)
+    );
+
+    always_ff @(posedge core_clock or negedge rst_n) begin
         if (!rst_n) begin
             state <= CORE_IDLE;
             half <= 1'b0;
