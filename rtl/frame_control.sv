@@ -5,6 +5,7 @@ module frame_control
 (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Settings
     input  logic        cfg_enable,
@@ -112,6 +113,9 @@ module frame_control
     logic [23:0]         stored_crc;
     logic                unused_state_bits;
 
+    logic                frame_enable;
+    logic                frame_clock;
+
     // Half ownership and frame queue
     assign intake_half = fill_half;
     assign intake_half_grant = ~half_full[fill_half];
@@ -134,7 +138,19 @@ module frame_control
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the queued frames, the stored state and the valid flops on the cycles that write them
+    // The gate is also open in reset. A reset held from power-up has no edge, so a
+    // simulator takes the asynchronous reset branch only on a clock edge.
+    assign frame_enable = ~rst_n | frame_complete | (frame_state == FRAME_READ_DATA) | (frame_state == FRAME_UPDATE);
+
+    clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    (frame_enable),
+        .scan_en   (scan_en),
+        .gated_clk (frame_clock)
+    );
+
+    always_ff @(posedge frame_clock) begin
         if (frame_complete) begin
             queued_channel[fill_half] <= frame_channel;
             queued_tuser[fill_half] <= frame_tuser;
@@ -243,7 +259,7 @@ module frame_control
     // Undefined state word bits
     assign unused_state_bits = ^{state_read_data[63:56], state_read_data[31:9]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clock) begin
         if (frame_state == FRAME_READ_DATA) begin
             stored_end_state <= state_read_data[8:3];
             stored_crc <= state_read_data[55:32];
@@ -292,7 +308,7 @@ module frame_control
     assign state_address = current_channel;
     assign state_write_data = {8'h00, output_crc_register, 23'd0, viterbi_end_state, current_type};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge frame_clock or negedge rst_n) begin
         if (!rst_n) begin
             channel_valid <= '0;
         end else if (release_half & channel_known) begin

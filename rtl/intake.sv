@@ -5,6 +5,7 @@ module intake
 (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // Symbol stream
     input  logic [31:0]            s_axis_tdata,
@@ -83,33 +84,54 @@ module intake
     logic [7:0]  symbol_value;
     logic        symbol_select;
 
+    logic [17:0]           symbol_entry;
+
     logic [BANKS-1:0]      head_valid;
     logic [BANKS-1:0][8:0] head_word;
     logic [BANKS-1:0][7:0] head_value;
     logic [BANKS-1:0]      head_select;
     logic [BANKS-1:0]      tail_valid;
-    logic [BANKS-1:0][8:0] tail_word;
-    logic [BANKS-1:0][7:0] tail_value;
-    logic [BANKS-1:0]      tail_select;
     logic [BANKS-1:0]      buffer_full;
     logic [BANKS-1:0]      buffer_push;
     logic [BANKS-1:0]      buffer_pop;
+
+    logic                  beat_clock;
+    logic                  symbol_enable;
+    logic                  symbol_clock;
 
     // Beat register at the pins
     assign beat_accept = s_axis_tvalid & s_axis_tready;
     assign beat_valid_next = (beat_accept & (receive_state != RECEIVE_DISCARD)) | (beat_valid & ~beat_take);
 
+    // Gate the beat register and the beat count on ready
+    clock_gate u_beat_gate (
+        .clk       (clk),
+        .enable    (s_axis_tready),
+        .scan_en   (scan_en),
+        .gated_clk (beat_clock)
+    );
+
     // Load whenever ready, since the register is empty then
-    always_ff @(posedge clk) begin
-        if (s_axis_tready) begin
-            beat_data <= s_axis_tdata;
-            beat_last <= s_axis_tlast;
-            beat_channel <= s_axis_tid;
-            beat_user <= s_axis_tuser;
-            beat_first <= (receive_state == RECEIVE_IDLE);
-            beat_expected_last <= at_last_beat;
-        end
+    always_ff @(posedge beat_clock) begin
+        beat_data <= s_axis_tdata;
+        beat_last <= s_axis_tlast;
+        beat_channel <= s_axis_tid;
+        beat_user <= s_axis_tuser;
+        beat_first <= (receive_state == RECEIVE_IDLE);
+        beat_expected_last <= at_last_beat;
     end
+
+    // Gate the frame, symbol and index registers while a beat waits or symbols are left
+    // This gate and the buffer gates are also open in reset. A reset held from power-up has
+    // no edge, so a simulator takes the asynchronous reset branch only on a clock edge.
+    assign symbol_enable = ~rst_n | beat_valid | (work_count != 4'd0);
+
+    clock_gate u_symbol_gate (
+        .clk       (clk),
+        .enable    (symbol_enable),
+        .scan_en   (scan_en),
+        .gated_clk (symbol_clock)
+    );
 
     // Expected last beat by type
     always_comb begin
@@ -126,7 +148,7 @@ module intake
     end
 
     // Take the length from the first beat while it waits in the beat register, well before beat 30
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (beat_valid & beat_first) begin
             last_beat <= last_beat_of_type;
             length_known <= (beat_user[2:0] != 3'd7);
@@ -134,7 +156,7 @@ module intake
     end
 
     // Count beats as they are accepted
-    always_ff @(posedge clk) begin
+    always_ff @(posedge beat_clock) begin
         if (beat_accept) begin
             accept_count <= (receive_state == RECEIVE_IDLE) ? 8'd1 : accept_count + 8'd1;
         end
@@ -175,7 +197,7 @@ module intake
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge beat_clock) begin
         if (beat_accept & (receive_state != RECEIVE_DISCARD)) begin
             discard_after <= at_last_beat & ~s_axis_tlast;
         end
@@ -207,7 +229,7 @@ module intake
     assign beat_error = beat_first ? ((beat_user[2:0] == 3'd7) | beat_last)
                                    : (frame_error | (beat_last ^ beat_expected_last));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (beat_take) begin
             if (beat_first) begin
                 frame_type <= beat_user[2:0];
@@ -223,7 +245,7 @@ module intake
     assign work_free = (work_count == 4'd0) | ((work_count == 4'd1) & symbol_move);
     assign beat_take = beat_valid & work_free;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge symbol_clock or negedge rst_n) begin
         if (!rst_n) begin
             work_count <= 4'd0;
         end else if (beat_take) begin
@@ -239,7 +261,7 @@ module intake
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (beat_take) begin
             work_data <= beat_data;
         end else if (symbol_move) begin
@@ -248,7 +270,7 @@ module intake
     end
 
     // Deinterleaver index steps
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (beat_take & beat_first) begin
             case (beat_user[2:0])
                 TYPE_L1C: begin
@@ -283,7 +305,7 @@ module intake
     // Advance the index by one symbol
     assign wrap = wrap_enable & (position == wrap_limit);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge symbol_clock) begin
         if (beat_take & beat_first) begin
             llr_index <= 11'd0;
             position <= 7'd0;
@@ -306,6 +328,7 @@ module intake
     assign symbol_select = llr_index[2];
     assign symbol_value = {{4{work_data[3]}}, work_data[3:0]};
     assign symbol_move = (work_count != 4'd0) & ~buffer_full[symbol_bank];
+    assign symbol_entry = {symbol_word, symbol_value, symbol_select};
 
     // Bank write buffers
     assign buffer_full = head_valid & tail_valid;
@@ -317,40 +340,53 @@ module intake
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            head_valid <= '0;
-            tail_valid <= '0;
-        end else begin
-            for (int b = 0; b < BANKS; b++) begin
-                if (buffer_pop[b]) begin
-                    head_valid[b] <= tail_valid[b] | buffer_push[b];
-                    tail_valid[b] <= 1'b0;
-                end else if (buffer_push[b]) begin
-                    head_valid[b] <= 1'b1;
-                    tail_valid[b] <= head_valid[b];
-                end
-            end
-        end
-    end
+    // Hold up to two symbols for each bank, gated while the buffer is empty and takes none
+    for (genvar b = 0; b < BANKS; b++) begin : g_buffer
+        logic        buffer_enable;
+        logic        buffer_clock;
+        logic        head_held;
+        logic        tail_held;
+        logic [17:0] head_entry;
+        logic [17:0] tail_entry;
 
-    always_ff @(posedge clk) begin
-        for (int b = 0; b < BANKS; b++) begin
-            if (buffer_pop[b] & tail_valid[b]) begin
-                head_word[b] <= tail_word[b];
-                head_value[b] <= tail_value[b];
-                head_select[b] <= tail_select[b];
-            end else if (buffer_push[b] & (buffer_pop[b] | ~head_valid[b])) begin
-                head_word[b] <= symbol_word;
-                head_value[b] <= symbol_value;
-                head_select[b] <= symbol_select;
-            end
-            if (buffer_push[b] & head_valid[b] & ~buffer_pop[b]) begin
-                tail_word[b] <= symbol_word;
-                tail_value[b] <= symbol_value;
-                tail_select[b] <= symbol_select;
+        assign buffer_enable = ~rst_n | buffer_push[b] | head_valid[b];
+
+        clock_gate u_buffer_gate (
+            .clk       (clk),
+            .enable    (buffer_enable),
+            .scan_en   (scan_en),
+            .gated_clk (buffer_clock)
+        );
+
+        always_ff @(posedge buffer_clock or negedge rst_n) begin
+            if (!rst_n) begin
+                head_held <= 1'b0;
+                tail_held <= 1'b0;
+            end else if (buffer_pop[b]) begin
+                head_held <= tail_held | buffer_push[b];
+                tail_held <= 1'b0;
+            end else if (buffer_push[b]) begin
+                head_held <= 1'b1;
+                tail_held <= head_held;
             end
         end
+
+        always_ff @(posedge buffer_clock) begin
+            if (buffer_pop[b] & tail_held) begin
+                head_entry <= tail_entry;
+            end else if (buffer_push[b] & (buffer_pop[b] | ~head_held)) begin
+                head_entry <= symbol_entry;
+            end
+            if (buffer_push[b] & head_held & ~buffer_pop[b]) begin
+                tail_entry <= symbol_entry;
+            end
+        end
+
+        assign head_valid[b] = head_held;
+        assign tail_valid[b] = tail_held;
+        assign head_word[b] = head_entry[17:9];
+        assign head_value[b] = head_entry[8:1];
+        assign head_select[b] = head_entry[0];
     end
 
     // Drive the bank requests from the buffer heads

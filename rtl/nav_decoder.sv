@@ -226,6 +226,7 @@ module nav_decoder
     intake u_intake (
         .clk                  (clk),
         .rst_n                (clk_rst_n),
+        .scan_en              (scan_en),
         .s_axis_tdata         (s_axis_tdata),
         .s_axis_tvalid        (s_axis_tvalid),
         .s_axis_tready        (s_axis_tready),
@@ -248,6 +249,7 @@ module nav_decoder
     frame_control u_frame_control (
         .clk                       (clk),
         .rst_n                     (clk_rst_n),
+        .scan_en                   (scan_en),
         .cfg_enable                (cfg_enable),
         .config_hold               (config_hold),
         .frame_idle                (frame_idle),
@@ -417,6 +419,7 @@ module nav_decoder
     output_stream u_output_stream (
         .clk                    (clk),
         .rst_n                  (clk_rst_n),
+        .scan_en                (scan_en),
         .output_start           (output_start),
         .output_half            (output_half),
         .output_channel         (output_channel),

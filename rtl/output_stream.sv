@@ -5,6 +5,7 @@ module output_stream
 (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // Frame from the frame controller
     input  logic                   output_start,
@@ -116,6 +117,25 @@ module output_stream
     logic        skid_last;
     logic        status_moved;
 
+    logic        output_enable;
+    logic        output_clock;
+    logic        word_enable;
+    logic        word_clock;
+
+    // Gate the unit from the frame start to the cycle after the status word leaves
+    // The event flags are the only registers still high in that cycle, and output_done
+    // is one of them.
+    // This gate and the word gate are also open in reset. A reset held from power-up has no
+    // edge, so a simulator takes the asynchronous reset branch only on a clock edge.
+    assign output_enable = ~rst_n | output_start | (send_state != SEND_IDLE) | output_done;
+
+    clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (output_enable),
+        .scan_en   (scan_en),
+        .gated_clk (output_clock)
+    );
+
     // Frame sizes by type
     always_comb begin
         case (output_tuser[2:0])
@@ -158,7 +178,7 @@ module output_stream
         endcase
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (output_start) begin
             frame_half <= output_half;
             frame_type <= output_tuser[2:0];
@@ -172,7 +192,7 @@ module output_stream
     assign frame_inav = (frame_type == TYPE_INAV);
 
     // Send sequence
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             send_state <= SEND_IDLE;
         end else begin
@@ -210,7 +230,7 @@ module output_stream
     assign fetch_ready = fetch_open & (&fetch_collected);
     assign fetch_begin = (send_state == SEND_DATA) & ~fetch_open & ~fetch_end;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             output_read_request <= '0;
             grant_delay1 <= '0;
@@ -232,7 +252,7 @@ module output_stream
     end
 
     // Follow the L1C code A block with code B at LLR index 1,200
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (output_start) begin
             fetch_group <= 8'd0;
             fetch_end <= output_error;
@@ -253,7 +273,7 @@ module output_stream
     end
 
     // Capture the sign bits two cycles after each grant
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (fetch_begin) begin
             fetch_collected <= '0;
         end else begin
@@ -270,7 +290,7 @@ module output_stream
     // Current group
     assign group_load = fetch_ready & ((group_count == 4'd0) | ((group_count == 4'd1) & bit_step));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             group_count <= 4'd0;
         end else if (output_start) begin
@@ -282,7 +302,7 @@ module output_stream
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (group_load) begin
             group_bits <= fetch_bits;
         end else if (bit_step) begin
@@ -298,7 +318,7 @@ module output_stream
     assign word_push = (send_state == SEND_DATA) & word_full & can_push;
     assign data_finished = (send_state == SEND_DATA) & ~word_full & ~bits_left & (word_fill == 5'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             bit_index <= 10'd0;
             word_fill <= 5'd0;
@@ -321,7 +341,7 @@ module output_stream
     end
 
     // Bits past the frame's last are sent as 0
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (bit_step | pad_step) begin
             word_bits <= {data_bit & bit_step, word_bits[31:1]};
         end
@@ -333,7 +353,7 @@ module output_stream
     assign crc_initial = (frame_inav & data_bit & output_crc_state_valid) ? output_crc_state : 24'h000000;
 
     crc24q u_crc (
-        .clk           (clk),
+        .clk           (output_clock),
         .enable        (crc_enable),
         .restart       (crc_restart),
         .initial_value (crc_initial),
@@ -342,7 +362,7 @@ module output_stream
     );
 
     // Shorten the I/NAV block to 106 bits for an odd part, whose first bit is 1
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (output_start) begin
             block_end <= block_end_of_type;
         end else if (bit_step & (bit_index == 10'd0) & frame_inav & data_bit) begin
@@ -350,7 +370,7 @@ module output_stream
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (output_start) begin
             odd_part <= 1'b0;
         end else if (bit_step & (bit_index == 10'd0)) begin
@@ -358,7 +378,7 @@ module output_stream
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             crc_running <= 1'b0;
             check_a <= 1'b0;
@@ -374,7 +394,7 @@ module output_stream
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge output_clock) begin
         if (output_start) begin
             pass_a <= 1'b0;
             pass_b <= 1'b0;
@@ -439,22 +459,16 @@ module output_stream
     assign output_free = ~m_axis_tvalid | m_axis_tready;
     assign status_moved = m_axis_tvalid & m_axis_tready & m_axis_tlast;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             m_axis_tvalid <= 1'b0;
-            m_axis_tdata <= 32'h00000000;
-            m_axis_tlast <= 1'b0;
             skid_valid <= 1'b0;
         end else if (output_free) begin
             if (skid_valid) begin
                 m_axis_tvalid <= 1'b1;
-                m_axis_tdata <= skid_data;
-                m_axis_tlast <= skid_last;
                 skid_valid <= 1'b0;
             end else if (push) begin
                 m_axis_tvalid <= 1'b1;
-                m_axis_tdata <= push_word;
-                m_axis_tlast <= push_last;
             end else begin
                 m_axis_tvalid <= 1'b0;
             end
@@ -463,8 +477,33 @@ module output_stream
         end
     end
 
+    // Gate the word registers on a push or a held skid word
+    assign word_enable = ~rst_n | push | skid_valid;
+
+    clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (word_enable),
+        .scan_en   (scan_en),
+        .gated_clk (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            m_axis_tdata <= 32'h00000000;
+            m_axis_tlast <= 1'b0;
+        end else if (output_free) begin
+            if (skid_valid) begin
+                m_axis_tdata <= skid_data;
+                m_axis_tlast <= skid_last;
+            end else if (push) begin
+                m_axis_tdata <= push_word;
+                m_axis_tlast <= push_last;
+            end
+        end
+    end
+
     // Load the skid register on every push, so that ready does not reach its enables
-    always_ff @(posedge clk) begin
+    always_ff @(posedge word_clock) begin
         if (push) begin
             skid_data <= push_word;
             skid_last <= push_last;
@@ -472,7 +511,7 @@ module output_stream
     end
 
     // Completion and counter events
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge output_clock or negedge rst_n) begin
         if (!rst_n) begin
             output_done <= 1'b0;
             frame_sent <= 1'b0;
@@ -485,5 +524,13 @@ module output_stream
             crc_failed <= status_moved & check_failed;
         end
     end
+
+`ifndef SYNTHESIS
+    // An idle unit has sent its last word and holds no read, so its closed gate misses no change
+    idle_at_rest: assert property (@(posedge clk) disable iff (!rst_n)
+        (send_state == SEND_IDLE) |-> (!m_axis_tvalid && !skid_valid && output_read_request == '0
+                                       && grant_delay1 == '0 && grant_delay2 == '0 && !fetch_open
+                                       && !check_a && !check_b));
+`endif
 
 endmodule

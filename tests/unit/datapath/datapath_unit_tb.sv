@@ -10,6 +10,7 @@ module datapath_unit_tb;
 
     logic clk = 1'b0;
     logic rst_n;
+    logic scan_en = 1'b0;
 
     always #4 clk = ~clk;
 
@@ -120,7 +121,7 @@ module datapath_unit_tb;
     llr_banks u_llr_banks (
         .clk                   (clk),
         .rst_n                 (rst_n),
-        .scan_en               (1'b0),
+        .scan_en               (scan_en),
         .decoder_read_enable   (decoder_read_enable),
         .decoder_read_address  (decoder_read_address),
         .decoder_write_enable  (decoder_write_enable),

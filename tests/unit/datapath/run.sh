@@ -10,26 +10,29 @@ fi
 repository=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$repository/build/datapath_unit}
 seed=${SEED:-1}
-sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$build"
 
 echo "== cases, seed $seed"
 python3 "$repository/tests/unit/datapath/make_cases.py" --seed "$seed" "$build/cases"
 
-# List the RTL, the kit's SRAM model in its functional form and the bench
+# List the RTL, the kit's models of the clock gate cell and the SRAM in their functional form, and the bench
 echo "== file list"
 file_list=$build/datapath_unit.f
 echo "+define+FUNCTIONAL" > "$file_list"
 for file in \
     "$repository/rtl/nav_decoder_pkg.sv" \
+    "$repository/rtl/clock_gate.sv" \
     "$repository/rtl/sram_2p_512x16.sv" \
     "$repository/rtl/crc24q.sv" \
     "$repository/rtl/intake.sv" \
     "$repository/rtl/llr_banks.sv" \
     "$repository/rtl/frame_control.sv" \
     "$repository/rtl/output_stream.sv" \
-    "$sram/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$repository/tests/unit/datapath/datapath_unit_tb.sv"; do
     [ -r "$file" ] || { echo "$file cannot be read"; exit 1; }
     echo "$file" >> "$file_list"
