@@ -5,6 +5,7 @@ module traceback
 (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
 
     // Frame
     input  logic                   start,
@@ -48,9 +49,23 @@ module traceback
     logic [BANKS-1:0]      byte_low_value;
     logic [BANKS-1:0]      byte_high_value;
     logic [8:0]            group_address;
+    logic                  traceback_enable;
+    logic                  traceback_clock;
+
+    // Gate the traceback from its start to the cycle after done
+    // The gate is also open in reset. A reset held from power-up has no edge, so a
+    // simulator takes the asynchronous reset branch only on a clock edge.
+    assign traceback_enable = ~rst_n | start | read_active | (|read_pending) | finish_delayed | done;
+
+    clock_gate u_traceback_gate (
+        .clk       (clk),
+        .enable    (traceback_enable),
+        .scan_en   (scan_en),
+        .gated_clk (traceback_clock)
+    );
 
     // Read one decision word a cycle, from the top step down to step 0
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge traceback_clock or negedge rst_n) begin
         if (!rst_n) begin
             read_active <= 1'b0;
             read_step <= 9'd0;
@@ -70,7 +85,7 @@ module traceback
     assign trace_read_address = read_step;
 
     // Follow the read data, two cycles behind the read
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge traceback_clock or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 2'b00;
         end else begin
@@ -87,7 +102,7 @@ module traceback
     assign finish = data_valid & (trace_step == 9'd0);
 
     // Step back one state, collecting the bits of eight steps
-    always_ff @(posedge clk) begin
+    always_ff @(posedge traceback_clock) begin
         if (start) begin
             state <= 6'd0;
             trace_step <= top_step;
@@ -105,7 +120,7 @@ module traceback
     end
 
     // Record the state after the last own step
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge traceback_clock or negedge rst_n) begin
         if (!rst_n) begin
             end_state <= 6'd0;
         end else if (data_valid & (trace_step == last_own_step)) begin
@@ -122,7 +137,7 @@ module traceback
     end
 
     // Write the group in one cycle: LLR 8 w + b in byte 0 and 8 w + 4 + b in byte 1 of bank b
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge traceback_clock or negedge rst_n) begin
         if (!rst_n) begin
             byte_low_valid <= '0;
             byte_high_valid <= '0;
@@ -141,7 +156,7 @@ module traceback
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge traceback_clock) begin
         if (data_valid & group_end) begin
             group_address <= {half, 2'b00, trace_step[8:3]};
         end
@@ -157,7 +172,7 @@ module traceback
     end
 
     // Signal the end after the last group write
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge traceback_clock or negedge rst_n) begin
         if (!rst_n) begin
             finish_delayed <= 1'b0;
             done <= 1'b0;

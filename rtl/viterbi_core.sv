@@ -118,6 +118,9 @@ module viterbi_core
     logic [63:0]                   trace_read_data;
     logic                          traceback_done;
 
+    logic                          forward_enable;
+    logic                          forward_clock;
+
     // Track the frame from start to done
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,8 +132,22 @@ module viterbi_core
         end
     end
 
+    // Gate the core from the frame start to the cycle after the last issue
+    // In that cycle traceback_start is high and the operation flags take their last
+    // change; busy stays on clk, since it lasts until the traceback is done.
+    // The gate is also open in reset. A reset held from power-up has no edge, so a
+    // simulator takes the asynchronous reset branch only on a clock edge.
+    assign forward_enable = ~rst_n | viterbi_start | forward_active | traceback_start;
+
+    clock_gate u_forward_gate (
+        .clk       (clk),
+        .enable    (forward_enable),
+        .scan_en   (scan_en),
+        .gated_clk (forward_clock)
+    );
+
     // Register the frame's settings
-    always_ff @(posedge clk) begin
+    always_ff @(posedge forward_clock) begin
         if (viterbi_start) begin
             frame_type <= viterbi_type;
             frame_half <= viterbi_half;
@@ -181,7 +198,7 @@ module viterbi_core
     assign last_own_step = own_steps - 9'd1;
 
     // Issue one ACS operation a cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge forward_clock or negedge rst_n) begin
         if (!rst_n) begin
             forward_active <= 1'b0;
             issue_step <= 9'd0;
@@ -216,7 +233,7 @@ module viterbi_core
     assign next_word = issue_step[8:2] + 7'd1;
     assign read_now = forward_active & (group_cycle == 4'(GROUP_CYCLES - 4)) & (next_word <= last_word);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge forward_clock or negedge rst_n) begin
         if (!rst_n) begin
             symbol_read <= 1'b0;
             symbol_address <= 9'd0;
@@ -234,7 +251,7 @@ module viterbi_core
     end
 
     // Take the word in the one cycle its data is certain to be on the bank outputs
-    always_ff @(posedge clk) begin
+    always_ff @(posedge forward_clock) begin
         if (forward_active & (group_cycle == 4'(GROUP_CYCLES - 1))) begin
             for (int index = 0; index < 8; index++) begin
                 symbols[index] <= bank_read_data[index % 4][8 * (index / 4) +: 4];
@@ -305,7 +322,7 @@ module viterbi_core
     end
 
     // Follow each operation into its ACS cycle, and write the step's decision word in its last cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge forward_clock or negedge rst_n) begin
         if (!rst_n) begin
             acs_real <= 1'b0;
             decision_write <= 1'b0;
@@ -332,7 +349,7 @@ module viterbi_core
 
     // Count the ACS cycles of the frame's own trellis steps, from the first path metric update to
     // the last decision write; the search steps after them are not counted
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge forward_clock or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count <= '0;
         end else if (viterbi_start) begin
@@ -348,6 +365,7 @@ module viterbi_core
     traceback u_traceback (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .start              (traceback_start),
         .half               (frame_half),
         .top_step           (last_step),
@@ -369,5 +387,11 @@ module viterbi_core
     always_ff @(posedge clk) begin
         start_while_idle : assert (!(viterbi_start & busy));
     end
+
+`ifndef SYNTHESIS
+    // After the cycle that follows the last issue the operation flags rest, so the closed gate misses no change
+    forward_at_rest: assert property (@(posedge clk) disable iff (!rst_n)
+        (!forward_active && !traceback_start) |-> (!acs_real && !decision_write && !symbol_read));
+`endif
 
 endmodule
