@@ -3,6 +3,7 @@
 module clk_access (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Request from the hclk side, fields held while the request is out
     input  logic        access_request,
@@ -56,6 +57,8 @@ module clk_access (
     logic        code_refused;
     logic        withdrawn;
     logic [15:0] counter_value;
+    logic        access_enable;
+    logic        access_clock;
 
     sync_2ff u_request_sync (
         .clk      (clk),
@@ -155,8 +158,18 @@ module clk_access (
 
     assign code_access_busy = state == ACCESS_CODE;
 
+    // Gate the access registers while a request is seen or a code access runs
+    assign access_enable = request_sync | code_access_busy;
+
+    clock_gate u_access_gate (
+        .clk       (clk),
+        .enable    (access_enable),
+        .scan_en   (scan_en),
+        .gated_clk (access_clock)
+    );
+
     // Capture the code access
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clock) begin
         if (accept && !counter_access) begin
             code_address <= access_address;
             code_write_data <= access_write_data;
@@ -164,7 +177,7 @@ module clk_access (
     end
 
     // Response data, held while the acknowledge is up
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clock) begin
         if (accept && counter_access) begin
             access_read_data <= {48'd0, counter_value};
         end else if (state == ACCESS_CODE && code_done) begin

@@ -18,6 +18,7 @@ module control (
     // clk domain
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Applied settings copy
     output logic        cfg_enable,
@@ -130,6 +131,7 @@ module control (
     register_file u_register_file (
         .hclk             (hclk),
         .hreset_n         (hreset_n),
+        .scan_en          (scan_en),
         .read_index       (read_index),
         .read_data        (read_data),
         .write_enable     (write_enable),
@@ -169,6 +171,7 @@ module control (
     ) u_settings_crossing (
         .hclk             (hclk),
         .hreset_n         (hreset_n),
+        .scan_en          (scan_en),
         .crossing_ready   (crossing_ready),
         .settings_written (settings_written),
         .clk_reset        (clk_reset),
@@ -208,6 +211,7 @@ module control (
     clk_access u_clk_access (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .access_request     (access_request),
         .access_index       (access_index),
         .access_address     (access_address),
@@ -234,6 +238,7 @@ module control (
     event_counters u_event_counters (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .frame_sent     (frame_sent),
         .frame_dropped  (frame_dropped),
         .crc_failed     (crc_failed),

@@ -3,6 +3,7 @@
 module event_counters (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        frame_sent,
     input  logic        frame_dropped,
     input  logic        crc_failed,
@@ -11,8 +12,23 @@ module event_counters (
     output logic [15:0] crc_failures
 );
 
+    logic counter_enable;
+    logic counter_clock;
+
+    // Gate the counters on frame_sent, which comes with every dropped frame and CRC failure
+    // The gate is also open in reset. A reset held from power-up has no edge, so a
+    // simulator takes the asynchronous reset branch only on a clock edge.
+    assign counter_enable = ~rst_n | frame_sent;
+
+    clock_gate u_counter_gate (
+        .clk       (clk),
+        .enable    (counter_enable),
+        .scan_en   (scan_en),
+        .gated_clk (counter_clock)
+    );
+
     // Count each event, wrapping at 16 bits
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge counter_clock or negedge rst_n) begin
         if (!rst_n) begin
             frames_done <= 16'd0;
             frames_dropped <= 16'd0;

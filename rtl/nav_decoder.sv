@@ -200,6 +200,7 @@ module nav_decoder
         .hrdata             (hrdata),
         .clk                (clk),
         .rst_n              (clk_rst_n),
+        .scan_en            (scan_en),
         .cfg_enable         (cfg_enable),
         .cfg_max_iterations (cfg_max_iterations),
         .cfg_offset         (cfg_offset),

@@ -3,6 +3,7 @@
 module register_file (
     input  logic        hclk,
     input  logic        hreset_n,
+    input  logic        scan_en,
 
     // Access from the AHB slave
     input  logic [3:0]  read_index,
@@ -57,9 +58,25 @@ module register_file (
     logic [31:0] data_low;
     logic [31:0] data_high;
     logic [31:0] high_hold;
+    logic        register_enable;
+    logic        register_clock;
+
+    // Gate the settings and code data registers on the strobes that write them
+    // The code address stays on hclk, since a read of CODE_DATA_HIGH moves it in its
+    // address phase, straight from the bus inputs.
+    // The gate is also open while hresetn is low. A reset held from power-up has no
+    // edge, so a simulator takes the asynchronous reset branch only on a clock edge.
+    assign register_enable = ~hreset_n | write_enable | hold_load | code_write_done | code_read_done;
+
+    clock_gate u_register_gate (
+        .clk       (hclk),
+        .enable    (register_enable),
+        .scan_en   (scan_en),
+        .gated_clk (register_clock)
+    );
 
     // Settings registers
-    always_ff @(posedge hclk or negedge hreset_n) begin
+    always_ff @(posedge register_clock or negedge hreset_n) begin
         if (!hreset_n) begin
             ctrl_enable <= 1'b0;
             max_iterations <= 6'd50;
@@ -117,7 +134,7 @@ module register_file (
     end
 
     // Code data registers
-    always_ff @(posedge hclk or negedge hreset_n) begin
+    always_ff @(posedge register_clock or negedge hreset_n) begin
         if (!hreset_n) begin
             data_low <= 32'd0;
             data_high <= 32'd0;
@@ -134,7 +151,7 @@ module register_file (
     end
 
     // Hold the upper word of a code write until the clk domain has taken it
-    always_ff @(posedge hclk) begin
+    always_ff @(posedge register_clock) begin
         if (hold_load) begin
             high_hold <= write_data;
         end

@@ -7,6 +7,7 @@ module settings_crossing #(
     // hclk side
     input  logic             hclk,
     input  logic             hreset_n,
+    input  logic             scan_en,
     input  logic             crossing_ready,
     input  logic             settings_written,
     input  logic             clk_reset,
@@ -30,6 +31,9 @@ module settings_crossing #(
     logic             acknowledge;
     logic             acknowledge_sync;
     logic             request_sync;
+    logic             transmit_clock;
+    logic             copy_enable;
+    logic             copy_clock;
 
     // Send again after every change, after hresetn and after a clk-domain reset
     assign send_start = crossing_ready & dirty & ~request & ~acknowledge_sync & ~clk_reset;
@@ -53,9 +57,17 @@ module settings_crossing #(
         end
     end
 
+    // Gate the copy to send while settings wait to be sent
+    clock_gate u_transmit_gate (
+        .clk       (hclk),
+        .enable    (dirty),
+        .scan_en   (scan_en),
+        .gated_clk (transmit_clock)
+    );
+
     // Copy held stable while the request is out; it has no reset, so hresetn never
     // changes it while the clk side may be sampling it
-    always_ff @(posedge hclk) begin
+    always_ff @(posedge transmit_clock) begin
         if (send_start) begin
             transmit <= settings;
         end
@@ -98,14 +110,32 @@ module settings_crossing #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acknowledge <= 1'b0;
-            settings_copy <= RESET_VALUE;
         end else if (copy_waiting) begin
             if (frame_idle) begin
                 acknowledge <= 1'b1;
-                settings_copy <= transmit;
             end
         end else if (!request_sync) begin
             acknowledge <= 1'b0;
+        end
+    end
+
+    // Gate the applied copy while a copy waits
+    // The gate is also open in reset. A reset held from power-up has no edge, so a
+    // simulator takes the asynchronous reset branch only on a clock edge.
+    assign copy_enable = ~rst_n | copy_waiting;
+
+    clock_gate u_copy_gate (
+        .clk       (clk),
+        .enable    (copy_enable),
+        .scan_en   (scan_en),
+        .gated_clk (copy_clock)
+    );
+
+    always_ff @(posedge copy_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            settings_copy <= RESET_VALUE;
+        end else if (frame_idle) begin
+            settings_copy <= transmit;
         end
     end
 
