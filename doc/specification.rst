@@ -1131,9 +1131,9 @@ names of the unit that holds the gate. The paths are below ``nav_decoder``, and
      - ``frame_complete``, or ``frame_state`` in ``FRAME_READ_DATA`` or
        ``FRAME_UPDATE``
      - two to four cycles a frame
-   * - ``u_control.u_clk_access.u_address_gate``, ``u_write_gate``, ``u_read_gate``
-     - ``code_address``, ``code_write_data``, ``access_read_data``, one gate each
-     - 10, 64, 64
+   * - ``u_control.u_clk_access.u_access_gate``
+     - ``code_address``, ``code_write_data``, ``access_read_data``
+     - 138
      - ``request_sync | code_access_busy``
      - during AHB code and counter accesses
    * - ``u_control.u_settings_crossing.u_copy_gate``
@@ -1151,20 +1151,17 @@ names of the unit that holds the gate. The paths are below ``nav_decoder``, and
      - 69
      - ``dirty``
      - from a settings write to its send
-   * - ``u_control.u_register_file.u_settings_gate``, ``u_data_gate`` (hclk)
-     - the settings registers; ``data_low``, ``data_high``, ``high_hold``
-     - 69, 96
-     - ``write_enable | hold_load | code_write_done | code_read_done``, for both
+   * - ``u_control.u_register_file.u_register_gate`` (hclk)
+     - the settings registers, ``data_low``, ``data_high``, ``high_hold``
+     - 165
+     - ``write_enable | hold_load | code_write_done | code_read_done``
      - register writes and code accesses
 
 The flop counts are the register bits as the RTL writes them. The workload shares
 come from the workload run of the top-level testbench on the release 1.0 RTL, in
 which the LDPC core decodes 36,416 of 134,003 clk cycles and the Viterbi core's
-forward passes take 45,104. In all, 37 gates join the 37 of release 1.0 and stop
-2,411 registers, 2,177 on clk and 234 on hclk. Where one enable serves registers that
-are placed far apart, such as the code data beside the code memories and the settings
-beside the AHB slave, each placed group has a gate of its own on that enable, so that
-no gated subtree crosses the notch corner.
+forward passes take 45,104. In all, 34 gates join the 37 of release 1.0 and stop
+2,411 registers, 2,177 on clk and 234 on hclk.
 
 Most enables are the group's own load conditions or an OR of them. Four rest on
 what the design does before the group stops, and an assertion in the unit checks

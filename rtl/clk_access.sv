@@ -58,9 +58,7 @@ module clk_access (
     logic        withdrawn;
     logic [15:0] counter_value;
     logic        access_enable;
-    logic        address_clock;
-    logic        write_clock;
-    logic        read_clock;
+    logic        access_clock;
 
     sync_2ff u_request_sync (
         .clk      (clk),
@@ -163,45 +161,23 @@ module clk_access (
     // Gate the access registers while a request is seen or a code access runs
     assign access_enable = request_sync | code_access_busy;
 
-    // Give the code address, the write data and the read data a gate each on the same enable
-    // The address registers are placed beside the code port's address logic and the data registers beside the code
-    // memories, and one gate for all would spread its clock subtree across the notch corner.
-    clock_gate u_address_gate (
+    clock_gate u_access_gate (
         .clk       (clk),
         .enable    (access_enable),
         .scan_en   (scan_en),
-        .gated_clk (address_clock)
-    );
-
-    clock_gate u_write_gate (
-        .clk       (clk),
-        .enable    (access_enable),
-        .scan_en   (scan_en),
-        .gated_clk (write_clock)
-    );
-
-    clock_gate u_read_gate (
-        .clk       (clk),
-        .enable    (access_enable),
-        .scan_en   (scan_en),
-        .gated_clk (read_clock)
+        .gated_clk (access_clock)
     );
 
     // Capture the code access
-    always_ff @(posedge address_clock) begin
+    always_ff @(posedge access_clock) begin
         if (accept && !counter_access) begin
             code_address <= access_address;
-        end
-    end
-
-    always_ff @(posedge write_clock) begin
-        if (accept && !counter_access) begin
             code_write_data <= access_write_data;
         end
     end
 
     // Response data, held while the acknowledge is up
-    always_ff @(posedge read_clock) begin
+    always_ff @(posedge access_clock) begin
         if (accept && counter_access) begin
             access_read_data <= {48'd0, counter_value};
         end else if (state == ACCESS_CODE && code_done) begin

@@ -59,8 +59,7 @@ module register_file (
     logic [31:0] data_high;
     logic [31:0] high_hold;
     logic        register_enable;
-    logic        settings_clock;
-    logic        data_clock;
+    logic        register_clock;
 
     // Gate the settings and code data registers on the strobes that write them
     // The code address stays on hclk, since a read of CODE_DATA_HIGH moves it in its
@@ -69,25 +68,15 @@ module register_file (
     // edge, so a simulator takes the asynchronous reset branch only on a clock edge.
     assign register_enable = ~hreset_n | write_enable | hold_load | code_write_done | code_read_done;
 
-    // Give the settings and the code data a gate each on the same enable
-    // The settings are placed beside the AHB slave and the code data beside the code memories, and one gate for both
-    // would spread its clock subtree across the die.
-    clock_gate u_settings_gate (
+    clock_gate u_register_gate (
         .clk       (hclk),
         .enable    (register_enable),
         .scan_en   (scan_en),
-        .gated_clk (settings_clock)
-    );
-
-    clock_gate u_data_gate (
-        .clk       (hclk),
-        .enable    (register_enable),
-        .scan_en   (scan_en),
-        .gated_clk (data_clock)
+        .gated_clk (register_clock)
     );
 
     // Settings registers
-    always_ff @(posedge settings_clock or negedge hreset_n) begin
+    always_ff @(posedge register_clock or negedge hreset_n) begin
         if (!hreset_n) begin
             ctrl_enable <= 1'b0;
             max_iterations <= 6'd50;
@@ -145,7 +134,7 @@ module register_file (
     end
 
     // Code data registers
-    always_ff @(posedge data_clock or negedge hreset_n) begin
+    always_ff @(posedge register_clock or negedge hreset_n) begin
         if (!hreset_n) begin
             data_low <= 32'd0;
             data_high <= 32'd0;
@@ -162,7 +151,7 @@ module register_file (
     end
 
     // Hold the upper word of a code write until the clk domain has taken it
-    always_ff @(posedge data_clock) begin
+    always_ff @(posedge register_clock) begin
         if (hold_load) begin
             high_hold <= write_data;
         end
