@@ -5,8 +5,10 @@ The plan was reviewed before design work by working concrete cases through it. E
 row gives the failing case, its severity, the fix now in the specification, and the
 test or run that must show that the fix holds. Rows R1 to R11 come from the first
 review of the plan, rows S1 to S6 from a second review of the plan and the
-requirements, S7 from a failing bench run that changed the reset plan, and S8 from
-the throughput figures of the release run. A run named here is a run of the
+requirements, S7 from a failing bench run that changed the reset plan, S8 from
+the throughput figures of the release run, and C1 to C6 from a review of the clock
+gating and clock tree plan of release 1.1, which worked its cases through the plan,
+the gated RTL and the tree step's results. A run named here is a run of the
 top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
 
 .. list-table::
@@ -169,3 +171,58 @@ top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
        code write or a settings copy, so only the first L1C frame after one of them
        is pre-scanned.
      - The ``prescan`` run of the testbench; the model's pre-scan self-test.
+   * - C1
+     - serious
+     - With the rebuilt tree the flow stopped at global routing: 3 tracks of overflow
+       on 2 gcell edges at the upper banks' north-east corner and the notch's inner
+       corner with the release 1.0 netlist, and 80 tracks with the gated one. No
+       routed skew, SRAM advance, hold or power figure existed for the new tree.
+     - Global-route capacity held back on the layers was lowered where the notch
+       corner column ran out (see Routing layers and power grid), and every gated
+       group that is placed far from the rest of its unit keeps one gate.
+     - The overflow check of every flow run, which refuses detailed routing; the
+       routed sign-off run of release 1.1.
+   * - C2
+     - moderate
+     - A gate on ``hrdata``, or on a register loaded in the AHB address phase, would
+       take its enable straight from the bus inputs, so the input path (8.3 ns outside
+       the block) would end at the gate's latch, whose clock runs ahead of the leaves,
+       and no input budget covers it. The bank scheduler's position gate rests on the
+       core always passing through ``CORE_FINISH`` to reach idle.
+     - ``hrdata`` and the register file's ``code_address`` stay on the free hclk. The
+       scheduler's rest condition is an assertion (``idle_at_rest``).
+     - Sign-off setup on the AHB input paths; the assertion in every testbench run.
+   * - C3
+     - minor
+     - ``register_enable`` takes ``hresetn``, a port, and ``access_error``, a clk
+       register read on hclk without a synchronizer, against the rule that enables
+       come from registers of their own clock.
+     - Both are safe and the reasons are written under Hold and enable timing:
+       ``hresetn`` only opens the gate while the registers are in reset, and
+       ``access_error`` is held while the synchronized acknowledge is high.
+     - Runs ``hclk_reset`` and ``registers``.
+   * - C4
+     - minor
+     - The plan said that a reset of one domain never opens or closes a gate of the
+       other. ``rst_n`` alone opens ``u_transmit_gate`` through ``clk_reset_flag`` and
+       ``dirty``, and ``hresetn`` alone closes ``u_access_gate`` and ``u_copy_gate``
+       through the dropped requests. The reset terms in the enables were not written
+       down.
+     - The Resets paragraph of Clock gating gives both paths and the reset terms.
+     - Runs ``clk_reset`` and ``hclk_reset``, each reset alone in mid-traffic.
+   * - C5
+     - minor
+     - The least SRAM advance of 0.8 ns at the slow corner assumed a fast-to-slow
+       ratio of 0.45. The rebuilt tree gave 0.36, so 0.8 ns would leave 0.29 ns at the
+       fast corner, under the 0.36 ns that input hold needs.
+     - The least advance is 1.0 ns, and the tree step raises it where the fast-corner
+       hold slack at any SRAM input falls short.
+     - Sign-off hold at the fast corner on the SRAM inputs; the clock report.
+   * - C6
+     - minor
+     - With the SRAM clock pins on a tree of their own, the plan still said they hang
+       on ungated taps of the register tree, and the read-path budget left out the
+       derates on the now unshared clock paths, about 0.14 ns at the slow corner.
+     - The wording follows the tree, and the SRAM clock advance section counts the
+       0.14 ns.
+     - Sign-off setup at the slow corner on the SRAM read paths.

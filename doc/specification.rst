@@ -996,7 +996,10 @@ The read path runs from the SRAM's clock pin to the read-data register at its pi
 At the slow corner it leaves 8.695 - 0.26 (uncertainty) - 0.35 (setup of
 ``sg13g2_sdfrbpq_1`` in the kit's slow standard-cell Liberty) - 6.50 x 1.05 (clock to
 output with the 5% late derate) = 1.26 ns before wires, skew and clock-path derates.
-A 1 ns advance raises that to about 2.3 ns.
+A 1 ns advance raises that to about 2.3 ns. The SRAM tree and the register tree share
+only the pin net, so the 5% derates act on both whole clock paths, about
+0.05 x (0.92 + 1.96) = 0.14 ns at the slow corner with the tree of run r25, which
+leaves about 2.1 ns.
 
 On the input side the registers launch about 1 ns after the SRAM clock, so the
 SRAM's hold is met by the clock-to-Q of the launching flop (about 0.30 ns at the slow
@@ -1005,8 +1008,11 @@ advance, each of the 520 SRAM inputs that the wrappers drive would need up to 0.
 of added delay. The advance shrinks at the fast corner with the tree's own delay, to
 about 0.45 ns if the tree's buffers scale as the flop's clock-to-Q does (0.15 ns fast
 against 0.33 ns slow). Fast-corner hold (0.45 ns on the address, plus 0.05 ns
-uncertainty, less 0.14 ns clock-to-Q) needs at least 0.36 ns there, so the advance
-must stay above about 0.8 ns at the slow corner.
+uncertainty, less 0.14 ns clock-to-Q) needs at least 0.36 ns there, plus about
+0.07 ns for the derates on the unshared clock paths. With the tree of run r25 the fast
+advance is 0.36 of the slow one, not 0.45, so 1.0 ns at the slow corner is the least
+advance, and the tree step raises it further where the fast-corner hold slack at any
+SRAM input would fall short.
 
 The advance is taken from the input paths. At the slow corner a path from a
 register to an enable pin keeps 8.695 - 1.0 - 0.26 - 0.45 - 0.44 (clock-to-Q) =
@@ -1203,15 +1209,23 @@ Resets
    The gates hold no reset of their own. Registers with an asynchronous reset take
    it without a clock edge, so a reset that comes while a group is stopped sets them
    at once. Registers without reset load only under their own condition, which the
-   enable covers, so they keep the same values as in release 1.0 across a reset. Right
-   after a clk-domain reset every clk gate is closed but ``u_row_count_gate``, which
-   runs while ``schedule_known`` is 0. Right after ``hresetn`` only
-   ``u_transmit_gate`` runs, because ``dirty`` is 1 and the settings are sent again.
-   A reset of one domain never opens or closes a gate of the other.
+   enable covers, so they keep the same values as in release 1.0 across a reset. Every
+   enable of a group with reset registers also holds its gate open while its domain's
+   reset is asserted. A reset held from power-up has no edge, and a simulator takes the
+   asynchronous reset branch only on a clock edge, so without this term the testbench
+   would never load the reset values. Right after a clk-domain reset every clk gate is
+   closed but ``u_row_count_gate``, which runs while ``schedule_known`` is 0. Right
+   after ``hresetn`` only ``u_transmit_gate`` runs, because ``dirty`` is 1 and the
+   settings are sent again. A reset of one domain reaches the gates of the other only
+   through the crossings. ``rst_n`` alone sets ``clk_reset_flag``, which sets ``dirty``
+   two hclk edges later and so opens ``u_transmit_gate``. ``hresetn`` alone drops the
+   access and settings requests, so ``u_access_gate`` and ``u_copy_gate`` close two clk
+   edges later. The enables stay correct in both cases.
 
 SRAM clocks
-   The clock pins of the eight SRAM macros stay on ungated taps of the tree and keep
-   the advance of the previous section. Only the read-data registers at the macro
+   The clock pins of the eight SRAM macros stay off the register tree, on a tree of
+   their own from a root at the clk pin (see Clocks), and keep the advance given under
+   SRAM clock advance. Only the read-data registers at the macro
    pins move behind ``u_read_gate``, whose enable ``read_pending`` is the flop that
    already qualified their load. Their leaves must have the insertion delay of the
    other register leaves, so that the read path keeps the time derived there.
@@ -1224,7 +1238,13 @@ Hold and enable timing
    into a gated group, and back, see the usual skew, and hold repair covers the rest.
    A gate's clock pin sees the clock earlier than its leaves by the buffers below it,
    and the enable path loses that time. Every enable is a register output or a few
-   gates of logic on register outputs, never a port, so the loss is small.
+   gates of logic on register outputs, so the loss is small. Two inputs of
+   ``register_enable`` are not. ``hresetn`` opens the gate only while it holds the
+   registers in reset, so its timing does not matter. ``code_write_done`` and
+   ``code_read_done`` carry ``access_error``, a clk register read on hclk without a
+   synchronizer. It is held from before the acknowledge rises until the acknowledge has
+   fallen again, and the two strobes can be high only while the synchronized
+   acknowledge is high, so the enable never samples it while it changes.
 
 Left ungated
    The state registers, handshake flags and synchronizers of every unit stay on the
