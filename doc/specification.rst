@@ -864,6 +864,13 @@ TopMetal1, and TopMetal2 is left to the chip. The SRAMs keep their signal pins o
 Metal2 along one edge and block Metal1 to Metal4, so signals cross them on
 Metal5.
 
+The global router holds back 60% of Metal2's capacity, 45% of Metal3's, 15% of
+Metal4's and 5% of Metal5's, for pin access and for the detailed router's own
+detours. Metal5 carries no pins, so little of it is held back. With the gated netlist
+of release 1.1, the column beside the upper banks and the notch's inner corner
+overflowed by 80 tracks at the release 1.0 values (65%, 50%, 15% and 15%), and by none
+at these.
+
 .. list-table::
    :header-rows: 1
 
