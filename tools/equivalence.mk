@@ -98,3 +98,47 @@ equivalence_fault: $(EQUIVALENCE_PREREQUISITES)
 	  exit 1; \
 	fi; \
 	echo "Equivalence fault: PASS, both planted faults were caught"
+
+# Register comparison with the release's RTL
+# The release's RTL is synthesized only for its register record, which names every register that the comparison
+# checks in every run of the top-level testbench. The fault target plants a wrong enable in a copy of the RTL, the
+# output unit's gate without output_done, which leaves the frame event flags set after a frame; the comparison must
+# fail on it.
+RELEASE_COMMIT ?= 961e9ed
+RELEASE_COMPARE_DIR := $(LAYOUT_BUILD)/release_compare
+RELEASE_RECORD := $(RELEASE_COMPARE_DIR)/synth/registers.tsv
+
+$(RELEASE_RECORD): $(PROJECT_ROOT)/tools/synth.tcl $(SDC_FILES)
+	@rm -rf $(RELEASE_COMPARE_DIR)/synth
+	@mkdir -p $(RELEASE_COMPARE_DIR)/synth/rtl
+	@echo "Release compare: synthesizing the RTL of $(RELEASE_COMMIT) for its register record"
+	@files=""; \
+	for file in $$(git -C $(PROJECT_ROOT) show $(RELEASE_COMMIT):design.json \
+	  | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do \
+	  git -C $(PROJECT_ROOT) show $(RELEASE_COMMIT):$$file > $(RELEASE_COMPARE_DIR)/synth/rtl/$$(basename $$file) || exit 1; \
+	  files="$$files $(RELEASE_COMPARE_DIR)/synth/rtl/$$(basename $$file)"; \
+	done; \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	  gatesyn $(PROJECT_ROOT)/tools/synth.tcl $(RELEASE_COMPARE_DIR)/synth $(FUNC_SDC) $$files \
+	  > $(RELEASE_COMPARE_DIR)/synth/synth.log 2>&1 || (tail -20 $(RELEASE_COMPARE_DIR)/synth/synth.log; false)
+	@grep -E "^registers" $(RELEASE_COMPARE_DIR)/synth/synth.log
+
+.PHONY: release_compare release_compare_fault
+release_compare: $(RELEASE_RECORD)
+	THREADS=$(THREADS) $(PROJECT_ROOT)/tests/release/run.sh $(RELEASE_COMMIT) $(RELEASE_RECORD) \
+	  $(RELEASE_COMPARE_DIR)/current
+
+release_compare_fault: $(RELEASE_RECORD)
+	@rm -rf $(RELEASE_COMPARE_DIR)/fault_rtl
+	@mkdir -p $(RELEASE_COMPARE_DIR)/fault_rtl
+	@cp $(PROJECT_ROOT)/rtl/*.sv $(RELEASE_COMPARE_DIR)/fault_rtl/
+	@sed -i 's/^\(    assign output_enable = .*\) | output_done;$$/\1;/' $(RELEASE_COMPARE_DIR)/fault_rtl/output_stream.sv
+	@if cmp -s $(PROJECT_ROOT)/rtl/output_stream.sv $(RELEASE_COMPARE_DIR)/fault_rtl/output_stream.sv; then \
+	  echo "Release compare fault: the fault could not be planted"; exit 1; \
+	fi
+	@grep "assign output_enable" $(RELEASE_COMPARE_DIR)/fault_rtl/output_stream.sv
+	@if THREADS=$(THREADS) $(PROJECT_ROOT)/tests/release/run.sh $(RELEASE_COMMIT) $(RELEASE_RECORD) \
+	  $(RELEASE_COMPARE_DIR)/fault $(RELEASE_COMPARE_DIR)/fault_rtl; then \
+	  echo "Release compare fault: FAIL, the wrong enable was not caught"; exit 1; \
+	fi
+	@echo "Release compare fault: PASS, the wrong enable was caught"
