@@ -570,7 +570,9 @@ The requirements estimate the block at about 28,000 cells. With ACS_UNITS at 16,
 setting nearest that estimate, the design synthesizes to 32,583 standard cells and
 the eight SRAM macros, with 6,754 registers and 564,026 um2 of standard cells (commit
 d663e24, flat synthesis at the slow corner; the sign-off's size check of run r20
-counts the same 32,583). That is the corrected planned size. Nothing is added or left out to
+counts the same 32,583). That is the corrected planned size. The clock gates of
+release 1.1 replace the load multiplexers of the registers behind them, and the same
+synthesis of commit 3629d37 gives 31,411 cells with the same 6,754 registers. Nothing is added or left out to
 reach a count. Most of the difference lies in the LDPC lanes and the edge fetch,
 which the plan estimated at about 2,000 and 1,000 cells. A synthesis with the units
 kept apart, which counts a few cells more than the flat netlist, gives these counts:
@@ -1025,122 +1027,126 @@ names of the unit that holds the gate. The paths are below ``nav_decoder``, and
      - Registers
      - Flops
      - Enable
-     - Runs in the workload (estimate)
+     - Open in the workload
    * - ``fetch.u_side_gate``
      - ``side_word``, ``resume_word``, ``resume_entry``, ``resume_last``
      - 205
      - ``state == FETCH_SIDE``, or ``arrival`` with ``tag_target[1] == TO_SIDE``
-     - three cycles of each pre-scan
+     - 0.004%
    * - ``fetch.g_queue[k].u_queue_gate``, k = 0 to 3
      - ``queue_word[k]``
      - 4 x 60
      - ``jump`` (k < 3), or ``queue_push`` with ``queue_write == k``
-     - one push in four of a decode
+     - 5.2% each
    * - ``fetch.u_step_gate``
      - ``next_valid``, ``next_column``, ``next_row_end``, ``next_has_step``,
        ``next_step``, ``next_is_last``, ``next_is_before_last``, ``extract_code``,
        ``offset``
      - 70
      - ``prepare | advance``
-     - the positions of a decode
+     - 26.7%
    * - ``fetch.u_row_count_gate``
      - ``row_count_a``, ``row_count_b``
      - 64
      - ``~schedule_known``, or ``arrival`` with ``tag_target[1] == TO_SCAN``
-     - until the first pre-scan ends, and again after a settings copy or code write
+     - 16.3%
    * - ``fetch.u_fetch_gate``
      - ``state``, ``generator_*``, ``side_index``, ``queue_read``, ``queue_count``
      - 36
      - ``prepare | (state != FETCH_IDLE) | tag_valid[1]``
-     - L1C decodes, 27%
+     - 28.6%
    * - ``u_ldpc_core.u_core_gate``
      - the core's frame context, counters and results, ``last_row``
      - 99
      - ``ldpc_start | (state != CORE_IDLE) | ldpc_done``
-     - L1C decodes, 27%
+     - 27.9%
    * - ``u_ldpc_core.u_scheduler.u_scheduler_gate``
      - every register of the bank scheduler
      - 87
      - ``active``, the core's ``state != CORE_IDLE``
-     - L1C decodes, 27%
+     - 27.9%
    * - ``u_read_gate`` in each of the eight SRAM wrappers
      - ``read_data``
      - 4 x 64, 4 x 16
      - ``read_pending``
-     - the cycles after a read
+     - 10.8% in each code memory, 7.5% in the check store, 8.5% in the trace memory, 28.8% in each bank
    * - ``u_intake.u_beat_gate``
      - the beat register (``beat_*``), ``accept_count``, ``discard_after``
      - 54
      - ``s_axis_tready``
-     - while the stream is open
+     - 7.2%
    * - ``u_intake.u_symbol_gate``
      - ``last_beat``, ``length_known``, ``frame_*``, ``work_count``, ``work_data``,
        ``index_step``, ``wrap_*``, ``llr_index``, ``position``, ``line``
      - 98
      - ``beat_valid | (work_count != 0)``
-     - eight cycles a beat, about 30%
+     - 41.6%
    * - ``u_intake.g_buffer[b].u_buffer_gate``, b = 0 to 3
      - ``head_*[b]``, ``tail_*[b]``
      - 4 x 38
      - ``buffer_push[b] | head_valid[b]``
-     - about a quarter of the intake's cycles
+     - 16.5% to 19.1%
    * - ``u_output_stream.u_output_gate``
      - every register but those of ``u_word_gate``
      - 166
      - ``output_start | (send_state != SEND_IDLE) | output_done``
-     - while a frame is sent
+     - 14.6%
    * - ``u_output_stream.u_word_gate``
      - ``m_axis_tdata``, ``m_axis_tlast``, ``skid_data``, ``skid_last``
      - 66
      - ``push | skid_valid``
-     - one cycle in about 32 of a frame's data
+     - 0.52%
    * - ``u_viterbi_core.u_forward_gate``
      - every register of the core but ``busy``
      - 89
      - ``viterbi_start | forward_active | traceback_start``
-     - Viterbi forward passes, 34%
+     - 34.2%
    * - ``u_viterbi_core.u_traceback.u_traceback_gate``
      - every register of the traceback
      - 76
      - ``start | read_active | (|read_pending) | finish_delayed | done``
-     - one cycle a trellis step, about 8%
+     - 8.7%
    * - ``u_frame_control.u_frame_gate``
      - ``queued_*``, ``stored_end_state``, ``stored_crc``, ``channel_valid``
      - 100
      - ``frame_complete``, or ``frame_state`` in ``FRAME_READ_DATA`` or
        ``FRAME_UPDATE``
-     - two to four cycles a frame
+     - 0.10%
    * - ``u_control.u_clk_access.u_access_gate``
      - ``code_address``, ``code_write_data``, ``access_read_data``
      - 138
      - ``request_sync | code_access_busy``
-     - during AHB code and counter accesses
+     - 6.9%
    * - ``u_control.u_settings_crossing.u_copy_gate``
      - ``settings_copy``
      - 69
      - ``copy_waiting``
-     - from a settings request to its copy
+     - 0.01%
    * - ``u_control.u_event_counters.u_counter_gate``
      - ``frames_done``, ``frames_dropped``, ``crc_failures``
      - 48
      - ``frame_sent``
-     - one cycle a frame
+     - 0.05%
    * - ``u_control.u_settings_crossing.u_transmit_gate`` (hclk)
      - ``transmit``
      - 69
      - ``dirty``
-     - from a settings write to its send
+     - 0.05% of the hclk cycles
    * - ``u_control.u_register_file.u_register_gate`` (hclk)
      - the settings registers, ``data_low``, ``data_high``, ``high_hold``
      - 165
      - ``write_enable | hold_load | code_write_done | code_read_done``
-     - register writes and code accesses
+     - 3.9% of the hclk cycles
 
-The flop counts are the register bits as the RTL writes them. The workload shares
-come from the workload run of the top-level testbench on the release 1.0 RTL, in
-which the LDPC core decodes 36,416 of 134,003 clk cycles and the Viterbi core's
-forward passes take 45,104. In all, 34 gates join the 37 of release 1.0 and stop
-2,411 registers, 2,177 on clk and 234 on hclk.
+The flop counts are the register bits as the RTL writes them. The last column gives
+the share of the workload run's 134,004 clk cycles, or of its 69,921 hclk cycles, in
+which the gate's enable was high, reset included. It was counted on commit 3629d37
+with a counter bound to every ``clock_gate`` instance in a Verilator build of the
+top-level testbench. In that run the LDPC core decodes for 36,416 cycles and the
+Viterbi core's forward passes take 45,104. In all, 34 gates join the 37 of release
+1.0 and stop 2,411 registers, 2,177 on clk and 234 on hclk. Every gate whose group
+holds registers with an asynchronous reset is also open while that reset is
+asserted, which the table leaves out (see Resets).
 
 Most enables are the group's own load conditions or an OR of them. Four rest on
 what the design does before the group stops, and an assertion in the unit checks
@@ -1152,6 +1158,9 @@ Edge fetch
    no step is extracted and no jump is taken while the fetch is idle. Reads issued in
    the last stream cycles still arrive in the first two idle cycles, and
    ``tag_valid[1]`` keeps ``u_fetch_gate`` running for the queue count they change.
+   No run of the testbench lands such a read, since a copy of the RTL without that
+   term passed the register comparison below, so this case rests on the argument
+   alone.
 
 Bank scheduler
    ``running`` is 0 in ``CORE_FINISH``, so the scheduler clears ``advance``, the
@@ -1182,9 +1191,18 @@ Resets
    The gates hold no reset of their own. Registers with an asynchronous reset take
    it without a clock edge, so a reset that comes while a group is stopped sets them
    at once. Registers without reset load only under their own condition, which the
-   enable covers, so they keep the same values as in release 1.0 across a reset. Right
-   after a clk-domain reset every clk gate is closed but ``u_row_count_gate``, which
-   runs while ``schedule_known`` is 0. Right after ``hresetn`` only
+   enable covers, so they keep the same values as in release 1.0 across a reset.
+
+   The silicon needs no clock in reset, but a simulator does. It takes the reset
+   branch of an asynchronously reset register only on an edge of its clock or its
+   reset, and a reset held low from power-up gives no reset edge. The gate of every
+   group with such registers is therefore also open while its domain's reset is
+   asserted (``~rst_n``, or ``~hreset_n`` for ``u_register_gate``). Without it the
+   register file's settings kept their power-up value in the locked testbench, and
+   LDPC_CONFIG read back as 0 after reset.
+
+   Right after a clk-domain reset every clk gate is closed but ``u_row_count_gate``,
+   which runs while ``schedule_known`` is 0. Right after ``hresetn`` only
    ``u_transmit_gate`` runs, because ``dirty`` is 1 and the settings are sent again.
    A reset of one domain never opens or closes a gate of the other.
 
@@ -1203,7 +1221,9 @@ Hold and enable timing
    into a gated group, and back, see the usual skew, and hold repair covers the rest.
    A gate's clock pin sees the clock earlier than its leaves by the buffers below it,
    and the enable path loses that time. Every enable is a register output or a few
-   gates of logic on register outputs, never a port, so the loss is small.
+   gates of logic on register outputs, with the domain's reset besides. No data port
+   reaches an enable, so the loss is small. The reset reaches an enable as data, so
+   its release is timed to the gate like any other input path.
 
 Left ungated
    The state registers, handshake flags and synchronizers of every unit stay on the
@@ -1218,10 +1238,23 @@ Left ungated
    posterior queue pointers, and the path-metric store's operand selects and start
    registers, follow the pipeline in every cycle.
 
-The locked testbench must pass unchanged. Beyond it, the gated RTL is proved
-sequentially equal to the release 1.0 RTL with the gates read as enables and
-registers matched by name, and the equivalence of the flow proves the netlist against
-the gated RTL.
+Verification
+   The locked testbench must pass unchanged, and the equivalence of the flow proves
+   the netlist against the gated RTL. Beyond that, ``make release_compare`` runs the
+   release 1.0 RTL beside the current RTL in every run of the top-level testbench and
+   compares every register of the release with its counterpart at each edge of either
+   clock, together with the outputs. The registers are taken from the register
+   record of a synthesis of the release. ``make release_compare_fault`` plants a wrong
+   enable, the output unit's gate without ``output_done``, and must see the comparison
+   fail. Because it also compares registers that the ports never see, it fails on an
+   enable that misses a change of an unused value, as long as a run reaches that
+   cycle.
+
+   On commit 3629d37 the comparison found no mismatch in 624 register variables over
+   all twelve runs, and the planted fault failed all twelve. A formal proof against
+   the release was tried with the equivalence tool, registers paired by name and the
+   gates read as enables, and ended without one, since the tool left the clock gates
+   of both designs without partners.
 
 Lane stage budget
 ~~~~~~~~~~~~~~~~~
