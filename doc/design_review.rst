@@ -198,7 +198,7 @@ top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
        register read on hclk without a synchronizer, against the rule that enables
        come from registers of their own clock.
      - Both are safe and the reasons are written under Hold and enable timing:
-       ``hresetn`` only opens the gate while the registers are in reset, and
+       the release of ``hresetn`` is timed to the gate like any other input path, and
        ``access_error`` is held while the synchronized acknowledge is high.
      - Runs ``hclk_reset`` and ``registers``.
    * - C4
