@@ -173,8 +173,10 @@ ECO_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,eco_hold.tcl eco_timing.tcl eco
 OPENROAD := /usr/local/bin/openroad
 ECO_ENV = env -u SCAN_CONTROLS_FREE PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# The ECO fills with the flow's own fill cells
+ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' $(PROJECT_ROOT)/flow/config.mk)
 ECO_RUN = $(ECO_ENV) ECO_OUTPUT=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+  FILL_CELLS="$(ECO_FILL_CELLS)"
 
 # Extraction of one step: the DEF, then the prefix of its parasitics files
 define eco_extract
