@@ -101,5 +101,6 @@ export SRAM_CLOCK_ADVANCE = 1.0
 # the extracted routed layout instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_check.tcl
-# Fill cells only: the decap cells break the Metal1 spacing rule M1.b beside some neighbours.
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells in every gap of four sites or more, fill cells in the rest. The hold ECO takes them out and puts them
+# back after its own routing.
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

@@ -215,6 +215,18 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Count the decap cells
+set decap_counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_decap_* $master]} {
+    dict incr decap_counts $master
+  }
+}
+dict for {master count} $decap_counts {
+  puts "ECO: $count $master"
+}
+
 # Results for the extraction, the next pass and the flow's final step
 write_db $::env(ECO_OUTPUT)/$::env(ECO_NAME).odb
 write_def $::env(ECO_OUTPUT)/$::env(ECO_NAME).def
