@@ -97,8 +97,9 @@ found 0 markers.
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the fill and decap cells. It holds 43,200 instances against 120,523 components in
-the final DEF, of which 77,323 are fill and decap cells.
+the decap and fill cells. In the layout of run r27 it holds 43,203 instances against
+124,818 components in the final DEF, of which 81,615 are decap and fill cells (see
+Decoupling capacitance).
 
 Outline and placement
 ---------------------
@@ -474,6 +475,52 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
    * - Static IR drop on VSS, fed at the crossings above
      - 0.045%, 0.54 mV, against the block's share of 12 mV
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gap in the block's rows that is at least 1.92 um wide holds decap cells, and
+fill cells take the rest of the row space. The decap cells are placed after the clock
+tree and before detailed routing, and again in the hold ECO after its repair, so the
+router sees them. They sit beside the clock tree wherever the rows have room (2,187
+of the 2,282 clock buffers, inverters and gates have one within 5 um), and in the
+first rows outside the halo along each SRAM's pin edge.
+
+The kit's Liberty gives no capacitance for a decap cell. The values below were
+simulated with the kit's transistor models at the typical corner, 1.2 V and 25 C,
+on the cells' SPICE netlists. The counts are those of the final layout of run r27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Capacitance per cell
+     - Total
+   * - ``sg13g2_decap_8``
+     - 53,725
+     - 35.5 fF
+     - 1,907.2 pF
+   * - ``sg13g2_decap_4``
+     - 8,114
+     - 17.9 fF
+     - 145.2 pF
+   * - ``sg13g2_fill_2``
+     - 9,363
+     - none
+     -
+   * - ``sg13g2_fill_1``
+     - 10,413
+     - none
+     -
+   * - All decap cells
+     - 61,839
+     -
+     - 2,052.5 pF
+
+The block therefore adds about 2.05 nF of decoupling between VDD and VSS to your
+supply. The gate leakage of the decap cells is 45.7 uW at the typical corner, from
+the Liberty values of the cells, and the block power given above does not include it.
+
 Clocks, resets and port budgets
 -------------------------------
 
@@ -707,6 +754,7 @@ Routing over the block, fill and density
   and SPEF do not include their coupling, so keep clocks and other fast-switching
   nets off TopMetal2 over the block where you can.
 - The notch is yours on every layer.
-- The block's rows hold filler cells, but the block has no metal or active fill, and
+- The block's rows hold decap and fill cells, but the block has no metal or active
+  fill, and
   the sign-off runs r20, r21 and r23 did not check its density. Fill over and around
   the block, and the density rules, are yours.
