@@ -44,6 +44,7 @@ proc load_kind {master} {
   if {[regexp {^sg13g2_s?lgcp_\d+$} $name]} { return gate }
   if {[regexp {^sg13g2_s?df\w+$} $name]} { return register }
   if {[regexp {^sg13g2_dl[hl]\w*_\d+$} $name]} { return latch }
+  if {$name eq "sg13g2_antennanp"} { return diode }
   return other
 }
 
@@ -100,6 +101,7 @@ foreach clock {clk hclk} {
         set master [$inst getMaster]
         set kind [load_kind $master]
         set pin_name "[$inst getName]/[[$term getMTerm] getName]"
+        if {$kind eq "diode"} continue
         if {$kind eq "other"} {
           puts "FAIL: clock net [$net getName] reaches $pin_name of [$master getName]"
           incr failures
