@@ -89,6 +89,11 @@ proc padding_pins {path} {
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_reserve 1.0
 
+# Hold margin at the output ports, in ns
+# A chip that derates the block's instance times its clock tree and clock to output early. In the integration trial
+# of run r30 that took 0.067 ns of hold from hrdata[3] at the fast corner, where the block had 0.051 ns.
+set output_margin 0.15
+
 # Take padding off the paths that it does not serve
 # The repair after the tree pads where one cell serves the most endpoints. At the AHB-Lite address and control ports
 # that put delay cells ahead of the read decode, for the hold checks of short branches such as transfer_index, and
@@ -138,15 +143,23 @@ set padding_cells {sg13g2_buf_1 0.04 0.12 sg13g2_dlygate4sd1_1 0.12 0.37 sg13g2_
 set branch_cells 0
 set unpadded {}
 for {set round 1} {$round <= 3} {incr round} {
-  set misses [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $margin -sort_by_slack]
-  puts "ECO: round $round, [llength $misses] endpoints under $margin ns of hold slack"
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {max($margin, $output_margin)}] -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set endpoint_margin [expr {[$endpoint is_top_level_port] ? $output_margin : $margin}]
+    if {[get_property $path slack] < $endpoint_margin} {
+      lappend misses [list $endpoint $endpoint_margin]
+    }
+  }
+  puts "ECO: round $round, [llength $misses] endpoints under their hold margin ($margin ns, $output_margin ns at outputs)"
   if {![llength $misses]} break
-  foreach endpoint [lmap path $misses { get_property $path endpoint }] {
+  foreach miss $misses {
+    lassign $miss endpoint endpoint_margin
     for {set step 0} {$step < 12} {incr step} {
-      set path [lindex [find_timing_paths -path_delay min -to $endpoint -slack_max $margin] 0]
+      set path [lindex [find_timing_paths -path_delay min -to $endpoint -slack_max $endpoint_margin] 0]
       if {$path eq ""} break
-      set need [expr {$margin - [get_property $path slack]}]
+      set need [expr {$endpoint_margin - [get_property $path slack]}]
       foreach {cell gain cost} $padding_cells {
         if {$gain >= $need} break
       }
