@@ -7,13 +7,14 @@ its pins, feed its supply from your TopMetal2 grid, and clock it. Its function, 
 and registers are in the specification and the interface description. This document
 gives what you need to place, connect and time it.
 
-The figures here come from the layout of run r18 and from the views that ``make
-views`` wrote from it and checked, which are committed at commit dd33a3f. The block's
-sign-off figures come from run r20, the whole sign-off that ``make signoff`` made of
-that layout in a clean clone of commit dd33a3f, and the chip-level figures from the
-integration trial r22 on those views, unless a row names another run. Release 1.0
-(commit 961e9ed, run r23) rebuilt the same layout and views and passed the sign-off
-under ``--release``.
+The figures here are those of release 1.1. They come from the gated layout with its
+clock gates, rebuilt clock tree, decap fill and the hold ECO of commit 208ccb7, and
+from the views that ``make views`` wrote from it and checked, which are committed at
+commit 9facd8a. The block's timing figures come from the sign-off's slack, electrical
+and clocks checks on that layout, the figures of the whole sign-off from run r29, and
+the chip-level figures from the integration trial r30 on those views, unless a row
+names another run. Release 1.0 (commit 961e9ed) had the layout of run r18 and the
+views of commit dd33a3f, with its sign-off in runs r20 and r23 and its trial in r22.
 
 Views
 -----
@@ -79,8 +80,8 @@ built only.
 ``make check_views_faults`` plants two faults and requires each check to fail: a
 copy of the LEF with ``s_axis_tdata[0]`` moved to the south edge, which the pin table
 rejects, and a copy of the netlist in which an AHB-Lite register takes its data from
-``s_axis_tdata[0]``, which the port clock check rejects. At commit c3b87ac both
-failed as required:
+``s_axis_tdata[0]``, which the port clock check rejects. At commit c3b87ac (release
+1.0) both failed as required:
 
 .. code-block:: text
 
@@ -89,17 +90,19 @@ failed as required:
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
-Every sign-off check passed on this layout in runs r20 (after a rerun of LVS, whose
-extractor crashed without HOME) and r23. Run r21 passed the whole sign-off with the
-kit's extra DRC rules (862 rules, 0 markers), and the kit's stricter antenna deck
-found 0 markers.
+[R29 PENDING: the result of the whole sign-off of this layout in run r29.] On release
+1.0's layout every sign-off check passed in runs r20 and r23, and run r21 passed the
+whole sign-off with the kit's extra DRC rules (862 rules, 0 markers) and the kit's
+stricter antenna deck (0 markers). The extra DRC rules have not been run on the
+release 1.1 layout.
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the decap and fill cells. In the layout of run r27 it holds 43,203 instances against
-124,818 components in the final DEF, of which 81,615 are decap and fill cells (see
-Decoupling capacitance).
+the decap and fill cells. In the release 1.1 layout it holds 39,161 instances against
+122,372 components in the final DEF, of which 83,211 are decap and fill cells (see
+Decoupling capacitance). The other 39,161 components equal the netlist's instances,
+eight SRAMs and 27 antenna diodes among them.
 
 Outline and placement
 ---------------------
@@ -385,11 +388,12 @@ layer that the net's wires inside the block reach, because only from that layer 
 are those gates and drivers joined to the pin. The partial metal and cut areas of the
 block's own wires and their cumulative ratios are given too.
 
-Inputs reach 0.109 to 0.725 um2 of gate, and 19 of them also reach an antenna diode
-of 2.015 um2 inside the block. ``htrans[0]`` reaches no gate, because the block does
-not read it. Outputs have 0.632 to 0.709 um2 of driver diffusion and reach no gate.
-These values were checked against the netlist view, the routed DEF and the cells'
-LEF at commit dd33a3f:
+Inputs reach 0.109 to 1.560 um2 of gate, and 27 of them also reach an antenna diode
+of 2.015 um2 inside the block. The largest gate area is that of ``clk``, whose net
+drives an ``sg13g2_buf_16``. ``htrans[0]`` reaches no gate, because
+the block does not read it. Outputs have 0.632 to 0.709 um2 of driver diffusion and
+reach no gate. The pins below were compared with the netlist view and the cells' LEF
+at commit 9facd8a:
 
 .. list-table::
    :header-rows: 1
@@ -399,29 +403,29 @@ LEF at commit dd33a3f:
      - From the cells' LEF
      - In the abstract
    * - ``clk``
-     - ``sg13g2_inv_1`` input
-     - gate 0.2418
-     - gate 0.2418 on Metal5, diffusion 0
+     - ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd2_1`` inputs, ``sg13g2_antennanp``
+     - gate 1.4508 + 0.1092, diffusion 2.0154
+     - gate 1.5600, diffusion 2.0154, on Metal5
    * - ``haddr[0]``
      - ``sg13g2_buf_1`` input
      - gate 0.1807
-     - gate 0.1807 on Metal4, diffusion 0
+     - gate 0.1807 on Metal5, diffusion 0
    * - ``hwdata[28]``
-     - ``sg13g2_dlygate4sd1_1`` input, ``sg13g2_antennanp``
-     - gate 0.1092, diffusion 2.0154
-     - gate 0.1092, diffusion 2.0154, on Metal5
+     - ``sg13g2_buf_2`` input, ``sg13g2_antennanp``
+     - gate 0.2132, diffusion 2.0154
+     - gate 0.2132, diffusion 2.0154, on Metal5
    * - ``m_axis_tdata[0]``
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
-     - diffusion 0.7086 on Metal2, gate 0
+     - diffusion 0.7086 on Metal3, gate 0
    * - ``hrdata[18]``
-     - ``sg13g2_dlygate4sd2_1`` output
-     - diffusion 0.6324
-     - diffusion 0.6324 on Metal3, gate 0
+     - ``sg13g2_buf_1`` output
+     - diffusion 0.7086
+     - diffusion 0.7086 on Metal2, gate 0
 
-The sign-off's antenna check passed on this layout in runs r20 and r23, and the
-stricter antenna deck found 0 markers (run r21). Your nets into the
-block are yours to protect.
+[R29 PENDING: the sign-off's antenna check on this layout in run r29.] In the trial
+r30 the chip's own antenna check counted these areas and found 0 violations. Your nets
+into the block are yours to protect.
 
 Supply and IR drop
 ------------------
@@ -455,7 +459,7 @@ which end at 811 um. Connect each crossing of like nets with TopVia2 cuts over t
 whole overlap. The block's IR analysis feeds each of its straps only at these
 crossings, 94 VDD and 96 VSS feed points in all. Your VDD strap at 100 um also
 crosses the short VDD column, which adds no feed point to the analysis. In the
-integration trial (r22), 10 um straps at these heights put every one of the 190 feed
+integration trial (r30), 10 um straps at these heights put every one of the 190 feed
 points on the centre line of a like-net crossing with cuts.
 
 The specification's limit of 3% a rail covers the whole path from your supply pads
@@ -469,25 +473,27 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
    * - Figure
      - Value
    * - Block power on the sustained workload, typical corner
-     - 32.63 mW, of which 9.95 mW in the clock
+     - [R29 PENDING] (18.04 mW, of which 4.23 mW in the clock, in run r28 before the
+       decap and the output margin, against 32.63 mW in release 1.0)
    * - Static IR drop on VDD, fed at the crossings above
-     - 0.070%, 0.84 mV, against the block's share of 12 mV
+     - [R29 PENDING], against the block's share of 12 mV
    * - Static IR drop on VSS, fed at the crossings above
-     - 0.045%, 0.54 mV, against the block's share of 12 mV
+     - [R29 PENDING], against the block's share of 12 mV
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every gap in the block's rows that is at least 1.92 um wide holds decap cells, and
-fill cells take the rest of the row space. The decap cells are placed after the clock
-tree and before detailed routing, and again in the hold ECO after its repair, so the
-router sees them. They sit beside the clock tree wherever the rows have room (2,187
-of the 2,282 clock buffers, inverters and gates have one within 5 um), and in the
-first rows outside the halo along each SRAM's pin edge.
+Every gap in the block's rows that is at least 1.92 um wide (four sites) holds decap
+cells, and fill cells take the rest of the row space. The flow's fill step places them
+after detailed routing, and each hold ECO pass takes every fill and decap cell out
+before its repair and fills again after its own detailed route. The decap cells of the
+final layout are therefore those of the last ECO pass. Their place beside the clock
+tree and the SRAM pin edges has not been measured in this layout.
 
 The kit's Liberty gives no capacitance for a decap cell. The values below were
 simulated with the kit's transistor models at the typical corner, 1.2 V and 25 C,
-on the cells' SPICE netlists. The counts are those of the final layout of run r27.
+on the cells' SPICE netlists (run r27). The counts are those of the final DEF of the
+release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -497,29 +503,30 @@ on the cells' SPICE netlists. The counts are those of the final layout of run r2
      - Capacitance per cell
      - Total
    * - ``sg13g2_decap_8``
-     - 53,725
-     - 35.5 fF
-     - 1,907.2 pF
+     - 57,289
+     - 35.47 fF
+     - 2,032.0 pF
    * - ``sg13g2_decap_4``
-     - 8,114
-     - 17.9 fF
-     - 145.2 pF
+     - 7,689
+     - 17.92 fF
+     - 137.8 pF
    * - ``sg13g2_fill_2``
-     - 9,363
+     - 8,678
      - none
      -
    * - ``sg13g2_fill_1``
-     - 10,413
+     - 9,555
      - none
      -
    * - All decap cells
-     - 61,839
+     - 64,978
      -
-     - 2,052.5 pF
+     - 2,169.8 pF
 
-The block therefore adds about 2.05 nF of decoupling between VDD and VSS to your
-supply. The gate leakage of the decap cells is 45.7 uW at the typical corner, from
-the Liberty values of the cells, and the block power given above does not include it.
+The block therefore adds about 2.17 nF of decoupling between VDD and VSS to your
+supply. The gate leakage of the decap cells is 48.4 uW at the typical corner, from the
+Liberty values of the cells (791 pW and 396 pW). [R29 PENDING: whether the block power
+above includes it, from the decap cells in the power analysis of run r29.]
 
 Clocks, resets and port budgets
 -------------------------------
@@ -586,13 +593,19 @@ registers:
      - Slow
      - Fast
    * - clk
-     - 3.426 ns
-     - 1.366 ns
+     - 2.011 ns
+     - 0.837 ns
    * - hclk
-     - 3.565 ns
-     - 1.599 ns
+     - 2.107 ns
+     - 0.862 ns
 
 These are the arrivals that the chip constraints add to the budgets at each corner.
+The sign-off's clock check gives the same means (2.013 and 2.107 ns slow, 0.838 and
+0.862 ns fast), with the port registers of clk within 0.102 ns and those of hclk
+within 0.041 ns of them at the slow corner. In the trial r30 the stand-in registers
+were within 0.093 ns of these arrivals. Release 1.0's tree was longer (clk 3.426 and
+1.366 ns, hclk 3.565 and 1.599 ns), so a chip tree balanced to release 1.0 must be
+shortened on these interfaces.
 
 Inputs are modelled as driven by ``sg13g2_buf_4``. Outputs are signed off with 20 fF
 on the streams and scan and 30 fF on AHB-Lite, so keep your loads at or below those.
@@ -628,22 +641,22 @@ The timing models are the block as one Liberty cell at 1.08 V and 125 C (slow), 
 at 1.32 V with standard cells at -40 C and SRAMs at -55 C (fast, the kit's only fast
 SRAM view). Each was written in a session with its corner alone, from the block's
 functional constraints at that corner without the drivers of the ports. A model has
-373 arc sets (743 arcs) and describes the functional mode: ``scan_en`` and
+373 arc sets (745 arcs) and describes the functional mode: ``scan_en`` and
 ``scan_mode`` are held at 0 and have no arcs.
 
 The block's 5% derates are in the models' setup and hold arcs. Their delay arcs, the
 clock tree paths and clock to output, carry none, so apply your on-chip variation
-derate to the block's instance as to any cell. The integration trial (r22) measured
+derate to the block's instance as to any cell. The integration trial (r30) measured
 this by timing the chip once more with the block's netlist and SPEF in place of the
 model. With your derates on the block's instance, the model gives the netlist's slack
-within 0.094 ns at the slow corner and 0.066 ns at the fast corner at every pin.
-Without them, the model's outputs read up to 0.294 ns better than the netlist. The
+within 0.083 ns at the slow corner and 0.064 ns at the fast corner at every pin.
+Without them, the model's outputs read up to 0.222 ns better than the netlist. The
 netlist timed without derates on the block differs from the model's setup and hold
-arcs by up to 0.504 ns, which shows that those arcs carry the block's derates.
+arcs by up to 0.380 ns, which shows that those arcs carry the block's derates.
 
 ``rst_n`` is bounded to one clk period with the clock latency ignored, which a model
-cannot give, since it folds that latency into its arcs. The model reads 5.658 ns at
-the slow corner where the block reads 2.437 ns, so keep to the budget of ``rst_n``
+cannot give, since it folds that latency into its arcs. The model reads 5.744 ns at
+the slow corner where the block reads 3.942 ns, so keep to the budget of ``rst_n``
 rather than to the model's slack.
 
 The table gives the worst slack at each interface's ports in the block's sign-off and
@@ -660,81 +673,84 @@ than the block's. No slack is negative.
      - Block, fast
      - Chip, fast
    * - Symbol stream, setup
-     - 2.107 ns
-     - 4.753 ns
-     - 3.794 ns
-     - 6.931 ns
+     - 2.934 ns
+     - 5.393 ns
+     - 4.119 ns
+     - 7.203 ns
    * - Symbol stream, hold
-     - 0.488 ns
-     - 0.814 ns
-     - 0.181 ns
-     - 0.374 ns
+     - 0.291 ns
+     - 0.640 ns
+     - 0.080 ns
+     - 0.211 ns
    * - Decoded stream, setup
-     - 1.492 ns
-     - 4.923 ns
-     - 3.465 ns
-     - 7.109 ns
+     - 2.179 ns
+     - 5.307 ns
+     - 3.659 ns
+     - 7.274 ns
    * - Decoded stream, hold
-     - 0.579 ns
-     - 0.490 ns
-     - 0.167 ns
-     - 0.095 ns
+     - 0.423 ns
+     - 0.411 ns
+     - 0.135 ns
+     - 0.134 ns
    * - AHB-Lite, setup
-     - 0.509 ns
-     - 8.291 ns
-     - 4.983 ns
-     - 13.190 ns
+     - 2.217 ns
+     - 9.885 ns
+     - 5.763 ns
+     - 13.802 ns
    * - AHB-Lite, hold
-     - 1.100 ns
-     - 0.889 ns
-     - 0.114 ns
-     - 0.115 ns
+     - 0.907 ns
+     - 1.130 ns
+     - 0.061 ns
+     - 0.078 ns
    * - Reset, setup
-     - 2.435 ns
-     - 7.047 ns
-     - 4.890 ns
-     - 7.803 ns
+     - 3.941 ns
+     - 7.290 ns
+     - 5.452 ns
+     - 7.937 ns
    * - Reset, hold
-     - 1.170 ns
-     - 1.417 ns
-     - 0.128 ns
-     - 0.132 ns
+     - 1.077 ns
+     - 1.357 ns
+     - 0.088 ns
+     - 0.222 ns
    * - Scan, setup
-     - 3.777 ns
-     - 5.297 ns
-     - 5.392 ns
-     - 7.341 ns
+     - 3.827 ns
+     - 5.503 ns
+     - 5.437 ns
+     - 7.423 ns
    * - Scan, hold
-     - 0.494 ns
-     - 0.707 ns
-     - 0.152 ns
-     - 0.132 ns
+     - 0.206 ns
+     - 0.513 ns
+     - 0.050 ns
+     - 0.147 ns
 
 Hold at the block's outputs can read less in your chip than in the block's sign-off.
-At one pin the trial found up to 0.143 ns less on the decoded stream, 0.259 ns on
-AHB-Lite and 0.365 ns on ``scan_out``. Your hold check takes your capture clock late
-and the block's clock early, and the block's minimum output budget, counted from the
-early-derated arrival at its reference register, leaves that spread out. Allow for
-it in your hold margin on these paths.
+At one pin the trial found up to 0.216 ns less on the decoded stream, 0.115 ns on
+AHB-Lite and 0.140 ns on ``scan_out`` at the slow corner, and up to 0.095 ns, 0.075 ns
+and 0.066 ns at the fast corner. Your hold check takes your capture clock late and the
+block's clock early, and the block's minimum output budget, counted from the
+early-derated arrival at its reference register, leaves that spread out. The block's
+hold repair therefore pads every path to an output port to 0.15 ns, where other paths
+get 0.05 ns, and its outputs hold at least 0.148 ns at the fast corner. Allow for the
+spread in your hold margin on these paths.
 
 The views' own check compares each model with the flat block in the chip
 constraints, and the chip constraints with the block's own, port by port. At commit
-dd33a3f the largest model difference was 0.101 ns for setup and 0.096 ns for hold at
-the slow corner and 0.056 ns and 0.048 ns at the fast corner, all at ``hwdata[28]``,
+9facd8a the largest model difference was 0.098 ns for setup and 0.081 ns for hold at
+the slow corner and 0.051 ns and 0.038 ns at the fast corner, all at ``hwdata[30]``,
 against the check's limit of 0.15 ns. The two sets of constraints differed by at most
-0.002 ns, against a limit of 0.02 ns.
+0.010 ns, against a limit of 0.02 ns.
 
 Scan and memory test
 --------------------
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. You shift them
 with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains hold all
-6,863 scan flops: seven have 858 flops and one (chain 7) has 857, so 858 shift cycles
-load every chain. Chain 0 passes twice between clk and hclk registers, and a lockup
+6,858 scan flops. Chains 0 and 1 have 858 flops and the other six have 857, so 858
+shift cycles load every chain. Chain 0 passes twice between clk and hclk registers, and a lockup
 latch stands at each pass. These lengths come from tracing the chains in the netlist
-view of commit dd33a3f. They equal those of the flow's stitching report and of the
-scan shift simulation on the same layout in the clean clone of that commit, which
-shifted through all eight chains with no wrong bit. Clock gates take ``scan_en`` on
+view of commit 9facd8a, and they equal those of the flow's stitching report. [R29
+PENDING: the scan shift simulation of run r29 through all eight chains.]
+Clock gates take ``scan_en`` on
 their test enable, so gated registers shift too.
 
 The SRAMs are not tested by scan. Their enables are held low while ``scan_en`` is 1,
@@ -755,6 +771,6 @@ Routing over the block, fill and density
   nets off TopMetal2 over the block where you can.
 - The notch is yours on every layer.
 - The block's rows hold decap and fill cells, but the block has no metal or active
-  fill, and
-  the sign-off runs r20, r21 and r23 did not check its density. Fill over and around
-  the block, and the density rules, are yours.
+  fill, and its density was not checked in release 1.0's sign-off runs r20, r21 and
+  r23. [R29 PENDING: whether run r29 checked it.] Fill over and around the block, and
+  the density rules, are yours.
