@@ -729,8 +729,8 @@ AHB-Lite and 0.140 ns on ``scan_out`` at the slow corner, and up to 0.095 ns, 0.
 and 0.066 ns at the fast corner. Your hold check takes your capture clock late and the
 block's clock early, and the block's minimum output budget, counted from the
 early-derated arrival at its reference register, leaves that spread out. The block's
-hold repair therefore pads every path to an output port to 0.15 ns, where other paths
-get 0.05 ns, and its outputs hold at least 0.148 ns at the fast corner. Allow for the
+hold repair therefore pads each path to an output port up to 0.15 ns, where other
+paths get 0.05 ns, and its outputs hold at least 0.148 ns at the fast corner. Allow for the
 spread in your hold margin on these paths.
 
 The views' own check compares each model with the flat block in the chip

@@ -17,7 +17,7 @@ the output ports a margin of their own (commit 208ccb7), the views were rebuilt
      - Result
    * - First
      - Gated layout, views of commit 78ba995 (39,138 instances)
-     - The sign-off run of r28 (same logic, without the decap)
+     - The sign-off run of r28 (39,138 instances too, without the decap)
      - FAIL, AHB-Lite hold -0.016 ns at ``hrdata[3]``, fast corner
    * - Second
      - Layout with the output margin, views equal to those committed at 9facd8a
@@ -60,10 +60,9 @@ Fix
 The hold ECO now pads paths that end at an output port to 0.15 ns and every other
 endpoint to 0.05 ns, as before (commit 208ccb7). The largest loss at an output in
 either trial is 0.095 ns at the fast corner, which 0.15 ns covers with room. At the
-slow corner the losses reach 0.216 ns, but the outputs hold 0.57 ns or more there. The
-functional pass found 94 endpoints under
-their margin, against 74 before, and the layout gained 23 cells. The views were then
-rebuilt and checked (commit 9facd8a).
+slow corner the losses reach 0.216 ns, but the outputs hold 0.57 ns or more there.
+The functional pass found 94 endpoints under their margin, against 74 before, and the
+netlist gained 23 cells. The views were then rebuilt and checked (commit 9facd8a).
 
 .. code-block:: text
 
