@@ -11,8 +11,9 @@ The figures here are those of release 1.1. They come from the gated layout with 
 clock gates, rebuilt clock tree, decap fill and the hold ECO of commit 208ccb7, and
 from the views that ``make views`` wrote from it and checked, which are committed at
 commit 9facd8a. The block's timing figures come from the sign-off's slack, electrical
-and clocks checks on that layout, the figures of the whole sign-off from run r29, and
-the chip-level figures from the integration trial r30 on those views, unless a row
+and clocks checks on that layout, the other sign-off figures from run r29, the whole
+sign-off that ``make signoff`` made of the same layout (its final DEF is identical),
+and the chip-level figures from the integration trial r30 on those views, unless a row
 names another run. Release 1.0 (commit 961e9ed) had the layout of run r18 and the
 views of commit dd33a3f, with its sign-off in runs r20 and r23 and its trial in r22.
 
@@ -90,8 +91,9 @@ rejects, and a copy of the netlist in which an AHB-Lite register takes its data 
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
-[R29 PENDING: the result of the whole sign-off of this layout in run r29.] On release
-1.0's layout every sign-off check passed in runs r20 and r23, and run r21 passed the
+Every sign-off check passed on this layout in run r29, with 0 markers from the
+590 rules of the kit's DRC deck, and LVS compared 122,372 instances, 39,623 nets and
+190 ports without a fault. On release 1.0's layout every sign-off check passed in runs r20 and r23, and run r21 passed the
 whole sign-off with the kit's extra DRC rules (862 rules, 0 markers) and the kit's
 stricter antenna deck (0 markers). The extra DRC rules have not been run on the
 release 1.1 layout.
@@ -423,8 +425,7 @@ at commit 9facd8a:
      - diffusion 0.7086
      - diffusion 0.7086 on Metal2, gate 0
 
-[R29 PENDING: the sign-off's antenna check on this layout in run r29.] In the trial
-r30 the chip's own antenna check counted these areas and found 0 violations. Your nets
+The sign-off's antenna check passed on this layout in run r29. In the trial r30 the chip's own antenna check counted these areas and found 0 violations. Your nets
 into the block are yours to protect.
 
 Supply and IR drop
@@ -473,12 +474,14 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
    * - Figure
      - Value
    * - Block power on the sustained workload, typical corner
-     - [R29 PENDING] (18.04 mW, of which 4.23 mW in the clock, in run r28 before the
-       decap and the output margin, against 32.63 mW in release 1.0)
+     - 18.09 mW, of which 4.23 mW in the clock
    * - Static IR drop on VDD, fed at the crossings above
-     - [R29 PENDING], against the block's share of 12 mV
+     - 0.031%, 0.37 mV, against the block's share of 12 mV
    * - Static IR drop on VSS, fed at the crossings above
-     - [R29 PENDING], against the block's share of 12 mV
+     - 0.030%, 0.37 mV, against the block's share of 12 mV
+
+These are the figures of run r29. Release 1.0 took 32.63 mW, with 0.070% on VDD and
+0.045% on VSS.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -525,8 +528,9 @@ release 1.1 layout.
 
 The block therefore adds about 2.17 nF of decoupling between VDD and VSS to your
 supply. The gate leakage of the decap cells is 48.4 uW at the typical corner, from the
-Liberty values of the cells (791 pW and 396 pW). [R29 PENDING: whether the block power
-above includes it, from the decap cells in the power analysis of run r29.]
+Liberty values of the cells (791 pW and 396 pW). The block power above includes it,
+since the power analysis of run r29 lists all 64,978 decap cells with that leakage,
+within the block's 59.4 uW of leakage in all.
 
 Clocks, resets and port budgets
 -------------------------------
@@ -748,8 +752,9 @@ with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains ho
 6,858 scan flops. Chains 0 and 1 have 858 flops and the other six have 857, so 858
 shift cycles load every chain. Chain 0 passes twice between clk and hclk registers, and a lockup
 latch stands at each pass. These lengths come from tracing the chains in the netlist
-view of commit 9facd8a, and they equal those of the flow's stitching report. [R29
-PENDING: the scan shift simulation of run r29 through all eight chains.]
+view of commit 9facd8a. They equal those of the flow's stitching report and of the
+scan shift simulation of run r29, which shifted through all eight chains with no wrong
+bit.
 Clock gates take ``scan_en`` on
 their test enable, so gated registers shift too.
 
@@ -772,5 +777,5 @@ Routing over the block, fill and density
 - The notch is yours on every layer.
 - The block's rows hold decap and fill cells, but the block has no metal or active
   fill, and its density was not checked in release 1.0's sign-off runs r20, r21 and
-  r23. [R29 PENDING: whether run r29 checked it.] Fill over and around the block, and
-  the density rules, are yours.
+  r23, nor in run r29, whose DRC ran none of the kit's metal density rules. Fill over
+  and around the block, and the density rules, are yours.

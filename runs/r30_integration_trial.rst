@@ -342,4 +342,5 @@ corner. The scan shift mode and the typical corner are not timed, and the chip h
 timing repair. No check of the trial was run again on a bad input, since the trial
 scripts did not change, but the first trial saw the hold check fail on a real fault.
 The block's timing figures come from the slack, electrical, parasitics and clocks
-checks alone. The whole sign-off of the layout is run r29.
+checks alone. The whole sign-off of the same layout is run r29, which passed every
+check.
