@@ -177,11 +177,12 @@ top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
        on 2 gcell edges at the upper banks' north-east corner and the notch's inner
        corner with the release 1.0 netlist, and 80 tracks with the gated one. No
        routed skew, SRAM advance, hold or power figure existed for the new tree.
-     - Global-route capacity held back on the layers was lowered where the notch
-       corner column ran out (see Routing layers and power grid), and every gated
-       group that is placed far from the rest of its unit keeps one gate.
-     - The overflow check of every flow run, which refuses detailed routing; the
-       routed sign-off run of release 1.1.
+     - The global router holds back less capacity on Metal2, Metal3 and Metal5 (see
+       Routing layers and power grid). Splitting the access and register-file gates
+       by place was tried and taken back, since it moved the code data registers and
+       overflowed more (run r28).
+     - The overflow check of every flow run, which refuses detailed routing; runs r28
+       and r29.
    * - C2
      - moderate
      - A gate on ``hrdata``, or on a register loaded in the AHB address phase, would

@@ -225,7 +225,7 @@ always placed after routing. Since this run found no failing pair in that case
 either, the flow does not keep the hook above (commit 3afa70d, not merged). The fill
 cell list of the flow and of both ECO passes is ``sg13g2_decap_8 sg13g2_decap_4
 sg13g2_fill_2 sg13g2_fill_1`` instead (commits 6ed8b84 and dbcdd26), and the ECO
-prints its decap count. On the gated layout of release 1.1 the final ECO pass placed
-57,311 ``sg13g2_decap_8`` and 7,694 ``sg13g2_decap_4`` cells, 2,171 pF at the values
+prints its decap count. On the layout of release 1.1 (run r29) the final ECO pass placed
+57,289 ``sg13g2_decap_8`` and 7,689 ``sg13g2_decap_4`` cells, 2,170 pF at the values
 above, with 48 uW of leakage from the Liberty values. The release run r29 gives its
 DRC, routing and LVS results.

@@ -5,74 +5,106 @@ frame at a time from the tracking engine, deinterleaves them as they are written
 decodes GPS L1C with a layered offset min-sum LDPC decoder and GPS L2C/L5, Galileo
 I/NAV, F/NAV, C/NAV and SBAS with a K=7 Viterbi decoder, checks CRC-24Q, and sends
 the decoded words with their status to the navigation CPU. It is one flat IHP SG13G2
-block of 32,583 cells and eight SRAM macros on a fixed L-shaped outline, timed at
+block of 31,403 cells and eight SRAM macros on a fixed L-shaped outline, timed at
 115 MHz at the slow corner.
 
 ![Routed block with the standard cells coloured by unit and the routing hidden](doc/layout.png)
 
-The picture shows the release layout with its eight SRAM macros, the standard cells
-coloured by unit, the notch that the chip keeps for the correlator memories, and the
-three pin groups. `make layout_image` draws it from the routed DEF.
+The picture shows the layout of release 1.1 with its eight SRAM macros, the standard
+cells coloured by unit, the notch that the chip keeps for the correlator memories,
+and the three pin groups. `make layout_image` draws it from the routed DEF.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 961e9ed. In a clean clone of it, `make signoff` ended SIGNOFF
-PASS with the project's own checks passing, `make views` built and checked the
-hand-off views, and `signoff run signoff/nav_decoder.toml --release`, which allows
-nothing open, ended SIGNOFF PASS (run r23, `runs/r23_release_1_0.rst`). The hand-off
-views of the release are in `views/`; the GDS, netlist and SPEF are built by `make
-views`.
+| Release | Commit | Run | Power, workload | Setup slack | Hold slack | Sign-off |
+|---|---|---|---|---|---|---|
+| 1.0 | 961e9ed | r23 | 32.63 mW | +0.509 ns | +0.088 ns | SIGNOFF PASS, also under `--release` |
+| 1.1 | 988055c | r29 | 18.09 mW | +1.116 ns | +0.050 ns | SIGNOFF PASS, also under `--release` |
+
+Each release was built in a clean clone of its commit, where `make signoff` ended
+SIGNOFF PASS with the project's own checks passing, `make views` built and checked
+the hand-off views, and `signoff run signoff/nav_decoder.toml --release`, which allows
+nothing open, ended SIGNOFF PASS. The hand-off views of the latest release are in
+`views/`; the GDS, netlist and SPEF are built by `make views`. Release 1.0 stays
+buildable from its commit.
+
+Release 1.1 has the function, outline and pins of release 1.0 at 45% less power:
+
+- 34 more clock gates, 71 in all, stop 2,411 registers that hold their value for long
+  spans of the workload, with enables that the units already compute (the
+  specification's Clock gating section; runs r24 and r28). A register comparison
+  with release 1.0's RTL through every testbench run found no difference.
+- The clock tree was rebuilt without the fixed repeater distance that had made it 35
+  levels deep: 1,330 cells instead of 2,253, 9 levels, a tree of its own for the SRAM
+  clock pins, and the gates placed at their registers (r25).
+- The hold ECO pads each endpoint on its own branch, for the check that asks for it,
+  and output ports to 0.15 ns. The AHB-Lite input path that set release 1.0's setup
+  slack gained 1.7 ns (r26, r30).
+- Decap cells fill the free row space, about 2.17 nF (r27).
+- The global router holds back less capacity on Metal2, Metal3 and Metal5, which
+  the gated netlist needed at the notch corner (r28).
+- Each flow stage reruns on its inputs' content, and CI runs the unit testbenches.
 
 ## Targets and results
 
-All figures come from run r20 (`runs/r20_make_signoff.rst`), `make signoff` in a
-clean clone of commit dd33a3f, and the release run r23 on commit 961e9ed, which
-rebuilt the same layout and gave the same figures. The kit's extra DRC rules and the
-stricter antenna deck ran on the same layout in run r21, and the views were placed
-and routed in a stand-in chip in run r22.
+The figures of release 1.1 come from run r29 (`runs/r29_release_1_1.rst`): `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 9facd8a, then the
+release run on commit 988055c, which holds the recorded figures. The views were
+placed and routed in a stand-in chip in run r30.
 
-| Target | Specification | Result |
-|---|---|---|
-| Sign-off, both modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, also under `--release` (31 passed) |
-| Setup slack, func, slow corner (8.695 ns, 0.26 ns uncertainty, 5% OCV) | at least 0 | +0.509 ns (typical +2.798, fast +3.465) |
-| Hold slack, all modes and corners | at least 0 | +0.088 ns (func and shift, fast) |
-| LDPC throughput, workload | at least 3.2 edges a cycle | 3.688 |
-| Viterbi throughput, workload (ACS_UNITS = 16) | at most 4.0 cycles a bit | 4.0 |
-| Check-node stage spread, routed, SRAM read excluded | at most 2.61 ns | 1.491 ns |
-| Datapath register fanout, routed | at most 24 loads | 24 |
-| Static IR drop, each rail | at most 3% | 0.070% VDD, 0.045% VSS, fed at the chip straps' crossings |
-| Outline | L, 1.6:1 box, 30% notch, at most 4,227,100 um2 | 2,600.64 x 1,625.40 um, 4,227,080 um2, fixed |
-| Utilization over the L | 53% at the floorplan | 53.0% at the floorplan, 58.0% placed |
-| Global routing | no overflow before detailed routing | 0 tracks |
-| Scan chains | 8 | 8, seven of 858 flops and one of 857, shift simulation passes |
-| Cells | about 28,000 (estimate; 56,000 planned ceiling) | 32,583 after synthesis |
-| DRC, LVS | clean | 0 markers with the kit's extra rules, LVS clean, stricter antenna deck 0 markers |
+| Target | Specification | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Sign-off, both modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, also under `--release` |
+| Power on the workload, typical corner | at most 26.1 mW in release 1.1 | 32.63 mW | 18.09 mW (clock 4.23, registers 8.51, SRAM 3.00, logic 2.34) |
+| Setup slack, func, slow corner (8.695 ns, 0.26 ns uncertainty, 5% OCV) | at least 0 | +0.509 ns | +1.116 ns (typical +3.165, fast +3.659) |
+| Hold slack, all modes and corners | at least 0 | +0.088 ns | +0.050 ns (func and shift, fast) |
+| LDPC throughput, workload | at least 3.2 edges a cycle | 3.688 | 3.688 |
+| Viterbi throughput, workload (ACS_UNITS = 16) | at most 4.0 cycles a bit | 4.0 | 4.0 |
+| Check-node stage spread, routed, SRAM read excluded | at most 2.61 ns | 1.491 ns | 1.941 ns |
+| Datapath register fanout, routed | at most 24 loads | 24 | 24 |
+| Static IR drop, each rail | at most 3% | 0.070% | 0.031% VDD, 0.030% VSS, fed at the chip straps' crossings |
+| Clock skew, port skew | within the specification's limits | 0.535, 0.273 ns | 0.303, 0.102 ns |
+| Outline and pins | L, 1.6:1 box, 30% notch, at most 4,227,100 um2, pins of release 1.0 | 4,227,080 um2 | 4,227,080 um2, floorplan check against the fixed pin table, LEF pin shapes equal release 1.0's |
+| Utilization over the L | 53% at the floorplan | 53.0%, 58.0% placed | 52.6%, 57.6% placed |
+| Global routing | no overflow before detailed routing | 0 tracks | 0 tracks |
+| Scan chains | 8 | 8, shift simulation passes | 8, two of 858 flops and six of 857, shift simulation passes |
+| Cells | about 28,000 (estimate; 56,000 planned ceiling) | 32,583 | 31,403 after synthesis |
+| DRC, LVS | clean | clean, also with the kit's extra rules (r21) | 0 markers, LVS clean, stricter antenna deck @ANT@; extra rules not run |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2%, 98.0%; 93.3%, 90% | 99.2%, 97.6%; 86.7%, 90% |
 
 ## Status
 
-Signed off. `make signoff` of run r20 and of the release run r23 passed every check
-of the sign-off command (r20's LVS after a rerun, see its record), and the project's
-own checks passed on the same layout: stage balance, register fanout, scan shift
-through all eight chains on the simulator with the kit's cell models, the four-state
-run, the floorplan and scan check, the clock report and the stricter antenna deck.
-`signoff/pending` is empty. Since release 1.0 the later commits change only records
-and documents.
+Signed off. In run r29, `make signoff` in a clean clone of commit 9facd8a passed every
+check of the sign-off command, and the project's own checks passed on the same
+layout: stage balance, register fanout, scan shift through all eight chains on the
+simulator with the kit's cell models, the four-state run, the clock report and the
+stricter antenna deck. The release run on commit 988055c, which adds only the
+recorded figures, passed under `--release`. `signoff/pending` is empty. The power
+target of release 1.1, at most 26.1 mW, is met with 18.09 mW, and every target of
+release 1.0 is still met. The integration trial of the views passed (r30). Later
+commits change only records and documents.
 
 What is noticed and left open, each with its record:
 
-- Setup margin is +0.509 ns, down from +0.864 ns before the floorplan change. The
-  worst path is the AHB-Lite input path into the read-data register, where hold
-  padding for the fast corner puts about 3.5 ns of delay cells on an 8.37 ns budget
-  (r20).
-- The edge-fetch channel between the code memories holds almost no logic (5.5%).
-  Every placement region that kept the edge fetch there or near the lanes left more
-  global-route overflow than the free placement (r18).
-- In a chip that derates the block, hold at the block's outputs reads up to 0.143 ns
-  (decoded stream), 0.259 ns (AHB-Lite) and 0.365 ns (scan) less than the block's
-  own sign-off, still positive in the trial (r22 and the integration notes).
-- Four mutants survive (r16): one equivalent for every legal input, two open and one
-  not proved. The equivalence checks compare with scan_en at 0, and the RTL check
-  rests 11 of 22,530 compare points on random cycles.
+- Six mutants survive, four of the 30 in the whole draw and two of the 20 in control
+  logic (r29): four that run r16 already listed, a traceback flag left without reset
+  and the LDPC core's first-iteration flag stuck at its start value. The testbench is
+  locked, so no test was added for them. The equivalence checks compare with
+  scan_en at 0, and the RTL check rests some compare points on random cycles.
+- A formal proof that the gated RTL equals release 1.0's was not obtained: the
+  equivalence tool left the gates' latches of the two designs without partners. The
+  register comparison through the twelve testbench runs stands in for it (r28 and
+  the specification's Clock gating section).
+- A gate for each slot of the lanes' stage 3 edge FIFO, estimated at another 2.3 mW,
+  was not built (r24, r28).
+- The global route has little margin at the notch corner: three netlists of this
+  release left 1 to 876 tracks of overflow before the layer adjustments were changed
+  (r28).
+- The edge-fetch channel between the code memories holds almost no logic. Every
+  placement region that kept the edge fetch there left more global-route overflow
+  than the free placement (r18).
+- The router's own check shows 90 Metal3 markers at the notch edge's pins, which the
+  sign-off's routing and DRC checks do not find (r05 onwards).
 - The interval between back-to-back L1C frames is set by the intake, about 1,100 to
   1,300 cycles more than the decode (the interface description's throughput
   section).
