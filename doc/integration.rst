@@ -93,10 +93,10 @@ The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
 Every sign-off check passed on this layout in run r29, with 0 markers from the
 590 rules of the kit's DRC deck, and LVS compared 122,372 instances, 39,623 nets and
-190 ports without a fault. On release 1.0's layout every sign-off check passed in runs r20 and r23, and run r21 passed the
-whole sign-off with the kit's extra DRC rules (862 rules, 0 markers) and the kit's
-stricter antenna deck (0 markers). The extra DRC rules have not been run on the
-release 1.1 layout. [R29 PENDING: the stricter antenna deck's result on this layout.]
+190 ports without a fault. The stricter antenna deck found 0 markers on it in the
+same run. On release 1.0's layout every sign-off check passed in runs r20 and r23, and
+run r21 passed the whole sign-off with the kit's extra DRC rules (862 rules, 0
+markers). The extra DRC rules have not been run on the release 1.1 layout.
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters

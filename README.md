@@ -69,7 +69,7 @@ placed and routed in a stand-in chip in run r30.
 | Global routing | no overflow before detailed routing | 0 tracks | 0 tracks |
 | Scan chains | 8 | 8, shift simulation passes | 8, two of 858 flops and six of 857, shift simulation passes |
 | Cells | about 28,000 (estimate; 56,000 planned ceiling) | 32,583 | 31,403 after synthesis |
-| DRC, LVS | clean | clean, also with the kit's extra rules (r21) | 0 markers, LVS clean, stricter antenna deck @ANT@; extra rules not run |
+| DRC, LVS | clean | clean, also with the kit's extra rules (r21) | 0 markers, LVS clean, stricter antenna deck 0 markers; extra rules not run |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2%, 98.0%; 93.3%, 90% | 99.2%, 97.6%; 86.7%, 90% |
 
 ## Status
