@@ -21,10 +21,14 @@ and the three pin groups. `make layout_image` draws it from the routed DEF.
 | 1.0 | 961e9ed | r23 | 32.63 mW | +0.509 ns | +0.088 ns | SIGNOFF PASS, also under `--release` |
 | 1.1 | 988055c | r29 | 18.09 mW | +1.116 ns | +0.050 ns | SIGNOFF PASS, also under `--release` |
 
-Each release was built in a clean clone of its commit, where `make signoff` ended
+Release 1.0 was built in a clean clone of its commit, where `make signoff` ended
 SIGNOFF PASS with the project's own checks passing, `make views` built and checked
 the hand-off views, and `signoff run signoff/nav_decoder.toml --release`, which allows
-nothing open, ended SIGNOFF PASS. The hand-off views of the latest release are in
+nothing open, ended SIGNOFF PASS (r23). Release 1.1 was built by `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 9facd8a, which built and checked
+the views on the way and ended SIGNOFF PASS with the own checks passing. Its commit,
+988055c, adds only the recorded figures, and the release run passed on it in the same
+clone (r29). The hand-off views of the latest release are in
 `views/`; the GDS, netlist and SPEF are built by `make views`. Release 1.0 stays
 buildable from its commit.
 
