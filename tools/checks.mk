@@ -80,3 +80,26 @@ check_failures:
 	THREADS=$(THREADS) $(PROJECT_ROOT)/tests/scripts/test_scan_shift.sh $(LAYOUT_BUILD)/failures/scan_shift
 	THREADS=$(THREADS) FOUR_STATE_SIMULATE=$(PROJECT_ROOT)/tools/simulate.sh \
 	  $(PROJECT_ROOT)/tests/scripts/test_four_state.sh $(LAYOUT_BUILD)/failures/four_state
+
+# Router markers of the final layout, with the L outline and with its bounding box
+# The router counts the notch as an obstruction, so pins on the notch edge touch it. The second check shows whether
+# any marker remains once the outline has no notch.
+ROUTED_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+
+.PHONY: router_markers
+router_markers: $(ROUTED_DEF)
+	@mkdir -p $(CHECK_DIR)/router_markers
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2600640 1625400 ) ;/' $< > $(CHECK_DIR)/router_markers/box.def
+	grep -q "^DIEAREA ( 0 0 ) ( 2600640 1625400 ) ;" $(CHECK_DIR)/router_markers/box.def
+	for outline in l box; do \
+	  def=$<; if [ $$outline = box ]; then def=$(CHECK_DIR)/router_markers/box.def; fi; \
+	  CHECK_LEF="$(CHECK_LEF)" CHECK_DEF=$$def CHECK_REPORT=$(CHECK_DIR)/router_markers/$$outline.rpt \
+	    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/tools/router_markers.tcl \
+	    > $(CHECK_DIR)/router_markers/$$outline.log 2>&1 || { tail -20 $(CHECK_DIR)/router_markers/$$outline.log; exit 1; }; \
+	  test -f $(CHECK_DIR)/router_markers/$$outline.rpt || { echo "Router markers: no report for the $$outline outline"; exit 1; }; \
+	  echo "Router markers, $$outline outline: $$(grep -c 'violation type' $(CHECK_DIR)/router_markers/$$outline.rpt)"; \
+	done
+	grep "DRT-9950" $(CHECK_DIR)/router_markers/l.log || true
+	awk '/violation type/ {type = $$3} /srcs:/ {against = ($$0 ~ /obstruction/) ? "obstruction" : "net"} \
+	  /bbox/ {print type, "against", against, "on", $$NF, "from x", $$3, "to", $$6}' \
+	  $(CHECK_DIR)/router_markers/l.rpt | tr -d '(,' | sort | uniq -c
