@@ -92,7 +92,12 @@ set setup_reserve 1.0
 # Hold margin at the output ports, in ns
 # A chip that derates the block's instance times its clock tree and clock to output early. In the integration trial
 # of run r30 that took 0.067 ns of hold from hrdata[3] at the fast corner, where the block had 0.051 ns.
+# The ports' budgets count from a register at the mean clock arrival. With both corners loaded, as here, the constraints
+# pick another register than sign-off does when it times the fast corner alone. On release 1.1's layout the fabric
+# clock's outputs then read up to 0.0085 ns less hold in sign-off than here, so the ECO pads outputs 0.01 ns further.
 set output_margin 0.15
+set reference_allowance 0.01
+set output_margin [expr {$output_margin + $reference_allowance}]
 
 # Take padding off the paths that it does not serve
 # The repair after the tree pads where one cell serves the most endpoints. At the AHB-Lite address and control ports
