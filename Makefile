@@ -21,6 +21,11 @@ model_test:
 	cd $(PROJECT_ROOT) && $(PYTHON) tests/model/test_ldpc.py
 	cd $(PROJECT_ROOT) && $(PYTHON) tests/model/test_frames.py
 
+# Proofs that the surviving mutants of the LDPC core change no output, each beside a faulty case that must fail
+.PHONY: mutant_proofs
+mutant_proofs:
+	cd $(PROJECT_ROOT) && bash tests/mutants/prove_survivors.sh $(LAYOUT_BUILD)/mutant_proofs
+
 # Testbench on the RTL, with the lock and design checks
 .PHONY: bench
 bench:

@@ -153,3 +153,4 @@ it. `tools/README.rst` says how the stages are keyed.
 | `make integration_trial` | the views placed and routed in a stand-in chip, with the port slacks at both corners |
 | `make congestion_map` | a picture of the global-route congestion of a placed layout |
 | `python3 tests/make_cases.py` | the testbench vectors, from the reference model in `model/` |
+| `make mutant_proofs` | the proofs that three surviving mutants of the LDPC core change no output for a legal input, each with a faulty case that must fail |
