@@ -49,8 +49,8 @@ only when it is idle, and the RTL keeps to it. ``ldpc_start`` is
 after one cycle, and ``FRAME_DECODE_WAIT`` is left only on ``ldpc_done``, which the
 core raises on the edge at which it returns to ``CORE_IDLE``. The frame type cannot
 change under a waiting frame, because the intake fills only the other half. Both units
-share ``clk_rst_n``. So no sequence at the ports makes the mutant visible, and the
-hint of a start while the core is busy has no legal input behind it.
+share ``clk_rst_n``. So no sequence at the ports makes the mutant visible, since a
+start that meets a busy core has no input behind it.
 
 The proof joins the intake, the frame controller and the core's control. The core's
 memories, fetch, scheduler, crossbars and lanes are cut out, so their outputs (such as
@@ -90,8 +90,8 @@ The first edge of every row starts the vector again from 0. So a bubble can chan
 vector only if a later edge of the same row follows it, which takes an idle step
 inside a row. The specification (Codes and the code stream) says idle steps never lie
 inside a row and that a stream the schedule generator refuses gives undefined
-results. No run can therefore check such a result against the model, and the hinted
-bubble in one lane, which every run drives many times, is harmless.
+results. No run can therefore check such a result against the model, and a bubble in
+one lane alone, which every run drives many times, is harmless.
 
 The proof adds the mutant's vector beside the original in a copy of the lane, and
 proves by 1-induction that stage 4 takes the same row word, under the assumption that
@@ -129,20 +129,21 @@ Sign-off
 --------
 
 ``signoff run signoff/nav_decoder.toml --only bench,coverage,mutants -j 4`` on
-commit 06aec79, whose testbench and cases are those of release 1.1 and of this
-branch:
+commit 1a86e6e, which adds the proofs and this record to release 1.1's testbench and
+cases:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 92 s
-   PASS  coverage     6 of 6 items passed, 122 s
-   PASS  mutants      2 of 2 items passed, 619 s
+   PASS  bench        16 of 16 items passed, 86 s
+   PASS  coverage     6 of 6 items passed, 121 s
+   PASS  mutants      2 of 2 items passed, 529 s
    all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    control  90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
    figures: bench_ldpc_edges_per_cycle=3.6879 bench_viterbi_cycles_per_bit=4
 
-The twelve runs took 20.4 s of wall time in all, with ``ldpc_stall`` at 3.0 s,
-``workload`` at 2.9 s, ``prescan`` at 2.8 s and the others at 1.1 to 1.7 s each.
+The twelve runs took 17.4 s of wall time in all, with ``ldpc_stall`` at 3.1 s,
+``prescan`` at 2.8 s, ``workload`` at 2.7 s and the others at 0.6 to 1.3 s each. A
+run of the same command on commit 06aec79 gave the same verdicts and scores.
 Coverage is 99.18% of lines and 97.63% of branches.
 
 .. list-table::
