@@ -516,7 +516,39 @@ def clk_reset():
                (cycles // 3, "cycles from that frame's last beat to the second reset"),
                (stalled_segment, "frame leaving at the third reset"),
                (pulse_segment, "frame leaving at the fourth reset")]
+    control += traceback_resets(items, rng, settings, l2c)
     return Case("clk_reset", settings, items, control)
+
+
+def traceback_resets(items, rng, settings, l2c):
+    """Add eight F/NAV pages, each met by a reset pulse in its traceback and followed by one frame.
+
+    Each page is sent alone into an idle decoder, which claims it on the edge at which s_axis_tready rises again.
+    Its forward pass ends about a decode count later, and its traceback then reads one decision word a cycle from
+    its last trellis step down, so the first pulse comes half the page's steps after that, far from either end.
+    Each later pulse comes one cycle later in its page, so that the eight pulses meet the traceback at each of
+    the eight decoded bits that share a bank word.
+    """
+    first_segment = segment_count(items)
+    sbas = frames.ContinuousStream(9, TYPE_SBAS, rng, esn0_db=3.0)
+    even, odd = frames.inav_frames(4, rng, esn0_db=3.0)
+    followers = [
+        l2c.next_frame(continuation=True),
+        even,
+        frames.terminated_frame(5, TYPE_CNAV, rng, esn0_db=3.0),
+        sbas.next_frame(continuation=False),
+        odd,
+        sbas.next_frame(continuation=True),
+        frames.ContinuousStream(8, TYPE_L5, rng, esn0_db=3.0).next_frame(continuation=False),
+        frames.terminated_frame(1, TYPE_FNAV, rng, esn0_db=3.0),
+    ]
+    pages = [frames.terminated_frame(6, TYPE_FNAV, rng, esn0_db=3.0) for _ in followers]
+    for page, follower in zip(pages, followers):
+        items += [page, ClockReset(), follower]
+    output = decode_alone(pages[0], settings)
+    return [(first_segment, "first frame met by a reset in its traceback, every second frame from it on"),
+            (output.cycles + output.trellis_steps // 2, "cycles from its claim to the first such reset"),
+            (len(followers), "frames met by a reset in their traceback")]
 
 
 def hclk_reset():
