@@ -84,15 +84,15 @@ check_failures:
 # Router markers of the final layout, with the L outline and with its bounding box
 # The router counts the notch as an obstruction, so pins on the notch edge touch it. The second check shows whether
 # any marker remains once the outline has no notch.
-ROUTED_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
-
+# It reads the layout as it stands and builds nothing, so that a thread count of its own leaves the flow's stages alone.
 .PHONY: router_markers
-router_markers: $(ROUTED_DEF)
+router_markers:
+	@test -f $(ROUTED_DEF) || { echo "Router markers: no routed DEF at $(ROUTED_DEF)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/router_markers
-	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2600640 1625400 ) ;/' $< > $(CHECK_DIR)/router_markers/box.def
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2600640 1625400 ) ;/' $(ROUTED_DEF) > $(CHECK_DIR)/router_markers/box.def
 	grep -q "^DIEAREA ( 0 0 ) ( 2600640 1625400 ) ;" $(CHECK_DIR)/router_markers/box.def
 	for outline in l box; do \
-	  def=$<; if [ $$outline = box ]; then def=$(CHECK_DIR)/router_markers/box.def; fi; \
+	  def=$(ROUTED_DEF); if [ $$outline = box ]; then def=$(CHECK_DIR)/router_markers/box.def; fi; \
 	  CHECK_LEF="$(CHECK_LEF)" CHECK_DEF=$$def CHECK_REPORT=$(CHECK_DIR)/router_markers/$$outline.rpt \
 	    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/tools/router_markers.tcl \
 	    > $(CHECK_DIR)/router_markers/$$outline.log 2>&1 || { tail -20 $(CHECK_DIR)/router_markers/$$outline.log; exit 1; }; \
