@@ -79,7 +79,7 @@ signoff_run:
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
 # testbench and the flow pass.
-CI_STEPS := model_test unit_tests bench coverage place check_floorplan equivalence early mutants
+CI_STEPS := model_test unit_tests mutant_proofs bench coverage place check_floorplan equivalence early mutants
 
 .PHONY: ci
 ci:
