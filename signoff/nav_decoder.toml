@@ -3,7 +3,8 @@ include = "signoff/nav_decoder.limits.toml"
 design = "design.json"
 # Every tool keeps its own time-out. In a whole sign-off of the release layout on 8 threads, the longest runs took
 # at most a fifth of theirs: 218 s of 20 minutes for a mutant baseline, 207 s of 20 for a netlist simulation, 397 s of
-# 60 for the layout extraction and 495 s of 180 for a DRC deck.
+# 60 for the layout extraction and 495 s of 180 for a DRC deck. The longest part of the kit's extra rules took 3,161 s of
+# 180 minutes in a drc check alone on 4 threads.
 patience = 1
 
 # The routed layout: the hold ECO stage's, which finishes the flow (-D layout=build/nav_decoder for the layout before it)
@@ -45,9 +46,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and hclk flops"
 
-# The kit's extra rules run on one core over the whole die; they are left out as at a release
+# The kit's extra rules, latch-up and the maximal set, take about an hour on one core over the whole die
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Supply feed points for the power and IR checks
 # Each supply is fed only where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net. The
