@@ -14,6 +14,7 @@ import codes  # noqa: E402
 import frames  # noqa: E402
 import ldpc  # noqa: E402
 import nav_model  # noqa: E402
+import viterbi  # noqa: E402
 from nav_model import Beat, ClockReset, CodeWrite, InputFrame, NavModel, SettingsChange  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -342,6 +343,102 @@ def halves():
     return Case("halves", settings, items, control)
 
 
+# Continuation flags, start states, counters and settings writes
+
+# Stored end states of the start-state chain: each value of the low four bits once, with the newest bit (bit 5)
+# set on the odd ones, so that every stored state's start metric lands in another ACS unit with 16 units
+START_CHAIN_STATES = tuple(state | (32 if state % 2 else 0) for state in range(16))
+
+# Trellis steps at the start of each chained frame that carry the weakest symbols (0 for a 0, -1 for a 1)
+WEAK_START_STEPS = 12
+
+# Steps decoded when a chained frame's start is tried against other start states
+WEAK_START_TRIAL_STEPS = 80
+
+
+def continuation_after_stateless(rng):
+    """Frames with the continuation flag after a frame of their channel that leaves no stored state.
+
+    The tracking engine sets the flag on every frame that directly follows its channel's previous frame, so it
+    also comes on terminated pages and on an I/NAV even part after an odd part. None of them may use a state.
+    """
+    items = [frames.terminated_frame(31, TYPE_FNAV, rng, esn0_db=3.0),
+             frames.terminated_frame(31, TYPE_FNAV, rng, esn0_db=3.0, continuation=True),
+             frames.terminated_frame(32, TYPE_CNAV, rng, esn0_db=3.0),
+             frames.terminated_frame(32, TYPE_CNAV, rng, esn0_db=3.0, continuation=True)]
+    first_even, first_odd = frames.inav_pair(rng)
+    second_even, second_odd = frames.inav_pair(rng)
+    items += [frames.terminated_frame(33, TYPE_INAV, rng, first_even, 3.0),
+              frames.terminated_frame(33, TYPE_INAV, rng, first_odd, 3.0, continuation=True),
+              frames.terminated_frame(33, TYPE_INAV, rng, second_even, 3.0, continuation=True),
+              frames.terminated_frame(33, TYPE_INAV, rng, second_odd, 3.0, continuation=True)]
+    return items
+
+
+def weak_start_symbols(code_bits, weak_steps):
+    """Noiseless symbols of a frame's code bits, the weakest ones in its first steps."""
+    symbols = frames.modulate(code_bits, None)
+    for index in range(2 * weak_steps):
+        symbols[index] = -code_bits[index]
+    return symbols
+
+
+def start_decides(symbols, start_state, bits):
+    """Whether a start from start_state decodes bits, and a start from it with its newest bit inverted does not."""
+    trial = symbols[:2 * WEAK_START_TRIAL_STEPS]
+    checked = WEAK_START_TRIAL_STEPS - 32
+    right = viterbi.decode(trial, False, False, start_state=start_state).bits[:checked]
+    wrong = viterbi.decode(trial, False, False, start_state=start_state ^ 32).bits[:checked]
+    return right == bits[:checked] and wrong != bits[:checked]
+
+
+def start_state_chain(channel, rng, attempts=4000):
+    """SBAS frames of one channel, each with the flag and a weak start, chained through START_CHAIN_STATES.
+
+    Frame k ends in START_CHAIN_STATES[k], and frame k + 1 starts from that stored state. A frame is kept only when
+    its first bits rest on the start metrics: a start from the stored state decodes them, and a start from that
+    state with its newest bit inverted gives other bits.
+    """
+    own_steps = viterbi.OWN_STEPS[TYPE_SBAS]
+    messages = []
+    symbols = []
+    state = 0
+    for index in range(len(START_CHAIN_STATES) + 2):
+        for _ in range(attempts):
+            bits = frames.random_message(TYPE_SBAS, rng)
+            code_bits, end_state = viterbi.encode_frame(bits, TYPE_SBAS, state)
+            if index < len(START_CHAIN_STATES) and end_state != START_CHAIN_STATES[index]:
+                continue
+            weak_steps = WEAK_START_STEPS if index > 0 else 0
+            frame_symbols = weak_start_symbols(code_bits, weak_steps)
+            if index > 0 and not start_decides(frame_symbols, state, bits):
+                continue
+            break
+        else:
+            raise RuntimeError(f"start-state chain: no message for frame {index} after {attempts} attempts")
+        messages.append(bits)
+        symbols += frame_symbols
+        state = end_state
+
+    # Cut the frames with their look-ahead; the last message only gives the last frame's look-ahead
+    items = []
+    own_symbols = 2 * own_steps
+    for index in range(len(messages) - 1):
+        sent = symbols[index * own_symbols:(index + 1) * own_symbols + viterbi.LOOKAHEAD_SYMBOLS]
+        start = START_CHAIN_STATES[index - 1] if index > 0 else None
+        note = f"weak start from stored state {start}" if start is not None else "first of the start-state chain"
+        items.append(frames.frame_from_symbols(channel, TYPE_SBAS, index > 0, sent, message=messages[index],
+                                               note=note))
+
+    # Refuse the chain unless every frame decodes and every later one starts from the state before it
+    outputs = NavModel(nav_model.Settings()).run(items)
+    for index, output in enumerate(outputs):
+        expected_start = START_CHAIN_STATES[index - 1] if index > 0 else None
+        if not output.crc_passed or output.bits != messages[index] or output.start_state != expected_start:
+            raise RuntimeError(f"start-state chain: frame {index} does not decode from state {expected_start}")
+    return items
+
+
 def padding_and_errors():
     rng = frames.make_rng(404)
     settings = code_settings()
@@ -459,6 +556,11 @@ def channel_state():
     items += [odd, l2c.next_frame(continuation=True), l2c.next_frame(continuation=True)]
     items += [held.next_frame(continuation=True), l5.next_frame(continuation=True)]
     items.append(frames.ContinuousStream(47, TYPE_SBAS, rng, esn0_db=3.0).next_frame(continuation=True))
+
+    # Continuation flags that must find no state, and stored start states that decide a weak start
+    extra_rng = frames.make_rng(515)
+    items += continuation_after_stateless(extra_rng)
+    items += start_state_chain(34, extra_rng)
 
     control = [(reset_segment, "last frame before the clk-domain reset"),
                (hold_frame - 1, "frame whose status word is held"),
