@@ -345,6 +345,10 @@ def halves():
 
 # Continuation flags, start states, counters and settings writes
 
+# Frames of the padding_and_errors run's burst of one-beat type 7 frames, enough to carry the 16-bit counters
+# past 1,024
+DROPPED_BURST_FRAMES = 1030
+
 # Stored end states of the start-state chain: each value of the low four bits once, with the newest bit (bit 5)
 # set on the odd ones, so that every stored state's start metric lands in another ACS unit with 16 units
 START_CHAIN_STATES = tuple(state | (32 if state % 2 else 0) for state in range(16))
@@ -354,6 +358,11 @@ WEAK_START_STEPS = 12
 
 # Steps decoded when a chained frame's start is tried against other start states
 WEAK_START_TRIAL_STEPS = 80
+
+
+def dropped_burst(channel, count, rng):
+    """One-beat frames of type 7, each dropped and sent as a header and a status word."""
+    return [frames.undefined_type_frame(channel, 1, rng) for _ in range(count)]
 
 
 def continuation_after_stateless(rng):
@@ -488,7 +497,24 @@ def padding_and_errors():
         signal_free_frame(20, TYPE_SBAS, rng, -2, 1),
         signal_free_frame(21, TYPE_L5, rng, -8, 7),
     ]
-    return Case("padding_and_errors", code_settings(), items)
+    settings = code_settings()
+
+    # Stop the source after the expected last beat of the first frame without tlast: it is dropped at that beat
+    long_index = next(index for index, item in enumerate(items)
+                      if isinstance(item, InputFrame) and item.note == "long")
+    long_outputs = NavModel(settings).run(items[:long_index + 1])
+    if not long_outputs[-1].frame_error:
+        raise RuntimeError("padding_and_errors: the frame without tlast is not dropped")
+    stop_beat = beat_count(items[:long_index]) + nav_model.FRAME_BEATS[items[long_index].signal_type]
+    control = [(stop_beat, "beats moved before the source stops, up to a frame's expected last beat without tlast"),
+               (len(long_outputs) - 1, "output frame handed on while the source stops")]
+
+    # L1C frames of one channel with the flag, then one-beat dropped frames past 1,024 frames
+    extra_rng = frames.make_rng(414)
+    items += [frames.l1c_frame(40, extra_rng, esn0_db=3.0),
+              frames.l1c_frame(40, extra_rng, esn0_db=3.0, continuation=True)]
+    items += dropped_burst(60, DROPPED_BURST_FRAMES, extra_rng)
+    return Case("padding_and_errors", settings, items, control)
 
 
 def channel_state():
