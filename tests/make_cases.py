@@ -359,6 +359,13 @@ WEAK_START_STEPS = 12
 # Steps decoded when a chained frame's start is tried against other start states
 WEAK_START_TRIAL_STEPS = 80
 
+# Control lines of the registers run for the two settings writes during one decode
+REGISTERS_FIRST_PART_LINE = 8
+REGISTERS_FIRST_WRITE_LINE = 9
+REGISTERS_SECOND_WRITE_LINE = 10
+REGISTERS_FIRST_WRITE = 0x132
+REGISTERS_SECOND_WRITE = 0x103
+
 
 def dropped_burst(channel, count, rng):
     """One-beat frames of type 7, each dropped and sent as a header and a status word."""
@@ -399,6 +406,27 @@ def start_decides(symbols, start_state, bits):
     right = viterbi.decode(trial, False, False, start_state=start_state).bits[:checked]
     wrong = viterbi.decode(trial, False, False, start_state=start_state ^ 32).bits[:checked]
     return right == bits[:checked] and wrong != bits[:checked]
+
+
+def settings_written_twice(settings, ldpc_config):
+    """An L1C frame, a Viterbi frame that fills while it decodes, and an L1C frame for the second write.
+
+    Both writes come during the first decode. The first copy is applied as that frame leaves, the Viterbi frame is
+    claimed at once, and the second copy waits until it has left, so the last frame decodes with the second value.
+    """
+    rng = frames.make_rng(818)
+    first = change(settings, REGISTERS_FIRST_WRITE)
+    second = change(settings, REGISTERS_SECOND_WRITE)
+    long_decode = find_l1c(11, rng, change(settings, ldpc_config).settings,
+                           lambda output: 5000 <= output.cycles <= 10000,
+                           lambda channel, rng: frames.l1c_frame(channel, rng, esn0_db=3.0))
+    for _ in range(40):
+        last = frames.l1c_frame(13, rng, esn0_db=1.0)
+        if decode_alone(last, first.settings).words != decode_alone(last, second.settings).words:
+            break
+    else:
+        raise RuntimeError("registers: no L1C frame decodes differently with the two written values")
+    return [long_decode, first, frames.terminated_frame(12, TYPE_FNAV, rng, esn0_db=3.0), second, last]
 
 
 def start_state_chain(channel, rng, attempts=4000):
@@ -709,7 +737,12 @@ def registers():
         if index > 0 and (configs[index], message_bases[index]) != (configs[index - 1], message_bases[index - 1]):
             items.append(change(settings, configs[index], message_bases[index]))
         items.append(frame)
+    items += settings_written_twice(settings, configs[-1])
     control = [(config, f"LDPC_CONFIG of frame {index}") for index, config in enumerate(configs)]
+    control += [(0, "unused")] * (REGISTERS_FIRST_PART_LINE - len(control))
+    control += [(len(frame_list), "frames before the two writes during one decode"),
+                (REGISTERS_FIRST_WRITE, "LDPC_CONFIG written first during that decode"),
+                (REGISTERS_SECOND_WRITE, "LDPC_CONFIG written second, while the first copy waits")]
     control += [(0, "unused")] * (REGISTERS_MESSAGE_LINE - len(control))
     control += [(base, f"MESSAGE_BASE of frame {index}") for index, base in enumerate(message_bases)]
     return Case("registers", settings, items, control)
