@@ -256,10 +256,11 @@ set or a frame is in the decoder or the output unit, or while the clk domain is 
 reset. A counter read gets ERROR while the clk domain is in reset.
 
 A counter read and the count of a frame can meet. The read returns the count as it
-stands at the clk edge that takes its request, the third clk edge after the hclk edge
-that ends the read's first wait state, and that value does not change while the read
-waits. A frame whose status word moves on that edge or later is counted only by a
-later read. In silicon the synchronizer can take one clk cycle more.
+stands at the clk edge that takes its request, and that value does not change while
+the read waits. That edge is the third clk edge after the hclk edge that ends the
+read's first wait state, or later while the acknowledge of an earlier access to the
+clk domain is still falling. A frame whose status word moves on that edge or later is
+counted only by a later read. In silicon the synchronizer can take one clk cycle more.
 
 A write to a read-only register gets ERROR. A read of CODE_DATA_LOW changes only the
 kept bits 63:32, and CODE_DATA_LOW keeps the value last written to it. A write of

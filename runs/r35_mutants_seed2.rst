@@ -87,9 +87,9 @@ Survivors
    request, and with the mutant a frame whose status word moves in between is counted
    by the read. The interface description gave no outcome for a counter read that meets
    the count of a frame, although the requirements ask for one wherever requests meet on
-   one resource. It now states the RTL's rule (commit d1abded): the count is taken on the
-   third clk edge after the hclk edge that ends the read's first wait state and is held
-   until the read ends. The ``registers`` run lets a held status word move one clk edge
+   one resource. It now states the RTL's rule: the count is taken on the third clk edge
+   after the hclk edge that ends the read's first wait state, later only behind an
+   earlier clk-domain access, and is held until the read ends. The ``registers`` run lets a held status word move one clk edge
    after that edge, during a FRAMES_DONE read, and the read must not count it:
 
    .. code-block:: text
