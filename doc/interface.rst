@@ -150,6 +150,59 @@ ceil(n / 32) data words, and the bits past n in the last one are 0.
    * - 31:8
      - decode cycle count (0 for a dropped frame)
 
+While ``m_axis_tready`` is high, a frame leaves at a fixed rate. The decoder is idle
+while the output unit sends, so the unit's reads of the half on bank port A are
+granted at once. It reads the decoded bits in groups of eight, one word from each
+bank, and fetches the next group while it shifts the current one into the data word
+at one bit a cycle. A full data word takes one more cycle to reach the output
+register, so every data word takes 33 cycles, the last one included, whose bits past
+n are shifted in as 0 at the same rate. The first data word moves 38 cycles after
+the header, because the first group's read adds five cycles, and the status word
+moves two cycles after the last data word. The time from the clk edge at which the
+header moves to the edge at which the status word moves is therefore exactly
+33 x ceil(n / 32) + 7 cycles, and one cycle for a dropped frame.
+
+.. list-table:: Header to status with ``m_axis_tready`` high
+   :header-rows: 1
+
+   * - Type
+     - Decoded bits n
+     - Data words
+     - Cycles
+   * - 0 (L1C)
+     - 874
+     - 28
+     - 931
+   * - 1, 2 (L2C, L5)
+     - 300
+     - 10
+     - 337
+   * - 3 (I/NAV)
+     - 120
+     - 4
+     - 139
+   * - 4 (F/NAV)
+     - 244
+     - 8
+     - 271
+   * - 5 (C/NAV)
+     - 492
+     - 16
+     - 535
+   * - 6 (SBAS)
+     - 250
+     - 8
+     - 271
+   * - dropped frame
+     - 0
+     - 0
+     - 1
+
+Cycles in which a word waits for ``m_axis_tready`` can delay the status word. The
+decoder takes its next frame, and the frame's half goes back to the intake, only
+after the status word has moved (specification, Frame flow), so a slow decoded
+stream delays both.
+
 Registers
 ---------
 

@@ -399,7 +399,11 @@ frame, and hands it to the frame controller after the frame's last LLR is writte
 half. Frames are decoded and sent in the order they arrived. The decoder takes the
 next full half when it is idle, the output unit has finished the previous frame, and
 CTRL.ENABLE is 1 in the copy that the clk domain holds. After decoding, the output
-unit reads the decoded bits, checks the CRC and sends the frame. The channel state is
+unit reads the decoded bits, checks the CRC and sends the frame. It reads the bits
+eight at a time from the four banks and shifts one bit a cycle into a 32-bit data
+word, which takes one more cycle to reach the output register. A data word therefore
+takes 33 cycles while ``m_axis_tready`` is high, and the interface description
+(Decoded stream) gives each frame's time from header to status. The channel state is
 then updated and only then does the half return to the intake and the decoder take
 its next frame. The LDPC decoder leaves its posteriors in the half; the Viterbi
 decoder writes its decoded bit t into LLR index t of the half as 0xFF for 1 and 0x00
