@@ -4,10 +4,11 @@ r31: mutant survivors in the Viterbi core and output stream
 The mutant draw of release 1.1 (run r29) left six survivors. This record covers
 three of them, numbered as in the default draw: 9 in the Viterbi core's frame
 lengths, 12 in the traceback and 13 in the output unit's bit sequence. The RTL is that
-of release 1.1 and was not changed. Only the ``clk_reset`` run changed (commit
-51314af), and it now catches survivor 12. Survivor 9 changes no output under any
-input. Survivor 13 changes only the timing of the decoded stream, which neither the
-specification nor the interface description fixes.
+of release 1.1 and was not changed. The ``clk_reset`` run changed (commit 51314af),
+and it now catches survivor 12. Survivor 9 changes no output under any input.
+Survivor 13 changes only the timing of the decoded stream, which no document fixed at
+first. The interface description now gives that timing (commit ce118f8), and the
+testbench checks it in every run (commit 6f87f88), which catches survivor 13.
 
 The mutants were first tried on a bench built as the mutant check builds it, from
 release 1.1's mutated RTL and this branch's testbench, in the build folder. A mutant
@@ -115,71 +116,176 @@ run kept their headers on the same cycles, and their intervals stayed 1,101 to 1
 cycles beyond their decode, the figures of the interface description, because the
 intake sets that interval.
 
-No document fixes a rate for the decoded stream, so no run can fail on this mutant,
-and it stays listed. If the rate is to be held, the interface description must give
-it, for example one decoded bit a cycle and 33 cycles a data word while
-``m_axis_tready`` is high and port A is free. The frames that the ``prescan`` run sends
-alone could then check the time from header to status.
+No document fixed a rate for the decoded stream, so no run could fail on this
+mutant. Yet a user of the block needs that rate, because the decoder takes its next
+frame, and a half goes back to the intake, only after the status word has moved. The
+rate follows from the output unit. While the unit sends, the decoder is idle, so its
+reads on bank port A are granted at once. The read of the first group takes five
+cycles from ``SEND_DATA`` to the load, and each later group is read while the one
+before it shifts out, so it is always ready when that group's last bit steps. One bit
+enters the data word each cycle, padding bits included, and a full word takes one
+cycle more to reach the output register. The first data word therefore moves 38
+cycles after the header, each later one 33 cycles after the one before, and the
+status word two cycles after the last. With ``m_axis_tready`` high the time from
+header to status is exactly 33 x ceil(n / 32) + 7 cycles for n decoded bits, and one
+cycle for a dropped frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Bits
+     - Figure (cycles)
+     - Clean RTL (cycles)
+     - Survivor 13 on (cycles)
+   * - L1C
+     - 874
+     - 931
+     - 931
+     - 1,013
+   * - L2C, L5
+     - 300
+     - 337
+     - 337
+     - 365
+   * - I/NAV
+     - 120
+     - 139
+     - 139
+     - 150
+   * - F/NAV
+     - 244
+     - 271
+     - 271
+     - 294
+   * - C/NAV
+     - 492
+     - 535
+     - 535
+     - 581
+   * - SBAS
+     - 250
+     - 271
+     - 271
+     - 295
+   * - dropped
+     - 0
+     - 1
+     - 1
+     - 1
+
+With the mutant each group boundary inside a data word costs one cycle, which is 82
+cycles for the 109 later groups of an L1C frame less its 27 word boundaries. The
+interface description gives the formula and the table (section Decoded stream), and
+the specification's frame flow says that a data word takes 33 cycles.
+
+The sink of the testbench now times every frame whose header and later words met
+``m_axis_tready`` high, from the first edge with the header valid to the edge at which
+the status word moved, and reports an error when the time differs from the figure.
+Each run prints the times it found by type. A frame whose header waited is left out,
+because the unit goes on while the header waits and the time then comes out shorter.
+A run that ends with ready set high at every cycle and times no frame fails. No run was added and
+no vector changed. The ``workload`` and ``ldpc_stall`` runs lower ready at random in
+every frame, so they time nothing and say so. The other ten runs timed 107 frames on
+the clean RTL, every one at its figure:
+
+.. code-block:: text
+
+   run clk_reset: type 0, 2 frames with m_axis_tready high, header to status 931 to 931 cycles
+   run clk_reset: type 5, 1 frames with m_axis_tready high, header to status 535 to 535 cycles
+   run clk_reset: dropped frames, 1 frames with m_axis_tready high, header to status 1 to 1 cycles
+   run clk_reset: header-to-status timing checked on 21 frames
+   run prescan: type 0, 17 frames with m_axis_tready high, header to status 931 to 931 cycles
+   run prescan: header-to-status timing checked on 20 frames
+
+With survivor 13 on, eight of the twelve runs fail, all but ``workload``,
+``ldpc_stall``, ``channel_state`` and ``padding_and_errors``, whose timed frames are
+dropped ones. The mutant check caught it with ``long_backpressure``:
+
+.. code-block:: text
+
+   ERROR at 210456.244 ns: frame 1 (type 4, 244 bits) took 294 cycles from header to status, expected 271
+   ERROR at 217126.076 ns: frame 2 (type 3, 120 bits) took 150 cycles from header to status, expected 139
+   ERROR at 280241.644 ns: frame 4 (type 0, 874 bits) took 1013 cycles from header to status, expected 931
+   run long_backpressure: header-to-status timing checked on 10 frames
+   run long_backpressure: 12 frames received, 10 errors, 449.4 us simulated
+   BENCH FAIL
+
+A copy of ``output_stream.sv`` in the build folder, with ``data_finished`` a cycle
+late, served as one more planted slow-down of a single cycle a frame. It was not
+committed. The ``prescan`` and ``halves`` runs failed on it at once, for example
+``frame 0 (type 0, 874 bits) took 932 cycles from header to status, expected 931``.
 
 Results
 -------
 
-``signoff run signoff/nav_decoder.toml --only bench,coverage,mutants -j 4`` ran in
-this branch's worktree on commit 51314af. The later commits change only documents.
+``signoff run signoff/nav_decoder.toml --only bench,coverage,mutants -j 4`` ran twice
+in this branch's worktree: on commit 51314af with the new ``clk_reset`` run, and on
+commit 6f87f88 with the timing check as well. The commits after each run change only
+documents. The second run gave:
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 143 s
-   PASS  coverage     6 of 6 items passed, 145 s
-   PASS  mutants      2 of 2 items passed, 565 s
+   PASS  bench        16 of 16 items passed, 92 s
+   PASS  coverage     6 of 6 items passed, 94 s
+   PASS  mutants      2 of 2 items passed, 507 s
            note: survivor 9 (all): rtl/viterbi_core.sv:173: u_viterbi_core.frame_type[2] stuck at 1 in 'TYPE_FNAV: begin', in the logic of u_viterbi_core.frame_steps (Yosys's $eq, pin A, bit 2 of 3)
-           note: survivor 13 (all): rtl/output_stream.sv:291: u_output_stream.bit_step inverted in '(group_count == 4'd1) & bit_step', in the logic of u_output_stream.group_load
            note: survivor 23 (all): rtl/ldpc_core.sv:493: the case match for 'if (ldpc_start) begin' stuck at 1, in the logic of u_ldpc_core.first_iteration
            note: survivor 108 (control): rtl/bank_scheduler.sv:126: 'read_least[b][i] & write_least[b][k - i]' stuck at 1, in the logic of u_ldpc_core.u_scheduler.bank_least
            note: survivor 110 (control): rtl/check_node_lane.sv:537: u_ldpc_core.u_lane3.stage2_valid stuck at 1 as the condition of 'if (stage2_valid) begin', in the logic of u_ldpc_core.u_lane3.stage3_signs
+   figures: bench_ldpc_edges_per_cycle=3.6879 bench_viterbi_cycles_per_bit=4
    SIGNOFF PARTIAL nav_decoder (not signed off): 3 passed; not run: lock, design, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-The report gives these items:
+Its report gives these items:
 
 .. code-block:: text
 
    coverage lines: 99.178 % (at least 90), 1689 of 1703 covered
    coverage branches: 97.634 % (at least 90), 784 of 803 covered
-   mutants all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   mutants all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
    mutants control: 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
 
-The twelve runs took 19.1 s of simulation in the bench check. The ``clk_reset`` run
-took 1.89 s there, and simulates 817.8 us with 22 frames received. The mutant check
-caught mutant 12 with ``clk_reset``.
+The first run gave 90% (27 of 30) for the whole draw with the same coverage, and its
+survivors included 13. In the second run the twelve runs took 19.7 s of simulation in
+the bench check, from 0.97 s (``halves``) to 3.04 s (``ldpc_stall``). The mutant check
+caught mutant 12 with ``clk_reset`` and mutant 13 with ``long_backpressure``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 (r29)
-     - This run
+     - Commit 51314af
+     - Commit 6f87f88
    * - Mutants, all
      - 86.7% (26 of 30)
      - 90.0% (27 of 30)
+     - 93.3% (28 of 30)
    * - Mutants, control
+     - 90% (18 of 20)
      - 90% (18 of 20)
      - 90% (18 of 20)
    * - Survivors
      - 9, 12, 13, 23, 108, 110
      - 9, 13, 23, 108, 110
+     - 9, 23, 108, 110
    * - Coverage, lines and branches
      - 99.2%, 97.6%
      - 99.2%, 97.6%
-   * - ``clk_reset`` run in the mutant check's clean pass
-     - 1.28 s
-     - 1.80 s
-   * - All twelve runs in that pass
+     - 99.2%, 97.6%
+   * - Twelve runs in the bench check
+     - not recorded
+     - 19.1 s
+     - 19.7 s
+   * - Twelve runs in the mutant check's clean pass
      - 22.6 s
      - 24.8 s
+     - 26.5 s
 
 Survivors 23, 108 and 110 lie in the LDPC core and are not covered here. ``make
-model_test`` passed. The vectors were written again with the three generators in the
-order of the test case notes, and only the ``clk_reset`` files changed.
+model_test`` passed after both changes. For the ``clk_reset`` change the vectors were
+written again with the three generators in the order of the test case notes, and only
+the ``clk_reset`` files changed. The timing check changed no generator and no vector.
 
 Not checked
 -----------
@@ -194,3 +300,8 @@ Not checked
   no word of a page has left before its pulse. A traceback delayed or shortened by
   more than about 100 cycles would put the pulses outside it, and the run would still
   pass without meeting the case.
+- The timing check was not run on the netlists either, and the gate-level runs
+  were not part of this sign-off run.
+- The check's own guard, which fails a run that keeps ready high and times no frame,
+  was never seen to fail. The timing comparison itself failed with survivor 13 and
+  with the planted slow-down.
