@@ -29,3 +29,6 @@ r28_power_closure,2026-12-20,4788354 (gated RTL; layer adjustments 0.60 0.45 0.1
 r30_integration_trial,2026-12-20,9facd8a,chip route (integration trial; the first on the views of 78ba995 read -0.016 ns of hold at hrdata[3]),+5.307,0.000,+0.078,72,0,4238584
 r29_release_1_1,2026-12-20,9facd8a (release 988055c),release sign-off (--record then --release),+1.116,0.000,+0.050,0,0,
 r32_survivors_ldpc,2026-12-20,1a86e6e,bench coverage and mutants sign-off (26 of 30 and 18 of 20 caught); survivors 23 108 110 proved to change no output for a legal input,,,,,,
+r31_survivors_viterbi_output,2026-12-20,6f87f88,bench coverage and mutants sign-off (28 of 30 and 18 of 20 caught); survivor 12 caught by clk_reset and 13 by the decoded stream's timing; 9 changes no output,,,,,,
+r34_layout_rules,2026-12-20,ca93d74 (extra rules on release 1.1's layout),drc with the kit's extra rules (0 markers); router notch markers traced; hold ECO output margin then slack and electrical,+1.116,0.000,+0.050,,0,
+r35_mutants_seed2,2026-12-20,cfc38d6,mutants with --seed 2 (28 of 30 and 20 of 20 caught; 96.7% and 100% once merged with r31),,,,,,
