@@ -39,6 +39,41 @@ mutants:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only mutants \
 	  --out $(LAYOUT_BUILD)/signoff_mutants -j $(THREADS)
 
+# Formal proof of the gated RTL against release 1.0, unit by unit
+GATING_PROOF_RELEASE ?= 961e9ed
+GATING_PROOF_JOBS ?= 4
+GATING_PROOF_DIR := $(LAYOUT_BUILD)/gating_proof
+
+.PHONY: gating_proof gating_proof_fault
+gating_proof:
+	THREADS=$(GATING_PROOF_JOBS) $(PROJECT_ROOT)/tests/gating_proof/run.sh $(GATING_PROOF_RELEASE) \
+	  $(GATING_PROOF_DIR)/current
+
+# Plant two wrong enables in a copy of the RTL: the register file's gate without write_enable, and the LDPC
+# core's gate without ldpc_done, which leaves the done flag set. The proof of both units must find a difference.
+gating_proof_fault:
+	@rm -rf $(GATING_PROOF_DIR)/fault_rtl
+	@mkdir -p $(GATING_PROOF_DIR)/fault_rtl
+	@cp $(PROJECT_ROOT)/rtl/*.sv $(GATING_PROOF_DIR)/fault_rtl/
+	@sed -i 's/^\(    assign register_enable = ~hreset_n | \)write_enable | /\1/' \
+	  $(GATING_PROOF_DIR)/fault_rtl/register_file.sv
+	@sed -i 's/^\(    assign core_enable = .*\) | ldpc_done;$$/\1;/' $(GATING_PROOF_DIR)/fault_rtl/ldpc_core.sv
+	@for unit in register_file ldpc_core; do \
+	  if cmp -s $(PROJECT_ROOT)/rtl/$$unit.sv $(GATING_PROOF_DIR)/fault_rtl/$$unit.sv; then \
+	    echo "Gating proof fault: the fault in $$unit could not be planted"; exit 1; \
+	  fi; \
+	done
+	@grep -h "assign register_enable\|assign core_enable" $(GATING_PROOF_DIR)/fault_rtl/register_file.sv \
+	  $(GATING_PROOF_DIR)/fault_rtl/ldpc_core.sv
+	@THREADS=$(GATING_PROOF_JOBS) $(PROJECT_ROOT)/tests/gating_proof/run.sh $(GATING_PROOF_RELEASE) \
+	  $(GATING_PROOF_DIR)/fault $(GATING_PROOF_DIR)/fault_rtl register_file ldpc_core || true
+	@for unit in register_file ldpc_core; do \
+	  if ! grep -q "^DIFFERS" $(GATING_PROOF_DIR)/fault/$$unit/verdict 2> /dev/null; then \
+	    echo "Gating proof fault: FAIL, the wrong enable in $$unit was not caught"; exit 1; \
+	  fi; \
+	done
+	@echo "Gating proof fault: PASS, both wrong enables were caught"
+
 # Early sign-off on the placed DEF
 .PHONY: early
 early: signoff_early
