@@ -1295,10 +1295,17 @@ Verification
    cycle.
 
    On commit 3629d37 the comparison found no mismatch in 624 register variables over
-   all twelve runs, and the planted fault failed all twelve. A formal proof against
-   the release was tried with the equivalence tool, registers paired by name and the
-   gates read as enables, and ended without one, since the tool left the clock gates
-   of both designs without partners.
+   all twelve runs, and the planted fault failed all twelve.
+
+   ``make gating_proof`` proves the same claim formally, unit by unit. It reads every
+   clock gate of both designs as an enable on its registers and proves that every port
+   and every register bit of a unit equals its release counterpart in every cycle, with
+   ``scan_en`` low and both designs starting from the same power-up state. In run r33
+   it proved ten of the eleven units, the LDPC core with its edge fetch and bank
+   scheduler among them, and ``make gating_proof_fault`` saw it fail on two wrong
+   enables. The top-level unit, which holds the output stream and the event counters,
+   stayed undecided, so for those two units the claim still rests on the register
+   comparison and on the arguments above.
 
 Lane stage budget
 ~~~~~~~~~~~~~~~~~

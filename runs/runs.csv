@@ -28,3 +28,4 @@ r27_decap,2026-12-20,3afa70d (hold ECO from a copy that sources flow/decap.tcl),
 r28_power_closure,2026-12-20,4788354 (gated RTL; layer adjustments 0.60 0.45 0.15 0.05),sign-off (rebuilt and record failed as expected after a layout change),+1.116,0.000,+0.050,0,0,
 r30_integration_trial,2026-12-20,9facd8a,chip route (integration trial; the first on the views of 78ba995 read -0.016 ns of hold at hrdata[3]),+5.307,0.000,+0.078,72,0,4238584
 r29_release_1_1,2026-12-20,9facd8a (release 988055c),release sign-off (--record then --release),+1.116,0.000,+0.050,0,0,
+r33_gating_proof,2026-12-20,d95ab68 (RTL of release 1.1 against 961e9ed),RTL formal proof (10 of 11 units proved; nav_decoder undecided after 600 s),,,,,,

@@ -1,0 +1,186 @@
+r33: equivalence of the gated RTL with release 1.0
+===================================================
+
+Release 1.1 put 34 more clock gates in front of 2,411 register bits, and the
+specification claims that every register holds in every cycle the value that it holds
+in release 1.0 (commit 961e9ed). Until now only the register comparison of
+``make release_compare`` stood behind that claim, in simulation. ``make gating_proof``
+now proves it formally for each unit that changed, and ``make gating_proof_fault``
+shows the proof failing on two planted wrong enables.
+
+How the proof works
+-------------------
+
+``tests/gating_proof/run.sh`` takes the release RTL from git and the current RTL from
+``rtl/``. For each unit it reads both designs in Yosys (``read_slang``), with the gate
+cell and the SRAM macros as empty boxes, and flattens them. ``gates_to_enables.py``
+then removes every clock gate, in both designs, and gives each flop behind it a hold
+multiplexer whose select is the gate's enable, so that both designs run on one clock.
+The two clock ports become inputs that say whether ``clk`` or ``hclk`` has an edge in
+a step, so the proof covers every order of edges of the two asynchronous clocks. The
+script also names every register bit as release 1.0 names it and puts each at an
+output port of its own. Yosys builds a miter over every port, every register bit and
+every pin of the boxes, and ABC's property-directed reachability (``pdr``) proves that
+no input sequence makes any of them differ.
+
+The claim is therefore stronger than equal ports: every register bit of a unit must
+equal its release counterpart in every step. Two groups of registers changed their
+names and are paired by rule. The edge fetch's ``g_queue[k].word`` is ``queue_word[k]``,
+and the intake's ``g_buffer[b].head_entry`` and ``tail_entry`` are split into the
+release's ``*_word[b]``, ``*_value[b]`` and bit b of ``*_select``, with ``*_held`` as
+bit b of ``*_valid``.
+
+Units proved in one run are cut out of the runs of the units above them and compared
+at their pins, as the SRAM macros are. This is sound because the design has no
+combinational loop: a box whose inputs are equal in both designs up to a step gives
+equal outputs in that step. The ACS units, the branch metric, the path-metric store,
+the check-node lanes and the crossbars are the same text in both releases and are cut
+out the same way.
+
+Results
+-------
+
+``make gating_proof`` on commit d95ab68, on 4 jobs, took 10 min 22 s of wall time and
+at most 334 MB. Every unit but one was proved, each in under 100 s. The
+``nav_decoder`` unit ran out of its 600 s budget and sets the run time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cut out and compared at pins
+     - Bits behind gates
+     - Latches in the miter
+     - Verdict
+   * - ``sram_2p_512x16``
+     - the macro
+     - 16
+     - 34
+     - proved, under 1 s
+   * - ``sram_1p_512x64``
+     - the macro
+     - 64
+     - 130
+     - proved, 1 s
+   * - ``intake``
+     -
+     - 304
+     - 534
+     - proved, 2 s
+   * - ``frame_control``
+     -
+     - 100
+     - 218
+     - proved, 1 s
+   * - ``clk_access``
+     -
+     - 138
+     - 300
+     - proved, 1 s
+   * - ``register_file``
+     -
+     - 165
+     - 350
+     - proved, under 1 s
+   * - ``settings_crossing``
+     - ``sync_2ff``
+     - 138
+     - 286
+     - proved, under 1 s
+   * - ``traceback``
+     -
+     - 76
+     - 148
+     - proved, 93 s
+   * - ``viterbi_core``
+     - traceback, trace memory, ACS units, branch metric, path-metric store
+     - 89
+     - 178
+     - proved, under 1 s
+   * - ``ldpc_core`` (with ``edge_fetch`` and ``bank_scheduler``)
+     - lanes, crossbars, code memories
+     - 801
+     - 1,642
+     - proved, 44 s
+   * - ``nav_decoder`` (with ``output_stream``, ``event_counters``, ``control``,
+       ``intake`` and ``frame_control``)
+     - LDPC core, Viterbi core, SRAM wrappers, register file, settings crossing,
+       ``clk_access``
+     - 684
+     - 1,418
+     - NOT PROVED, undecided after 600 s
+
+The last lines of the run, with ABC's own verdicts:
+
+.. code-block:: text
+
+   ldpc_core: PROVED (44 s, 1642 latches, 19614 and gates; ldpc_core: 10 gates, 99 flops (827 bits), ...)
+   nav_decoder: UNDECIDED after 600 s (600 s, 1418 latches, 11990 and gates; nav_decoder: 10 gates, ...)
+   GATING PROOF FAIL: 10 of 11 units proved equal to release 961e9ed
+
+   ldpc_core/pdr.log:    Property proved.  Time =    43.67 sec
+   nav_decoder/pdr.log:  Reached timeout (600 seconds) in frame 89.
+                         Property UNDECIDED.  Time =   600.25 sec
+
+``make gating_proof_fault`` plants two wrong enables in a copy of the RTL, the register
+file's gate without ``write_enable`` and the LDPC core's gate without ``ldpc_done``,
+and runs those two units. Both proofs found a difference:
+
+.. code-block:: text
+
+   assign register_enable = ~hreset_n | hold_load | code_write_done | code_read_done;
+   assign core_enable = ~rst_n | ldpc_start | (state != CORE_IDLE);
+   register_file: DIFFERS in frame 1 (0 s, 350 latches, 2923 and gates; ...)
+   ldpc_core: DIFFERS in frame 21 (23 s, 1642 latches, 19589 and gates; ...)
+   Gating proof fault: PASS, both wrong enables were caught
+
+What stays open
+---------------
+
+The output stream and the event counters are proved only as part of the
+``nav_decoder`` unit, and that proof did not finish. Their gates rest on what other
+units do. The event counters count on ``frame_sent``, which holds only because the
+output stream raises ``crc_failed`` and ``frame_dropped`` together with it. The output
+stream's gate closes in ``SEND_IDLE``, which holds only because no read is left
+outstanding at the end of a frame. Two earlier runs of this unit, one with the intake
+and the frame control cut out and one with the intake alone cut out, found a difference
+in frames 9 and 13, both at ``u_output_stream.fetch_collected[2]``. In the second trace
+the cut intake hands over a frame without the error flag whose type has no data bits,
+which only type 7 has. The data phase then ends in the cycle in which its first fetch
+goes out, the frame finishes with reads outstanding, and a late grant reaches the
+stopped output stream. The real intake always flags type 7, so the trace cannot happen
+in the design, but the proof that says so is the undecided ``nav_decoder`` run. Until
+that run finishes, the claim for these two units rests on the register comparison of
+``make release_compare`` and on the argument in the specification.
+
+The composition of the units was checked by reading, not by a proof. Between
+961e9ed and this commit ``nav_decoder.sv`` and ``control.sv`` only pass ``scan_en`` to
+the gated units (``git diff 961e9ed -- rtl/nav_decoder.sv rtl/control.sv``), and
+``llr_banks.sv`` and ``check_message_store.sv``, which hold SRAM wrappers, are the
+same text.
+
+What the proof assumes
+----------------------
+
+* ``scan_en`` and ``scan_mode`` are held low. Scan shift and capture are not covered.
+* Both designs power up with every register at 0. Other power-up states, equal or not,
+  are not covered, but a reset may come at any step of the input sequence.
+* The gate cell is read as an ideal glitch-free gate: the gated clock has an edge
+  exactly when its clock has one with the enable high. An asynchronous reset is read as
+  a level that sets the register within the step.
+* Yosys fills undefined bits of its own memory mapping with 0 in both designs. The RTL
+  writes no undefined value itself.
+
+The equivalence tool
+--------------------
+
+Before ABC, the project's equivalence tool was run by hand on the same gate-free
+netlists, with the units above cut out and registers paired by name. It reported 210
+register bits as different, among them ``u_control.u_event_counters.crc_failures``,
+``u_ldpc_core.u_scheduler.held_read`` and ``u_output_stream.grant_delay1``. It compares
+the next value of each register in every state, reachable or not, and 141 of these bits
+stay equal only in the states that the design can reach. The other 69,
+``settings_copy``, differ only at the data pin while the reset is asserted, when the
+register ignores it. On ``intake`` alone it passed. Its modes that let registers go
+unpaired were not tried, and the jobs of these trials are not committed. The tools
+README gives its verdicts.
