@@ -40,8 +40,8 @@ out the same way.
 Results
 -------
 
-``make gating_proof`` on commit d95ab68, on 4 jobs, took 10 min 22 s of wall time and
-at most 334 MB. Every unit but one was proved, each in under 100 s. The
+``make gating_proof`` on commit d95ab68, on 4 jobs, took 10 min 22 s of wall time, and
+no process grew beyond 334 MB. Every unit but one was proved, each in under 100 s. The
 ``nav_decoder`` unit ran out of its 600 s budget and sets the run time.
 
 .. list-table::
@@ -149,9 +149,33 @@ the cut intake hands over a frame without the error flag whose type has no data 
 which only type 7 has. The data phase then ends in the cycle in which its first fetch
 goes out, the frame finishes with reads outstanding, and a late grant reaches the
 stopped output stream. The real intake always flags type 7, so the trace cannot happen
-in the design, but the proof that says so is the undecided ``nav_decoder`` run. Until
-that run finishes, the claim for these two units rests on the register comparison of
-``make release_compare`` and on the argument in the specification.
+in the design, but the proof that says so is the undecided ``nav_decoder`` run.
+
+Longer runs by hand on the same ``nav_decoder`` miter did not decide it either, each
+on one core beside the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ABC command
+     - Budget
+     - Verdict
+   * - ``pdr``
+     - 1,800 s
+     - undecided, timeout in frame 173
+   * - ``scorr``, then ``pdr``
+     - 1,700 s
+     - undecided, timeout in frame 101 (1,311 latches left after ``scorr``)
+   * - ``dprove``
+     - 1,500 s
+     - undecided after interpolation and ``pdr`` (frame 173)
+
+Until such a run finishes, the claim for these two units rests on the register
+comparison of ``make release_compare`` and on the argument in the specification. A
+next attempt can cut the intake out of this unit as well, with its ``frame_error``
+output forced high whenever ``frame_tuser[2:0]`` is 7, and prove that property of the
+intake on its own. That removes the trace above, but it was not tried, so other
+traces of the same kind may remain.
 
 The composition of the units was checked by reading, not by a proof. Between
 961e9ed and this commit ``nav_decoder.sv`` and ``control.sv`` only pass ``scan_en`` to

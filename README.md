@@ -95,10 +95,10 @@ What is noticed and left open, each with its record:
   and the LDPC core's first-iteration flag stuck at its start value. The testbench is
   locked, so no test was added for them. The equivalence checks compare with
   scan_en at 0, and the RTL check rests some compare points on random cycles.
-- A formal proof that the gated RTL equals release 1.0's was not obtained: the
-  equivalence tool left the gates' latches of the two designs without partners. The
-  register comparison through the twelve testbench runs stands in for it (r28 and
-  the specification's Clock gating section).
+- The formal proof that the gated RTL equals release 1.0's covers 10 of its 11 units
+  (r33). The top-level unit, which holds the output stream and the event counters,
+  stayed undecided, so for those two units the register comparison through the twelve
+  testbench runs stands in for it (r28 and the specification's Clock gating section).
 - A gate for each slot of the lanes' stage 3 edge FIFO, estimated at another 2.3 mW,
   was not built (r24, r28).
 - The global route has little margin at the notch corner: three netlists of this
@@ -150,6 +150,7 @@ it. `tools/README.rst` says how the stages are keyed.
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO layout, and their checks; `make update_views` copies them into `views/` |
 | `make stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict` | the project's own checks on the routed layout |
 | `make check_floorplan check_floorplan_faults` | the floorplan and scan check, and the same check on a layout with planted faults |
+| `make gating_proof gating_proof_fault` | the formal proof, unit by unit, that the gated RTL equals release 1.0's, and the same proof on two planted wrong enables |
 | `make integration_trial` | the views placed and routed in a stand-in chip, with the port slacks at both corners |
 | `make congestion_map` | a picture of the global-route congestion of a placed layout |
 | `python3 tests/make_cases.py` | the testbench vectors, from the reference model in `model/` |
