@@ -28,8 +28,9 @@ All nine marker databases of the run, the kit's main rules and its six parts of
 extra rules (latch-up and the maximal set), hold no item. The extra rules took
 almost the whole hour on one core each, as in run r21 on release 1.0's layout. The
 sign-off configuration now keeps them on (``[decks] extra_rules = true``), so every
-later sign-off, the release run included, reads the layout against all of the
-kit's rules.
+later sign-off reads the layout against all of the kit's rules. A run with
+``--release`` still leaves them out, since the command does so for a block of over
+10,000 cells (run r36).
 
 The router's markers at the notch edge
 --------------------------------------
