@@ -10,7 +10,7 @@ block of 31,403 cells and eight SRAM macros on a fixed L-shaped outline, timed a
 
 ![Routed block with the standard cells coloured by unit and the routing hidden](doc/layout.png)
 
-The picture shows the layout of release 1.1 with its eight SRAM macros, the standard
+The picture shows the layout of release 1.2 with its eight SRAM macros, the standard
 cells coloured by unit, the notch that the chip keeps for the correlator memories,
 and the three pin groups. `make layout_image` draws it from the routed DEF.
 
@@ -20,6 +20,7 @@ and the three pin groups. `make layout_image` draws it from the routed DEF.
 |---|---|---|---|---|---|---|
 | 1.0 | 961e9ed | r23 | 32.63 mW | +0.509 ns | +0.088 ns | SIGNOFF PASS, also under `--release` |
 | 1.1 | 988055c | r29 | 18.09 mW | +1.116 ns | +0.050 ns | SIGNOFF PASS, also under `--release` |
+| 1.2 | 9a3acc7 | r36 | 18.09 mW | +1.116 ns | +0.050 ns | SIGNOFF PASS with the kit's extra DRC rules, also under `--release` |
 
 Release 1.0 was built in a clean clone of its commit, where `make signoff` ended
 SIGNOFF PASS with the project's own checks passing, `make views` built and checked
@@ -28,9 +29,37 @@ nothing open, ended SIGNOFF PASS (r23). Release 1.1 was built by `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit 9facd8a, which built and checked
 the views on the way and ended SIGNOFF PASS with the own checks passing. Its commit,
 988055c, adds only the recorded figures, and the release run passed on it in the same
-clone (r29). The hand-off views of the latest release are in
-`views/`; the GDS, netlist and SPEF are built by `make views`. Release 1.0 stays
-buildable from its commit.
+clone (r29). Release 1.2 was built in the same way from commit 3e51242, and its commit
+9a3acc7 adds the recorded figures (r36). The hand-off views of the latest release are
+in `views/`; the GDS, netlist and SPEF are built by `make views`. Releases 1.0 and 1.1
+stay buildable from their commits.
+
+Release 1.2 has the RTL, outline, pins and figures of release 1.1, and closes what
+release 1.1's record left open:
+
+- The testbench, no longer locked, drives the cases that the surviving mutants showed
+  undriven. The `clk_reset` run resets the clk domain in the middle of eight Viterbi
+  tracebacks, and every run times each decoded frame from header to status against
+  the figure that the interface description now gives (33 cycles a data word, 931
+  cycles for an L1C frame). Four runs were extended for the gaps that a second draw
+  (`--seed 2`) found: a reset during an ERROR response, continuation flags on every
+  frame type, a last beat without `tlast`, counters past 1,024 and a settings write
+  behind a copy in flight (r31, r35). The mutant score rose from 86.7% to 93.3%, and
+  the second draw's from 73.3% to 96.7%, with no fault found in the RTL.
+- Four mutants survive, none of which changes an output for an input that the
+  specification defines. `make mutant_proofs` proves this for three of them (r32).
+- `make gating_proof` proves, unit by unit, that the gated RTL equals release 1.0's in
+  every port and register bit, with each clock gate read as an enable in both
+  designs. 10 of the 11 units are proved; the top-level unit stayed undecided (r33).
+- The sign-off reads the layout against the kit's extra DRC rules too, which pass
+  (r34, r36). The release run leaves them out, as the command does for a block of
+  over 10,000 cells.
+- The router's 90 markers at the notch edge were traced to the router counting the
+  notch as an obstruction. No rule of the kit is broken, and the chip's router enters
+  all 45 pins from the notch in the integration trial (r34).
+- The hold ECO pads output ports 0.01 ns above 0.15 ns, since its two-corner session
+  picks another budget reference register than sign-off does at the fast corner. The
+  worst output hold at the fast corner is now +0.155 ns, from +0.148 ns (r34).
 
 Release 1.1 has the function, outline and pins of release 1.0 at 45% less power:
 
@@ -51,54 +80,73 @@ Release 1.1 has the function, outline and pins of release 1.0 at 45% less power:
 
 ## Targets and results
 
-The figures of release 1.1 come from run r29 (`runs/r29_release_1_1.rst`): `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 9facd8a, then the
-release run on commit 988055c, which holds the recorded figures. The views were
-placed and routed in a stand-in chip in run r30.
+The figures of release 1.2 come from run r36 (`runs/r36_release_1_2.rst`): `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 3e51242, then the
+release run on commit 9a3acc7, which holds the recorded figures. The views were
+placed and routed in a stand-in chip in the same run. Release 1.1's come from run
+r29.
 
-| Target | Specification | Release 1.0 | Release 1.1 |
+| Target | Specification | Release 1.1 | Release 1.2 |
 |---|---|---|---|
-| Sign-off, both modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, also under `--release` |
-| Power on the workload, typical corner | at most 26.1 mW in release 1.1 | 32.63 mW | 18.09 mW (clock 4.23, registers 8.51, SRAM 3.00, logic 2.34) |
-| Setup slack, func, slow corner (8.695 ns, 0.26 ns uncertainty, 5% OCV) | at least 0 | +0.509 ns | +1.116 ns (typical +3.165, fast +3.659) |
-| Hold slack, all modes and corners | at least 0 | +0.088 ns | +0.050 ns (func and shift, fast) |
+| Sign-off, both modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, also under `--release` | SIGNOFF PASS, also under `--release` |
+| Power on the workload, typical corner | at most 26.1 mW | 18.09 mW | 18.09 mW (clock 4.23, registers 8.51, SRAM 3.00, logic 2.34, leakage 0.06) |
+| Setup slack, func, slow corner (8.695 ns, 0.26 ns uncertainty, 5% OCV) | at least 0 | +1.116 ns | +1.116 ns (typical +3.165, fast +3.659) |
+| Hold slack, all modes and corners | at least 0 | +0.050 ns | +0.050 ns (func and shift, fast) |
+| Output hold, fast corner | at least 0; the hold ECO aims at 0.15 ns | +0.148 ns | +0.155 ns (`hrdata[2]`) |
 | LDPC throughput, workload | at least 3.2 edges a cycle | 3.688 | 3.688 |
 | Viterbi throughput, workload (ACS_UNITS = 16) | at most 4.0 cycles a bit | 4.0 | 4.0 |
-| Check-node stage spread, routed, SRAM read excluded | at most 2.61 ns | 1.491 ns | 1.941 ns |
+| Check-node stage spread, routed, SRAM read excluded | at most 2.61 ns | 1.941 ns | 1.941 ns |
 | Datapath register fanout, routed | at most 24 loads | 24 | 24 |
-| Static IR drop, each rail | at most 3% | 0.070% | 0.031% VDD, 0.030% VSS, fed at the chip straps' crossings |
-| Clock skew, port skew | within the specification's limits | 0.535, 0.273 ns | 0.303, 0.102 ns |
-| Outline and pins | L, 1.6:1 box, 30% notch, at most 4,227,100 um2, pins of release 1.0 | 4,227,080 um2 | 4,227,080 um2, floorplan check against the fixed pin table, LEF pin shapes equal release 1.0's |
-| Utilization over the L | 53% at the floorplan | 53.0%, 58.0% placed | 52.6%, 57.6% placed |
+| Static IR drop, each rail | at most 3% | 0.031%, 0.030% | 0.031% VDD, 0.030% VSS, fed at the chip straps' crossings |
+| Clock skew, port skew | within the specification's limits | 0.303, 0.102 ns | 0.303, 0.102 ns |
+| Outline and pins | L, 1.6:1 box, 30% notch, at most 4,227,100 um2, pins of release 1.0 | 4,227,080 um2 | 4,227,080 um2, LEF pin shapes equal release 1.1's |
+| Utilization over the L | 53% at the floorplan | 52.6%, 57.6% placed | 52.6%, 57.6% placed |
 | Global routing | no overflow before detailed routing | 0 tracks | 0 tracks |
 | Scan chains | 8 | 8, shift simulation passes | 8, two of 858 flops and six of 857, shift simulation passes |
-| Cells | about 28,000 (estimate; 56,000 planned ceiling) | 32,583 | 31,403 after synthesis |
-| DRC, LVS | clean | clean, also with the kit's extra rules (r21) | 0 markers, LVS clean, stricter antenna deck 0 markers; extra rules not run |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.2%, 98.0%; 93.3%, 90% | 99.2%, 97.6%; 86.7%, 90% |
+| Cells | about 28,000 (estimate; 56,000 planned ceiling) | 31,403 | 31,403 after synthesis |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | 0 markers with the kit's main and extra rules (862), LVS clean, stricter antenna deck 0 markers |
+| Coverage | 90% of lines and branches | 99.2%, 97.6% | 99.2%, 97.6% |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26, 18 (86.7%, 90%) | 28, 18 (93.3%, 90%); with `--seed 2` 29, 20 |
+| Integration trial | every interface positive at both corners | passed (r30) | passed, worst AHB-Lite hold +0.086 ns at the fast corner |
+
+Release 1.0's figures are in run r23 and in `runs/r29_release_1_1.rst`, which sets them
+beside release 1.1's.
 
 ## Status
 
-Signed off. In run r29, `make signoff` in a clean clone of commit 9facd8a passed every
-check of the sign-off command, and the project's own checks passed on the same
-layout: stage balance, register fanout, scan shift through all eight chains on the
-simulator with the kit's cell models, the four-state run, the clock report and the
-stricter antenna deck. The release run on commit 988055c, which adds only the
-recorded figures, passed under `--release`. `signoff/pending` is empty. The power
-target of release 1.1, at most 26.1 mW, is met with 18.09 mW, and every target of
-release 1.0 is still met. The integration trial of the views passed (r30). Later
-commits change only records and documents.
+Signed off. In run r36, `make signoff` in a clean clone of commit 3e51242 passed every
+check of the sign-off command, the kit's extra DRC rules included, and the project's
+own checks passed on the same layout: stage balance, register fanout, scan shift
+through all eight chains on the simulator with the kit's cell models, the four-state
+run, the clock report and the stricter antenna deck. The release run on commit
+9a3acc7, which adds only the recorded figures, passed under `--release`, and the
+integration trial of the views passed. `signoff/pending` is empty, and every target
+of releases 1.0 and 1.1 is still met. Later commits add the gating proof's scripts and
+make targets, records and documents, and change no input of the flow or the sign-off.
 
 What is noticed and left open, each with its record:
 
-- Six mutants survive, four of the 30 in the whole draw and two of the 20 in control
-  logic (r29): four that run r16 already listed, a traceback flag left without reset
-  and the LDPC core's first-iteration flag stuck at its start value. The testbench is
-  locked, so no test was added for them. The equivalence checks compare with
-  scan_en at 0, and the RTL check rests some compare points on random cycles.
+- Four mutants of the sign-off's draw survive, 9, 23, 108 and 110, and one of the
+  second draw (r35). Each changes no output for an input that the specification
+  defines, so no test can catch it. Mutant 9 changes the length of a frame type that
+  never reaches the Viterbi core (r31). Mutant 23 needs a decode started while the
+  core is busy, 108 forces a term that is read only when it is already 1, and 110
+  needs an idle step inside a row, whose result is undefined; `make mutant_proofs`
+  proves these three on copies of the RTL (r32). The second draw's survivor, bank 3's
+  read flag left without reset, is argued by reasoning only. The sign-off's own proofs
+  leave all of them undecided.
 - The formal proof that the gated RTL equals release 1.0's covers 10 of its 11 units
   (r33). The top-level unit, which holds the output stream and the event counters,
-  stayed undecided, so for those two units the register comparison through the twelve
-  testbench runs stands in for it (r28 and the specification's Clock gating section).
+  stayed undecided after up to 1,800 s, so `make gating_proof` ends in FAIL, and for
+  those two units the register comparison through the twelve testbench runs stands in
+  for it. The proof holds the scan controls at 0 and starts both designs from zeros.
+- The decoded stream's timing check covers the frames that meet `m_axis_tready` high
+  throughout. The workload and `ldpc_stall` runs drop ready in every frame, so they
+  time none (r31).
+- The hold ECO's 0.01 ns allowance for the budget reference register is a figure of
+  this layout's clock tree, not a bound (r34).
+- The sign-off's equivalence checks compare with `scan_en` at 0, and its RTL check
+  rests some compare points on random cycles.
 - A gate for each slot of the lanes' stage 3 edge FIFO, estimated at another 2.3 mW,
   was not built (r24, r28).
 - The global route has little margin at the notch corner: three netlists of this
@@ -107,8 +155,9 @@ What is noticed and left open, each with its record:
 - The edge-fetch channel between the code memories holds almost no logic. Every
   placement region that kept the edge fetch there left more global-route overflow
   than the free placement (r18).
-- The router's own check shows 90 Metal3 markers at the notch edge's pins, which the
-  sign-off's routing and DRC checks do not find (r05 onwards).
+- The router's own check still shows its 45 markers at the notch edge's pins (90 in the
+  flow's report, which lists each twice). They come from the router counting the
+  notch as an obstruction, and no rule of the kit is involved (r34).
 - The interval between back-to-back L1C frames is set by the intake, about 1,100 to
   1,300 cycles more than the decode (the interface description's throughput
   section).
@@ -143,7 +192,7 @@ it. `tools/README.rst` says how the stages are keyed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, unit testbenches, testbench, coverage, placement, floorplan check, equivalence, early sign-off, mutants |
+| `make ci` | the test command: model self-tests, unit testbenches, mutant proofs, testbench, coverage, placement, floorplan check, equivalence, early sign-off, mutants |
 | `make unit_tests` | the unit testbenches of the datapath and the Viterbi core on the simulator, also run by `make ci` |
 | `make eco` | synthesis to the routed, hold-repaired layout and its GDS |
 | `make signoff` | the layout rebuilt through the ECO, its views, the whole sign-off on it, then the own checks; `SIGNOFF_FLAGS=--record` or `--release` passes options to the sign-off |
@@ -151,6 +200,7 @@ it. `tools/README.rst` says how the stages are keyed.
 | `make stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict` | the project's own checks on the routed layout |
 | `make check_floorplan check_floorplan_faults` | the floorplan and scan check, and the same check on a layout with planted faults |
 | `make gating_proof gating_proof_fault` | the formal proof, unit by unit, that the gated RTL equals release 1.0's, and the same proof on two planted wrong enables |
+| `make router_markers` | the router's own check of the final layout, with the L outline and with its bounding box |
 | `make integration_trial` | the views placed and routed in a stand-in chip, with the port slacks at both corners |
 | `make congestion_map` | a picture of the global-route congestion of a placed layout |
 | `python3 tests/make_cases.py` | the testbench vectors, from the reference model in `model/` |
