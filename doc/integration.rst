@@ -7,15 +7,15 @@ its pins, feed its supply from your TopMetal2 grid, and clock it. Its function, 
 and registers are in the specification and the interface description. This document
 gives what you need to place, connect and time it.
 
-The figures here are those of release 1.1. They come from the gated layout with its
-clock gates, rebuilt clock tree, decap fill and the hold ECO of commit 208ccb7, and
-from the views that ``make views`` wrote from it and checked, which are committed at
-commit 9facd8a. The block's timing figures come from the sign-off's slack, electrical
-and clocks checks on that layout, the other sign-off figures from run r29, the whole
-sign-off that ``make signoff`` made of the same layout (its final DEF is identical),
-and the chip-level figures from the integration trial r30 on those views, unless a row
-names another run. Release 1.0 (commit 961e9ed) had the layout of run r18 and the
-views of commit dd33a3f, with its sign-off in runs r20 and r23 and its trial in r22.
+The figures here are those of release 1.2. They come from the layout that ``make
+signoff`` built in a clean clone of commit 3e51242 and signed off in run r36, and
+from the views that it wrote and checked on the way, which are committed at that
+commit. The chip-level figures come from the integration trial on those views in the
+same run, unless a row names another run. Release 1.2 has the RTL and clock tree of
+release 1.1 and differs from its layout only in a few hold delay cells at the output
+ports (run r34). Figures that name release 1.1's runs r29 and r30 were measured on
+release 1.1. Release 1.0 (commit 961e9ed) had the layout of run r18 and the views of
+commit dd33a3f, with its sign-off in runs r20 and r23 and its trial in r22.
 
 Views
 -----
@@ -91,19 +91,18 @@ rejects, and a copy of the netlist in which an AHB-Lite register takes its data 
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
-Every sign-off check passed on this layout in run r29, with 0 markers from the
-590 rules of the kit's DRC deck, and LVS compared 122,372 instances, 39,623 nets and
-190 ports without a fault. The stricter antenna deck found 0 markers on it in the
-same run. On release 1.0's layout every sign-off check passed in runs r20 and r23, and
-run r21 passed the whole sign-off with the kit's extra DRC rules (862 rules, 0
-markers). The extra DRC rules have not been run on the release 1.1 layout.
+Every sign-off check passed on this layout in run r36, with 0 markers from the
+862 rules of the kit's DRC deck, its extra rules (latch-up and the maximal set)
+included, and LVS compared 122,371 instances, 39,625 nets and 190 ports without a
+fault. The stricter antenna deck found 0 markers on it in the same run. The extra
+rules also passed on the layouts of release 1.0 (run r21) and release 1.1 (run r34).
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the decap and fill cells. In the release 1.1 layout it holds 39,161 instances against
-122,372 components in the final DEF, of which 83,211 are decap and fill cells (see
-Decoupling capacitance). The other 39,161 components equal the netlist's instances,
+the decap and fill cells. In the release 1.2 layout it holds 39,163 instances against
+122,371 components in the final DEF, of which 83,208 are decap and fill cells (see
+Decoupling capacitance). The other 39,163 components equal the netlist's instances,
 eight SRAMs and 27 antenna diodes among them.
 
 Outline and placement
@@ -425,7 +424,7 @@ at commit 9facd8a:
      - diffusion 0.7086
      - diffusion 0.7086 on Metal2, gate 0
 
-The sign-off's antenna check passed on this layout in run r29. In the trial r30 the chip's own antenna check counted these areas and found 0 violations. Your nets
+The sign-off's antenna check passed on this layout in run r36. In the trial r30 the chip's own antenna check counted these areas and found 0 violations. Your nets
 into the block are yours to protect.
 
 Supply and IR drop
@@ -480,7 +479,7 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
    * - Static IR drop on VSS, fed at the crossings above
      - 0.030%, 0.37 mV, against the block's share of 12 mV
 
-These are the figures of run r29. Release 1.0 took 32.63 mW, with 0.070% on VDD and
+These are the figures of run r36, equal to release 1.1's (r29). Release 1.0 took 32.63 mW, with 0.070% on VDD and
 0.045% on VSS.
 
 Decoupling capacitance
@@ -496,7 +495,7 @@ tree and the SRAM pin edges has not been measured in this layout.
 The kit's Liberty gives no capacitance for a decap cell. The values below were
 simulated with the kit's transistor models at the typical corner, 1.2 V and 25 C,
 on the cells' SPICE netlists (run r27). The counts are those of the final DEF of the
-release 1.1 layout.
+release 1.2 layout.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +505,7 @@ release 1.1 layout.
      - Capacitance per cell
      - Total
    * - ``sg13g2_decap_8``
-     - 57,289
+     - 57,287
      - 35.47 fF
      - 2,032.0 pF
    * - ``sg13g2_decap_4``
@@ -514,7 +513,7 @@ release 1.1 layout.
      - 17.92 fF
      - 137.8 pF
    * - ``sg13g2_fill_2``
-     - 8,678
+     - 8,677
      - none
      -
    * - ``sg13g2_fill_1``
@@ -522,14 +521,14 @@ release 1.1 layout.
      - none
      -
    * - All decap cells
-     - 64,978
+     - 64,976
      -
      - 2,169.8 pF
 
 The block therefore adds about 2.17 nF of decoupling between VDD and VSS to your
 supply. The gate leakage of the decap cells is 48.4 uW at the typical corner, from the
 Liberty values of the cells (791 pW and 396 pW). The block power above includes it,
-since the power analysis of run r29 lists all 64,978 decap cells with that leakage,
+since the power analysis of run r36 lists all 64,976 decap cells with that leakage,
 within the block's 59.4 uW of leakage in all.
 
 Clocks, resets and port budgets
@@ -606,8 +605,8 @@ registers:
 These are the arrivals that the chip constraints add to the budgets at each corner.
 The sign-off's clock check gives the same means (2.013 and 2.107 ns slow, 0.838 and
 0.862 ns fast), with the port registers of clk within 0.102 ns and those of hclk
-within 0.041 ns of them at the slow corner. In the trial r30 the stand-in registers
-were within 0.093 ns of these arrivals. Release 1.0's tree was longer (clk 3.426 and
+within 0.041 ns of them at the slow corner. In the trials r30 and r36 the stand-in
+registers were within 0.093 ns of these arrivals. Release 1.0's tree was longer (clk 3.426 and
 1.366 ns, hclk 3.565 and 1.599 ns), so a chip tree balanced to release 1.0 must be
 shortened on these interfaces.
 
@@ -650,7 +649,7 @@ functional constraints at that corner without the drivers of the ports. A model 
 
 The block's 5% derates are in the models' setup and hold arcs. Their delay arcs, the
 clock tree paths and clock to output, carry none, so apply your on-chip variation
-derate to the block's instance as to any cell. The integration trial (r30) measured
+derate to the block's instance as to any cell. The integration trials r30 and r36 measured
 this by timing the chip once more with the block's netlist and SPEF in place of the
 model. With your derates on the block's instance, the model gives the netlist's slack
 within 0.083 ns at the slow corner and 0.064 ns at the fast corner at every pin.
@@ -705,7 +704,7 @@ than the block's. No slack is negative.
      - 0.907 ns
      - 1.130 ns
      - 0.061 ns
-     - 0.078 ns
+     - 0.086 ns
    * - Reset, setup
      - 3.941 ns
      - 7.290 ns
@@ -723,23 +722,24 @@ than the block's. No slack is negative.
      - 7.423 ns
    * - Scan, hold
      - 0.206 ns
-     - 0.513 ns
+     - 0.624 ns
      - 0.050 ns
-     - 0.147 ns
+     - 0.198 ns
 
 Hold at the block's outputs can read less in your chip than in the block's sign-off.
 At one pin the trial found up to 0.216 ns less on the decoded stream, 0.115 ns on
-AHB-Lite and 0.140 ns on ``scan_out`` at the slow corner, and up to 0.095 ns, 0.075 ns
+AHB-Lite and 0.139 ns on ``scan_out`` at the slow corner, and up to 0.095 ns, 0.075 ns
 and 0.066 ns at the fast corner. Your hold check takes your capture clock late and the
 block's clock early, and the block's minimum output budget, counted from the
 early-derated arrival at its reference register, leaves that spread out. The block's
-hold repair therefore pads each path to an output port up to 0.15 ns, where other
-paths get 0.05 ns, and its outputs hold at least 0.148 ns at the fast corner. Allow for the
-spread in your hold margin on these paths.
+hold repair therefore pads each path to an output port up to 0.15 ns in the
+sign-off's timing, where other paths get 0.05 ns, and its outputs hold at least
+0.155 ns at the fast corner (``hrdata[2]``). Allow for the spread in your hold margin
+on these paths.
 
 The views' own check compares each model with the flat block in the chip
 constraints, and the chip constraints with the block's own, port by port. At commit
-9facd8a the largest model difference was 0.098 ns for setup and 0.081 ns for hold at
+3e51242 the largest model difference was 0.098 ns for setup and 0.081 ns for hold at
 the slow corner and 0.051 ns and 0.038 ns at the fast corner, all at ``hwdata[30]``,
 against the check's limit of 0.15 ns. The two sets of constraints differed by at most
 0.010 ns, against a limit of 0.02 ns.
@@ -752,8 +752,8 @@ with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains ho
 6,858 scan flops. Chains 0 and 1 have 858 flops and the other six have 857, so 858
 shift cycles load every chain. Chain 0 passes twice between clk and hclk registers, and a lockup
 latch stands at each pass. These lengths come from tracing the chains in the netlist
-view of commit 9facd8a. They equal those of the flow's stitching report and of the
-scan shift simulation of run r29, which shifted through all eight chains with no wrong
+view of commit 3e51242. They equal those of the flow's stitching report and of the
+scan shift simulation of run r36, which shifted through all eight chains with no wrong
 bit.
 Clock gates take ``scan_en`` on
 their test enable, so gated registers shift too.
@@ -777,5 +777,5 @@ Routing over the block, fill and density
 - The notch is yours on every layer.
 - The block's rows hold decap and fill cells, but the block has no metal or active
   fill, and its density was not checked in release 1.0's sign-off runs r20, r21 and
-  r23, nor in run r29, whose DRC ran none of the kit's metal density rules. Fill over
+  r23, nor in runs r29 and r36, whose DRC ran none of the kit's metal density rules. Fill over
   and around the block, and the density rules, are yours.
