@@ -146,6 +146,14 @@ slack at both corners. The worst AHB-Lite hold at the fast corner is +0.086 ns a
 block's netlist by up to 0.083 ns (slow) and 0.064 ns (fast), against the check's
 limit of 0.15 ns.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 965471c, the last but this record's wording,
+with no HOME, passed every step in 557 s: the model tests 90 s, unit testbenches 30 s,
+mutant proofs 15 s, testbench 36 s, coverage 37 s, placement 39 s, floorplan check
+1 s, equivalence 12 s, early sign-off 44 s and mutants 253 s.
+
 Not checked
 -----------
 

@@ -123,6 +123,8 @@ run, the clock report and the stricter antenna deck. The release run on commit
 integration trial of the views passed. `signoff/pending` is empty, and every target
 of releases 1.0 and 1.1 is still met. Later commits add the gating proof's scripts and
 make targets, records and documents, and change no input of the flow or the sign-off.
+The test command, `.ci/run`, passed on a clean clone of commit 965471c with no HOME in
+557 s, the mutant proofs included.
 
 What is noticed and left open, each with its record:
 
