@@ -54,30 +54,10 @@ gating_proof:
 	THREADS=$(GATING_PROOF_JOBS) $(PROJECT_ROOT)/tests/gating_proof/run.sh $(GATING_PROOF_RELEASE) \
 	  $(GATING_PROOF_DIR)/current
 
-# Plant two wrong enables in a copy of the RTL: the register file's gate without write_enable, and the LDPC
-# core's gate without ldpc_done, which leaves the done flag set. The proof of both units must find a difference.
+# Plant six faults, each in a copy of the RTL, and see the proof that covers it refute it
 gating_proof_fault:
-	@rm -rf $(GATING_PROOF_DIR)/fault_rtl
-	@mkdir -p $(GATING_PROOF_DIR)/fault_rtl
-	@cp $(PROJECT_ROOT)/rtl/*.sv $(GATING_PROOF_DIR)/fault_rtl/
-	@sed -i 's/^\(    assign register_enable = ~hreset_n | \)write_enable | /\1/' \
-	  $(GATING_PROOF_DIR)/fault_rtl/register_file.sv
-	@sed -i 's/^\(    assign core_enable = .*\) | ldpc_done;$$/\1;/' $(GATING_PROOF_DIR)/fault_rtl/ldpc_core.sv
-	@for unit in register_file ldpc_core; do \
-	  if cmp -s $(PROJECT_ROOT)/rtl/$$unit.sv $(GATING_PROOF_DIR)/fault_rtl/$$unit.sv; then \
-	    echo "Gating proof fault: the fault in $$unit could not be planted"; exit 1; \
-	  fi; \
-	done
-	@grep -h "assign register_enable\|assign core_enable" $(GATING_PROOF_DIR)/fault_rtl/register_file.sv \
-	  $(GATING_PROOF_DIR)/fault_rtl/ldpc_core.sv
-	@THREADS=$(GATING_PROOF_JOBS) $(PROJECT_ROOT)/tests/gating_proof/run.sh $(GATING_PROOF_RELEASE) \
-	  $(GATING_PROOF_DIR)/fault $(GATING_PROOF_DIR)/fault_rtl register_file ldpc_core || true
-	@for unit in register_file ldpc_core; do \
-	  if ! grep -q "^DIFFERS" $(GATING_PROOF_DIR)/fault/$$unit/verdict 2> /dev/null; then \
-	    echo "Gating proof fault: FAIL, the wrong enable in $$unit was not caught"; exit 1; \
-	  fi; \
-	done
-	@echo "Gating proof fault: PASS, both wrong enables were caught"
+	THREADS=$(GATING_PROOF_JOBS) $(PROJECT_ROOT)/tests/gating_proof/faults.sh $(GATING_PROOF_RELEASE) \
+	  $(GATING_PROOF_DIR)/fault
 
 # Early sign-off on the placed DEF
 .PHONY: early
