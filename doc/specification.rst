@@ -1305,11 +1305,13 @@ Verification
    clock gate of both designs as an enable on its registers and proves that every port
    and every register bit of a unit equals its release counterpart in every cycle, with
    ``scan_en`` low and both designs starting from the same power-up state. In run r33
-   it proved ten of the eleven units, the LDPC core with its edge fetch and bank
-   scheduler among them, and ``make gating_proof_fault`` saw it fail on two wrong
-   enables. The top-level unit, which holds the output stream and the event counters,
-   stayed undecided, so for those two units the claim still rests on the register
-   comparison and on the arguments above.
+   it proved all twelve units, the LDPC core with its edge fetch and bank scheduler and
+   the top-level unit with the output stream among them. The event counters are proved
+   in ``control``, on the condition that ``frame_dropped`` and ``crc_failed`` come only
+   with ``frame_sent``. The top-level unit is proved on the conditions that the intake
+   flags every type-7 frame and that the idle output stream holds no read, word or
+   check. Each condition is itself proved on the unit that produces it, and
+   ``make gating_proof_fault`` saw the proofs fail on six planted faults.
 
 Lane stage budget
 ~~~~~~~~~~~~~~~~~

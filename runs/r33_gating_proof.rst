@@ -6,7 +6,7 @@ specification claims that every register holds in every cycle the value that it 
 in release 1.0 (commit 961e9ed). Until now only the register comparison of
 ``make release_compare`` stood behind that claim, in simulation. ``make gating_proof``
 now proves it formally for each unit that changed, and ``make gating_proof_fault``
-shows the proof failing on two planted wrong enables.
+shows the proof failing on planted wrong enables.
 
 How the proof works
 -------------------
@@ -137,6 +137,9 @@ and runs those two units. Both proofs found a difference:
 What stays open
 ---------------
 
+This section describes the first run, on commit d95ab68. The section "Top-level unit"
+below closes it.
+
 The output stream and the event counters are proved only as part of the
 ``nav_decoder`` unit, and that proof did not finish. Their gates rest on what other
 units do. The event counters count on ``frame_sent``, which holds only because the
@@ -182,6 +185,164 @@ The composition of the units was checked by reading, not by a proof. Between
 the gated units (``git diff 961e9ed -- rtl/nav_decoder.sv rtl/control.sv``), and
 ``llr_banks.sv`` and ``check_message_store.sv``, which hold SRAM wrappers, are the
 same text.
+
+Top-level unit
+--------------
+
+A second run on commit 9e66172 proves the ``nav_decoder`` unit as well. The unit is
+split further, and each split rests on a property that is itself proved.
+
+Method
+~~~~~~
+
+The intake and ``control`` are cut out of ``nav_decoder`` and compared at their pins,
+as the other boxes are. ``control``, which holds the event counters, is now a unit of
+its own, with the register file, the settings crossing and ``clk_access`` cut out. What
+stays in ``nav_decoder`` is the output stream, the frame controller, the bank and check
+message wrappers and the reset synchronizer. A unit proof may assume a property of
+signals that both designs share: the inputs of the unit, the outputs of a box, or the
+registers of the current design. A difference then counts only in a step in which every
+assumption has held in that step and in all steps before it.
+
+Every assumed property is proved on the current RTL, on the same cut unit, with the
+boxes' outputs left free. The boxes are equal in both designs at every pin by their own
+proofs, so a property of the current design's box outputs holds for the release's as
+well. ``properties.sv`` in ``tests/gating_proof/`` holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Assumed by
+     - Proved on
+     - What it says
+   * - ``output_events_with_sent``
+     - ``control``, at its inputs
+     - ``output_stream``
+     - ``frame_dropped`` and ``crc_failed`` are high only with ``frame_sent``
+   * - ``intake_flags_type7``
+     - ``nav_decoder``, at the intake's outputs
+     - ``intake``
+     - ``frame_error`` is set whenever ``frame_tuser[2:0]`` is 7
+   * - ``output_stream_idle_at_rest``
+     - ``nav_decoder``, on the current design's registers
+     - ``nav_decoder``, assuming ``intake_flags_type7``
+     - in ``SEND_IDLE`` no read, grant, capture, fetch, output word, skid word or CRC
+       check is pending
+
+The idle property is the ``idle_at_rest`` assertion of the output stream. It is not
+inductive on its own, and PDR left it undecided. It is proved together with four
+properties that make it inductive, which no unit assumes:
+
+* ``output_stream_fetch_ahead``: in the header and data phases of a frame without
+  error, ``bit_index`` plus ``group_count`` is eight times the number of groups loaded,
+  ``fetch_end`` is set exactly when the frame's last group is loaded, and each bank
+  of an open fetch holds exactly one of request, grant and capture until it delivers.
+  Because the last group covers the frame's last bit, the data phase cannot end with
+  a fetch open.
+* ``output_stream_words``: after the status word is pushed, only it and the data word
+  ahead of it are held, and no CRC check is pending in ``SEND_WAIT``.
+* ``output_handshake``: the output stream is busy only while the frame controller is in
+  ``FRAME_OUTPUT_WAIT``, so ``output_start`` comes only to an idle stream.
+* ``frame_control_flags_type7``: both queued frames of the frame controller keep the
+  type-7 error flag.
+
+Results
+~~~~~~~
+
+``make gating_proof`` on commit 9e66172, on 4 jobs, took 1 min 36 s of wall time, and
+the largest process reached 334 MB (``/usr/bin/time -v``). Every unit and property was
+proved. The traceback sets the run time.
+
+.. code-block:: text
+
+   control: PROVED (1 s, 203 latches, 1824 and gates assuming output_events_with_sent; ...)
+   intake_flags_type7 of intake: PROVED (0 s, 63 latches, 475 and gates)
+   output_events_with_sent of output_stream: PROVED (0 s, 129 latches, 966 and gates)
+   output_stream_idle_at_rest and output_stream_fetch_ahead and output_stream_words and
+     output_handshake and frame_control_flags_type7 of nav_decoder: PROVED (8 s, 235 latches,
+     2060 and gates, assuming intake_flags_type7)
+   nav_decoder: PROVED (18 s, 683 latches, 6194 and gates assuming intake_flags_type7,
+     output_stream_idle_at_rest; nav_decoder: 3 gates, 53 flops (343 bits), 332 bits behind gates,
+     9 boxes cut )
+   traceback: PROVED (88 s, 148 latches, 1781 and gates; ...)
+   GATING PROOF PASS: 15 of 15 units and properties proved, units equal to release 961e9ed
+
+   nav_decoder/pdr.log:                 Property proved.  Time =    17.91 sec
+   output_stream_idle_at_rest/pdr.log:  Property proved.  Time =     7.23 sec
+   control/pdr.log:                     Property proved.  Time =     0.75 sec
+
+The other ten units gave the verdicts of the first run, within a few seconds of its
+times. The steps towards the proof of ``nav_decoder``, each with a 600 s budget on one
+core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``nav_decoder`` proof
+     - Latches
+     - Verdict
+   * - first run: intake, frame controller and ``control`` inside
+     - 1,418
+     - undecided, timeout in frame 89
+   * - intake cut out, ``intake_flags_type7`` assumed
+     - 885
+     - undecided, timeout in frame 110
+   * - intake and ``control`` cut out, ``intake_flags_type7`` assumed
+     - 683
+     - undecided, timeout in frame 68
+   * - as above, with ``output_stream_idle_at_rest`` assumed
+     - 683
+     - proved, 18 s
+
+The idle property of the current design alone (235 latches) stayed undecided after
+600 s (timeout in frame 333), and after ``scorr`` and 300 s of ``pdr`` (frame 129). With
+the four properties beside it, it was proved in 7 s. Without its assumption, the
+``control`` proof found a difference in frame 1, as the event counters' gate expects.
+
+``make gating_proof_fault`` now plants six faults, each in a copy of the RTL of its own,
+and runs the proof that must refute it. It took 1 min 13 s on 4 jobs, and every fault
+was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Proof
+     - Verdict
+   * - register file's gate without ``write_enable``
+     - ``register_file``
+     - differs in frame 1
+   * - LDPC core's gate without ``ldpc_done``
+     - ``ldpc_core``
+     - differs in frame 21
+   * - event counters' gate without ``frame_sent``
+     - ``control``
+     - differs in frame 1
+   * - output stream's word gate without ``skid_valid``
+     - ``nav_decoder``
+     - differs in frame 9
+   * - intake's first beat of type 7 without the error flag
+     - ``intake_flags_type7``
+     - fails in frame 3
+   * - frame controller leaving ``FRAME_OUTPUT_WAIT`` without ``output_done``
+     - the idle property with its four
+     - fails in frame 7
+
+The two faults at ``control`` and ``nav_decoder`` show that a proof under its
+assumptions still finds a wrong enable, so the assumptions do not empty it.
+
+What this leaves unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assumptions of the next section hold for every proof of this run. The cuts are
+sound for the reason given above, because the design has no combinational loop through
+a box and each assumption is proved for every input sequence of its unit. How the units
+are composed in ``nav_decoder.sv`` and ``control.sv`` is still checked by reading only.
+The properties are proved on the current RTL, and the release's boxes inherit them
+through the equality proofs of the boxes. The idle property and its four are proved as
+one claim, and its planted fault, the frame controller's, shows that claim failing but
+not which of the five failed. No fault was planted for each of the five alone.
 
 What the proof assumes
 ----------------------

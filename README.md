@@ -50,7 +50,8 @@ release 1.1's record left open:
   specification defines. `make mutant_proofs` proves this for three of them (r32).
 - `make gating_proof` proves, unit by unit, that the gated RTL equals release 1.0's in
   every port and register bit, with each clock gate read as an enable in both
-  designs. 10 of the 11 units are proved; the top-level unit stayed undecided (r33).
+  designs. All 12 units are proved, the top-level unit on two properties, of the
+  intake and of the idle output stream, that are proved beside it (r33).
 - The sign-off reads the layout against the kit's extra DRC rules too, which pass
   (r34, r36). The release run leaves them out, as the command does for a block of
   over 10,000 cells.
@@ -137,11 +138,9 @@ What is noticed and left open, each with its record:
   proves these three on copies of the RTL (r32). The second draw's survivor, bank 3's
   read flag left without reset, is argued by reasoning only. The sign-off's own proofs
   leave all of them undecided.
-- The formal proof that the gated RTL equals release 1.0's covers 10 of its 11 units
-  (r33). The top-level unit, which holds the output stream and the event counters,
-  stayed undecided after up to 1,800 s, so `make gating_proof` ends in FAIL, and for
-  those two units the register comparison through the twelve testbench runs stands in
-  for it. The proof holds the scan controls at 0 and starts both designs from zeros.
+- The formal proof that the gated RTL equals release 1.0's covers all 12 units (r33),
+  but only with the scan controls at 0 and both designs starting from zeros. It
+  composes the units by reading `nav_decoder.sv` and `control.sv`, not by a proof.
 - The decoded stream's timing check covers the frames that meet `m_axis_tready` high
   throughout. The workload and `ldpc_stall` runs drop ready in every frame, so they
   time none (r31).
@@ -201,7 +200,7 @@ it. `tools/README.rst` says how the stages are keyed.
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the ECO layout, and their checks; `make update_views` copies them into `views/` |
 | `make stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict` | the project's own checks on the routed layout |
 | `make check_floorplan check_floorplan_faults` | the floorplan and scan check, and the same check on a layout with planted faults |
-| `make gating_proof gating_proof_fault` | the formal proof, unit by unit, that the gated RTL equals release 1.0's, and the same proof on two planted wrong enables |
+| `make gating_proof gating_proof_fault` | the formal proof, unit by unit, that the gated RTL equals release 1.0's, and the same proofs on six planted faults |
 | `make router_markers` | the router's own check of the final layout, with the L outline and with its bounding box |
 | `make integration_trial` | the views placed and routed in a stand-in chip, with the port slacks at both corners |
 | `make congestion_map` | a picture of the global-route congestion of a placed layout |
