@@ -199,15 +199,18 @@ The intake and ``control`` are cut out of ``nav_decoder`` and compared at their 
 as the other boxes are. ``control``, which holds the event counters, is now a unit of
 its own, with the register file, the settings crossing and ``clk_access`` cut out. What
 stays in ``nav_decoder`` is the output stream, the frame controller, the bank and check
-message wrappers and the reset synchronizer. A unit proof may assume a property of
-signals that both designs share: the inputs of the unit, the outputs of a box, or the
-registers of the current design. A difference then counts only in a step in which every
-assumption has held in that step and in all steps before it.
+message wrappers and the reset synchronizer. A unit proof may assume a property of the
+unit's inputs or a box's outputs, which both designs share, or of the current design's
+registers. A difference then counts only in a step in which every assumption has held
+in that step and in all steps before it.
 
-Every assumed property is proved on the current RTL, on the same cut unit, with the
-boxes' outputs left free. The boxes are equal in both designs at every pin by their own
-proofs, so a property of the current design's box outputs holds for the release's as
-well. ``properties.sv`` in ``tests/gating_proof/`` holds them.
+Every assumed property is proved on the current RTL of the unit that produces the
+signals, for every input sequence, with the outputs of its own boxes left free. The
+idle property is proved on ``nav_decoder`` with the same cuts as its equality proof.
+A property that holds in every reachable state of the current design therefore removes
+no real trace from the miter. The boxes are equal in both designs at every pin by their
+own proofs, so a property of the current design's box outputs holds for the release's
+as well. ``properties.sv`` in ``tests/gating_proof/`` holds the properties.
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +299,10 @@ core:
      - proved, 18 s
 
 The idle property of the current design alone (235 latches) stayed undecided after
-600 s (timeout in frame 333), and after ``scorr`` and 300 s of ``pdr`` (frame 129). With
-the four properties beside it, it was proved in 7 s. Without its assumption, the
-``control`` proof found a difference in frame 1, as the event counters' gate expects.
+600 s (timeout in frame 333), and, in a run by hand, after ``scorr`` and 300 s of
+``pdr`` (frame 129). With the four properties beside it, it was proved in 7 s. In a run
+by hand without its assumption, the ``control`` proof found a difference in frame 1,
+because the event counters' gate rests on that property.
 
 ``make gating_proof_fault`` now plants six faults, each in a copy of the RTL of its own,
 and runs the proof that must refute it. It took 1 min 13 s on 4 jobs, and every fault
