@@ -1,7 +1,9 @@
 # Synthesis and layout through global placement
 
+# The flow's own make and the platform read both from the environment
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 DESIGN := nav_decoder
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_ROOT)/build/$(DESIGN)
