@@ -123,9 +123,11 @@ run, the clock report and the stricter antenna deck. The release run on commit
 9a3acc7, which adds only the recorded figures, passed under `--release`, and the
 integration trial of the views passed. `signoff/pending` is empty, and every target
 of releases 1.0 and 1.1 is still met. Later commits add the gating proof's scripts and
-make targets, records and documents, and change no input of the flow or the sign-off.
-The test command, `.ci/run`, passed on a clean clone of commit 965471c with no HOME in
-557 s, the mutant proofs included.
+make targets, records and documents, and export the flow's and kit's folders to the
+flow's own make (221dfde); none changes the layout or an input of the sign-off. The
+test command, `.ci/run`, passed on a clean clone of commit 221dfde with an empty
+environment apart from PATH, and so with no HOME, in 581 s, the mutant proofs
+included.
 
 What is noticed and left open, each with its record:
 
