@@ -13,3 +13,41 @@ antenna_strict:
 .PHONY: antenna_strict_failures
 antenna_strict_failures:
 	$(PROJECT_ROOT)/tests/scripts/test_antenna_strict.sh $(LAYOUT_BUILD)/failures/antenna_strict
+
+# Setup paths by class, and the SRAM clock advance table, on a routed DEF with the parasitics of a sign-off run
+ANALYSIS_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+ANALYSIS_SIGNOFF ?= $(LAYOUT_BUILD)/signoff
+ANALYSIS_DIR ?= $(LAYOUT_BUILD)/checks/analysis
+ANALYSIS_SLACK ?= 1.5
+ANALYSIS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ANALYSIS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ANALYSIS_MACROS := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+ANALYSIS_LEF := $(ANALYSIS_PLATFORM)/lef/sg13g2_tech.lef $(ANALYSIS_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(ANALYSIS_MACROS),$(ANALYSIS_SRAM)/lef/$(macro).lef)
+ANALYSIS_CORNERS := slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
+  fast:fast_1p32V_m40C:fast_1p32V_m55C
+ANALYSIS_ENV = env -u SCAN_CONTROLS_FREE CHECK_LEF="$(ANALYSIS_LEF)" CHECK_DATABASE=$(abspath $(ANALYSIS_DEF)) \
+  CHECK_SDC=$(FUNC_SDC)
+
+.PHONY: path_classes
+path_classes:
+	@mkdir -p $(ANALYSIS_DIR)
+	@for corner in $(ANALYSIS_CORNERS); do \
+	  name=$${corner%%:*}; rest=$${corner#*:}; cells=$${rest%%:*}; memories=$${rest#*:}; \
+	  echo "Analysis: $$name corner"; \
+	  $(ANALYSIS_ENV) CLASS_SLACK=$(ANALYSIS_SLACK) CHECK_SPEF=$(abspath $(ANALYSIS_SIGNOFF))/parasitics/$$cells.spef \
+	    CHECK_LIBERTY="$(ANALYSIS_PLATFORM)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(ANALYSIS_MACROS),$(ANALYSIS_SRAM)/lib/$(macro)_$$memories.lib)" \
+	    CHECK_REPORT=$(ANALYSIS_DIR)/classes_$$name.txt \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/path_classes.tcl \
+	    > $(ANALYSIS_DIR)/classes_$$name.log 2>&1 || { tail -5 $(ANALYSIS_DIR)/classes_$$name.log; exit 1; }; \
+	  if [ $$name != typ ]; then \
+	    $(ANALYSIS_ENV) CHECK_SPEF=$(abspath $(ANALYSIS_SIGNOFF))/parasitics/$$cells.spef \
+	      CHECK_LIBERTY="$(ANALYSIS_PLATFORM)/lib/sg13g2_stdcell_$$cells.lib $(foreach macro,$(ANALYSIS_MACROS),$(ANALYSIS_SRAM)/lib/$(macro)_$$memories.lib)" \
+	      CHECK_REPORT=$(ANALYSIS_DIR)/sram_$$name.txt \
+	      openroad -no_splash -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/sram_floor.tcl \
+	      > $(ANALYSIS_DIR)/sram_$$name.log 2>&1 || { tail -5 $(ANALYSIS_DIR)/sram_$$name.log; exit 1; }; \
+	  fi; \
+	  head -2 $(ANALYSIS_DIR)/classes_$$name.txt; \
+	done
+	python3 $(PROJECT_ROOT)/scripts/sram_floor.py $(ANALYSIS_DIR)/sram_slow.txt $(ANALYSIS_DIR)/sram_fast.txt \
+	  | tee $(ANALYSIS_DIR)/sram_floor.txt
