@@ -15,6 +15,11 @@ include $(REPOSITORY)/scripts/power_analysis.mk
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# Clock periods of the design description against the constraints, and the same check on a changed copy
+.PHONY: period_check
+period_check:
+	cd $(PROJECT_ROOT) && bash tests/scripts/test_check_period.sh $(LAYOUT_BUILD)/period_check
+
 # Reference model self-tests
 .PHONY: model_test
 model_test:
@@ -94,7 +99,7 @@ signoff_run:
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
 # testbench and the flow pass.
-CI_STEPS := model_test unit_tests mutant_proofs bench coverage place check_floorplan equivalence early mutants
+CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage place check_floorplan equivalence early mutants
 
 .PHONY: ci
 ci:

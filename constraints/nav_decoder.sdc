@@ -2,14 +2,19 @@
 
 set constraints_dir [file dirname [file normalize [info script]]]
 
+# Clock periods
+# These two numbers are the design's clock periods; design.json states the same, and make period_check fails where
+# the two differ. Every figure below that follows a period is written from these names. The constraint reader of
+# synthesis runs no file commands, so the numbers cannot be read from design.json here.
+set clk_period 7.142
+set hclk_period 16.666
+
 # Compute clock
-set clk_period 8.695
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Fabric clock
-set hclk_period 16.666
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 0.5 [get_clocks hclk]
 set_clock_uncertainty -hold 0.5 [get_clocks hclk]

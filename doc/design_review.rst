@@ -74,7 +74,7 @@ top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
    * - R7
      - serious
      - The write stage arrived at about 0.4 ns and the minimum stage at about 4.6 ns,
-       a spread far over the 2.61 ns allowed.
+       a spread far over the 30% of the period allowed (2.61 ns at 115 MHz).
      - The address and write crossbars sit in the cycles that end at the SRAM pins, and
        Q = P - R_old in the read-crossbar cycle. Stage registers are named by stage.
      - Stage-balance report on the placed and the routed design.

@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - compute clock, 115 MHz
+     - compute clock, 140 MHz
    * - rst_n
      - in
      - 1
@@ -389,10 +389,10 @@ does not show this wait.
 The table gives the figures of the testbench's ``prescan`` run at commit 02e5daf (RTL
 of commit d663e24). Six L1C frames at Es/N0 of 1 to 3 dB on the test codes follow each
 other with a beat offered in every clk cycle, and the decoded stream is always ready.
-clk runs at 8.695 ns (8.696 ns as simulated) and hclk at 16.666 ns. Fill runs from a
-frame's first beat to its last, and the interval from the status word of the frame
-before to its own. The frames are numbered from 1 in the stream, and frame 1 fills
-into an idle block, so it is left out.
+clk ran at 8.695 ns (8.696 ns as simulated) and hclk at 16.666 ns. Fill runs
+from a frame's first beat to its last, and the interval from the status word of the
+frame before to its own. The frames are numbered from 1 in the stream, and frame 1
+fills into an idle block, so it is left out.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +434,12 @@ into an idle block, so it is left out.
      - 4,880
      - 1,322
 
-The worst fill of an L1C frame while another decodes is 6,217 cycles (54.1 us), behind
-a decode of 5,131 cycles. Over frames 2 to 6 the interval is 5,295 cycles (46.0 us) on
-average and 6,374 cycles (55.4 us) at most. A frame that needs more iterations
-lengthens its own decode and the fill of the frame behind it alike, so the wait for
-the intake stays near 1,100 to 1,300 cycles a frame.
+The worst fill of an L1C frame while another decodes is 6,217 cycles (44.4 us at
+7.142 ns), behind a decode of 5,131 cycles. Over frames 2 to 6 the interval is 5,295
+cycles (37.8 us) on average and 6,374 cycles (45.5 us) at most. No hclk transfer takes
+part in the stream, so the cycle counts do not change with the clk period. A frame that needs
+more iterations lengthens its own decode and the fill of the frame behind it alike,
+so the wait for the intake stays near 1,100 to 1,300 cycles a frame.
 
 Resets
 ------

@@ -6,8 +6,9 @@ It takes soft symbols a frame at a time from the tracking engine, deinterleaves 
 as they are written, decodes GPS L1C frames with a layered offset min-sum LDPC
 decoder and every other signal with a K=7 Viterbi decoder, checks CRC-24Q, and sends
 the decoded bits with their status to the navigation CPU. It is one flat block on
-IHP SG13G2 with eight SRAM macros, timed at 115 MHz at the slow corner (1.08 V,
-125 C).
+IHP SG13G2 with eight SRAM macros. Release 2.0 is timed at 140 MHz at the slow
+corner (1.08 V, 125 C). Release 1.2 is the 115 MHz grade of the same design and is
+built from its own commit (9a3acc7).
 
 This document fixes every width, saturation, tie-break and cycle count that the
 reference model (``model/``) and the RTL share. The ports, registers and frame
@@ -437,7 +438,7 @@ handed on as dropped at that beat. The discarding that follows ends at the next
 Clocks, resets and modes
 ------------------------
 
-``clk`` (8.695 ns) clocks everything but the AHB slave, the register file and the
+``clk`` (7.142 ns) clocks everything but the AHB slave, the register file and the
 hclk side of the crossings, which run on ``hclk`` (16.666 ns, asynchronous).
 Both resets are asserted asynchronously. ``rst_n`` is released through a two-flop
 synchronizer. ``hresetn`` is released on an ``hclk`` edge by the fabric, as AHB-Lite
@@ -915,7 +916,7 @@ Clocks
      - Registers
      - Tree
    * - clk
-     - 8.695 ns (115 MHz)
+     - 7.142 ns (140 MHz)
      - 40 ns
      - 0.26, 0.05 ns
      - every register but those of the AHB side
@@ -953,7 +954,7 @@ SRAM clock advance
 
 The SRAM clock pins get the clock at least 1 ns before the mean register arrival at the
 slow corner. The advance is needed because the SRAM's
-clock-to-output takes three quarters of the period and because its address and data
+clock-to-output takes about nine tenths of the period and because its address and data
 inputs need close to 1 ns of hold at the slow corner. The figures below are read from
 the kit's SRAM Liberty files (``libs.ref/sg13g2_sram/lib``, the files ending in
 ``slow_1p08V_125C.lib`` and ``fast_1p32V_m55C.lib``). Each is the worst of the rise
@@ -1006,13 +1007,14 @@ estimates until the placed paths are timed.
      - 0.17 to 0.30
 
 The read path runs from the SRAM's clock pin to the read-data register at its pins.
-At the slow corner it leaves 8.695 - 0.26 (uncertainty) - 0.35 (setup of
+At the slow corner it leaves 7.142 - 0.26 (uncertainty) - 0.35 (setup of
 ``sg13g2_sdfrbpq_1`` in the kit's slow standard-cell Liberty) - 6.50 x 1.05 (clock to
-output with the 5% late derate) = 1.26 ns before wires, skew and clock-path derates.
-A 1 ns advance raises that to about 2.3 ns. The SRAM tree and the register tree share
-only the pin net, so the 5% derates act on both whole clock paths, about
+output with the 5% late derate) = -0.293 ns before wires, skew and clock-path
+derates. The read path therefore does not fit without the advance. A 1 ns advance
+raises that to about 0.71 ns. The SRAM tree and the register tree share only the pin
+net, so the 5% derates act on both whole clock paths, about
 0.05 x (0.92 + 1.96) = 0.14 ns at the slow corner with the tree of run r25, which
-leaves about 2.1 ns.
+leaves about 0.57 ns.
 
 On the input side the registers launch about 1 ns after the SRAM clock, so the
 SRAM's hold is met by the clock-to-Q of the launching flop (about 0.30 ns at the slow
@@ -1028,9 +1030,18 @@ advance, and the tree step raises it further where the fast-corner hold slack at
 SRAM input would fall short.
 
 The advance is taken from the input paths. At the slow corner a path from a
-register to an enable pin keeps 8.695 - 1.0 - 0.26 - 0.45 - 0.44 (clock-to-Q) =
-6.5 ns for logic, and a path to an address or data pin about 7.6 ns, which holds the
-address and write crossbars.
+register to an enable pin keeps 7.142 - 1.0 - 0.26 - 0.45 - 0.44 (clock-to-Q) =
+4.99 ns for logic, and a path to an address or data pin about 6.0 ns (the address
+setup of -0.60 ns takes the place of 0.45), which holds the address and write
+crossbars.
+
+Run r37 timed the placed paths of release 1.2 at 7.142 ns, with the least advance of
+the twelve SRAM clock pins at 1.04 ns. The worst read slack was +0.011 ns and the
+worst input setup slack -0.243 ns, both at the code memory ``u_ldpc_core.u_code0``.
+With the paths as placed, the two sides meet only at a period of 7.261 ns. The input
+path that sets this figure is a 23-cell address cone from the edge fetch, which
+repair at the new period is expected to shorten, and the advance is kept at 1 ns for
+that reason.
 
 The SRAM tree starts at a buffer beside the clk pin and is balanced by the tree
 builder, so all twelve SRAM clock pins see the same arrival within about 0.01 ns. Its
@@ -1318,7 +1329,7 @@ Lane stage budget
 
 The check-node lanes are balanced by the specification's rule. The worst arrivals at
 the endpoints of the measured lane stages span at most 30% of the clk period,
-2.61 ns. The SRAM read stage is left out, and the two stages that end at SRAM pins
+2.143 ns. The SRAM read stage is left out, and the two stages that end at SRAM pins
 are measured at those pins.
 
 .. list-table::
@@ -1331,7 +1342,7 @@ are measured at those pins.
    * - 0
      - address crossbar from lane to bank
      - bank port A pins
-     - 7.0 ns on the enables, 8.0 ns on the address
+     - 5.4 ns on the enables, 6.5 ns on the address
    * - 1
      - SRAM read (not measured)
      - read-data registers
@@ -1339,30 +1350,36 @@ are measured at those pins.
    * - 2
      - read crossbar, byte select, Q = P - R_old with saturation
      - registers
-     - 8.1 ns
+     - 6.5 ns
    * - 3
      - magnitude, minimum and second minimum, index and sign
      - registers
-     - 8.1 ns
+     - 6.5 ns
    * - 4
      - row result, offset and clip
      - registers
-     - 8.1 ns
+     - 6.5 ns
    * - 5
      - R_new by index and sign, P_new with saturation
      - registers
-     - 8.1 ns
+     - 6.5 ns
    * - 6
      - write crossbar from lane to bank, with address and bit mask
      - bank port B pins
-     - 7.0 ns on the enables, 8.0 ns on the address and data
+     - 5.4 ns on the enables, 6.5 ns on the address and data
 
 The latest arrival at a register is the period less the uncertainty and a setup of
-about 0.35 ns. At an SRAM pin it is also 1 ns earlier because of the clock advance.
-Because the enables of the SRAM-pin stages can arrive no later than about 7.0 ns, a
-working budget puts every measured stage between 4.4 and 7.0 ns at the slow corner.
-A stage that finishes far earlier than the others breaks the rule as surely as one
-that is late.
+about 0.35 ns. At an SRAM pin it is 1 ns earlier because of the clock advance, and the
+pin's own setup (0.45 ns on the enables, about -0.6 ns on the address and data) takes
+the place of the register's. Because the enables of the SRAM-pin stages can arrive no
+later than about 5.4 ns, a working budget puts every measured stage between about 3.3
+and 5.4 ns at the slow corner. These are estimates relative to an ideal clock, like
+the rest of the table. The stage balance report measures arrivals with the clock
+latency included, and only their spread is compared with the limit. A stage that
+finishes far earlier than the others breaks the rule as surely as one that is late.
+
+Run r37 measured a spread of 1.941 ns on the layout of release 1.2 with the 7.142 ns
+constraints, from stage 4 (earliest) to stage 2 (latest), within the 2.143 ns limit.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1383,22 +1400,22 @@ AHB-Lite.
    * - Symbol stream (``s_axis_*``)
      - clk
      - 3.5 ns
-     - 4.6 ns, 4.5 ns
+     - 3.03 ns, 2.94 ns
    * - Decoded stream (``m_axis_*``)
      - clk
      - 3.9 ns
-     - 4.2 ns, 4.1 ns
+     - 2.63 ns, 2.54 ns
    * - AHB-Lite slave
      - hclk
      - 8.3 ns
      - 7.5 ns, 7.4 ns
    * - Scan ports, resets, and every port in shift
      - clk or hclk
-     - 25% of the clock's period
+     - 25% of the clock's period (1.786 ns on clk in func)
      -
 
 The time left inside is the period less the budget, the setup uncertainty, and a
-register's setup (0.35 ns) or clock-to-Q (0.44 ns). The symbol stream's 4.6 ns must
+register's setup (0.35 ns) or clock-to-Q (0.44 ns). The symbol stream's 3.03 ns must
 cover the way from the notch pins to the intake's first registers, so those registers
 sit at the pins. The decoded stream's registers sit in the south-east corner beside
 their pins.

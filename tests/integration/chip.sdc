@@ -1,12 +1,24 @@
 # Stand-in chip constraints
 
+# Clock periods, from the block's design description, as in the block's own constraints
+set design_description [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] design.json]
+set design_handle [open $design_description]
+set design_text [read $design_handle]
+close $design_handle
+foreach {clock_port period_name} {clk clk_period hclk hclk_period} {
+  set pattern [format {"port":\s*"%s",\s*"period_ns":\s*([0-9.]+)} $clock_port]
+  if {![regexp $pattern $design_text -> $period_name]} {
+    error "$design_description gives no period for the clock port $clock_port"
+  }
+}
+
 # Compute clock
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Fabric clock
-create_clock -name hclk -period 16.666 [get_ports hclk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 0.5 [get_clocks hclk]
 set_clock_uncertainty -hold 0.5 [get_clocks hclk]
 

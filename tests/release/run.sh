@@ -54,12 +54,14 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
     --top-module nav_decoder_tb --Mdir "$build/obj" -o bench -j "$jobs" -I"$repository/tb" \
     -f "$file_list" > "$build/build.log" 2>&1 || { tail -20 "$build/build.log"; exit 1; }
 
-# Run from the repository root, where the testbench finds its cases
+# Run from the repository root, where the testbench finds its cases, at the clk period of the design description
 status=0
 cd "$repository"
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+    || { echo "the clk period cannot be read from design.json"; exit 1; }
 for run in $runs; do
     run_status=0
-    "$build/obj/bench" +verilator+seed+1 +test="$run" +period_ns=8.695 > "$build/$run.log" 2>&1 || run_status=$?
+    "$build/obj/bench" +verilator+seed+1 +test="$run" +period_ns="$period" > "$build/$run.log" 2>&1 || run_status=$?
     verdicts=$(grep -h "^BENCH \|^RELEASE COMPARE " "$build/$run.log" | tr '\n' ' ')
     echo "== run $run: $verdicts"
     grep -h "^release compare:" "$build/$run.log" | head -4

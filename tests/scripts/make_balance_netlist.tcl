@@ -11,6 +11,16 @@ if {$variant ni {balanced unbalanced untimed}} {
 }
 file mkdir $directory
 
+# The compute clock's period, from the design description
+set design_description [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] design.json]
+set design_handle [open $design_description]
+set design_text [read $design_handle]
+close $design_handle
+if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> clk_period]} {
+  puts "$design_description gives no period for the clock port clk"
+  exit 2
+}
+
 set cells {}
 set wires {}
 set instance_count 0
@@ -102,6 +112,6 @@ puts $out "endmodule"
 close $out
 
 set out [open [file join $directory nav_decoder.sdc] w]
-puts $out "create_clock -name clk -period 8.695 \[get_ports clk\]"
+puts $out "create_clock -name clk -period $clk_period \[get_ports clk\]"
 close $out
 puts "Balance netlist: $instance_count cells in $directory, $variant"

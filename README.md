@@ -115,7 +115,13 @@ beside release 1.1's.
 
 ## Status
 
-Signed off. In run r36, `make signoff` in a clean clone of commit 3e51242 passed every
+Release 2.0, the 140 MHz grade, is in progress on this branch. The constraints and
+`design.json` give the clk period as 7.142 ns, and the layout built from them is not
+yet signed off. Run r37 timed release 1.2's layout at 7.142 ns before any change. The
+signed-off design is release 1.2 (commit 9a3acc7), the 115 MHz grade, whose status
+follows.
+
+Release 1.2 is signed off. In run r36, `make signoff` in a clean clone of commit 3e51242 passed every
 check of the sign-off command, the kit's extra DRC rules included, and the project's
 own checks passed on the same layout: stage balance, register fanout, scan shift
 through all eight chains on the simulator with the kit's cell models, the four-state
