@@ -815,9 +815,11 @@ memories. The frame controller and the clk reset synchronizer sit in the corrido
 and the hclk reset synchronizer sits in the south-east region beside its pin.
 
 Beside the notch edge, from 60 um below its inner corner to 220 um above it and
-150 um wide, the cells are held to 30% density, since the symbol stream pins, the
+250 um wide, the cells are held to 30% density, since the symbol stream pins, the
 intake and the wires between the two parts of the L all meet there (runs r06 and
-r18). The placer leaves the edge-fetch channel almost empty (5.5% in run r18): a
+r18). The zone was 150 um wide up to release 1.2. At the 7.142 ns period the timing
+repair leaves more buffers on the wires through the corner, and the wider zone
+halved the global-route overflow there (run r38). The placer leaves the edge-fetch channel almost empty (5.5% in run r18): a
 placement region that kept the edge fetch there, or in the lane channel's west half,
 left more global-route overflow than the free placement, because it added the code
 port or the code memories' buses to the wires that must pass the upper banks.
@@ -871,12 +873,19 @@ TopMetal1, and TopMetal2 is left to the chip. The SRAMs keep their signal pins o
 Metal2 along one edge and block Metal1 to Metal4, so signals cross them on
 Metal5.
 
-The global router holds back 60% of Metal2's capacity, 45% of Metal3's, 15% of
-Metal4's and 5% of Metal5's, for pin access and for the detailed router's own
-detours. Metal5 carries no pins, so little of it is held back. With the gated netlist
-of release 1.1, the column beside the upper banks and the notch's inner corner
-overflowed by 80 tracks at the release 1.0 values (65%, 50%, 15% and 15%), and by none
-at these.
+The placer estimates routing with 50% of Metal2's capacity held back, 45% of
+Metal3's, 15% of Metal4's and 5% of Metal5's, for pin access and for the detailed
+router's own detours. Metal5 carries no pins, so little of it is held back. With the
+gated netlist of release 1.1, the column beside the upper banks and the notch's inner
+corner overflowed by 80 tracks at the release 1.0 values (65%, 50%, 15% and 15%), and
+by none at 60%, 45%, 15% and 5%. At the 7.142 ns period the placer needed Metal2 at
+50% to spread the cells at the corner.
+
+The global route itself holds back 35% of Metal2, 30% of Metal3, 5% of Metal4 and
+none of Metal5. With the placer's values it left 31 tracks of overflow at the corner
+on gcell edges that still had free tracks, and with these none. The detailed router
+then finished the layout with no violation but the notch-edge markers described in
+the integration notes (run r38).
 
 .. list-table::
    :header-rows: 1

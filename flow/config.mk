@@ -53,8 +53,9 @@ export UPPER_BANK_GAP = 57.4
 export TRACE_NOTCH_GAP = 30
 # Share of the west part's free height that goes to the lane channel; the edge-fetch channel takes the rest
 export LANE_CHANNEL_SHARE = 0.745
-# Highest cell density, in percent, beside the notch's inner corner
+# Highest cell density, in percent, beside the notch's inner corner, and the width of that zone west of the notch edge
 export NOTCH_CORNER_DENSITY = 30
+export NOTCH_CORNER_WIDTH = 250
 
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -100,6 +101,7 @@ export SRAM_CLOCK_ADVANCE = 1.0
 # hold buffers, placed on estimated wires, were what left overflow at the notch corner, and the hold ECO repairs on
 # the extracted routed layout instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_check.tcl
 # Decap cells in every gap of four sites or more, fill cells in the rest. The hold ECO takes them out and puts them
 # back after its own routing.

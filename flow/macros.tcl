@@ -109,8 +109,8 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # density the vertical wires there overflowed the global router.
 set corner_x [expr {round(($notch_x - ([$die xMax] - [$core xMax]) / $dbu) * $dbu)}]
 set corner_y [expr {round($core_notch_y * $dbu)}]
-set corner_blockage [odb::dbBlockage_create $block [expr {$corner_x - round(150 * $dbu)}] \
+set corner_blockage [odb::dbBlockage_create $block [expr {$corner_x - round($::env(NOTCH_CORNER_WIDTH) * $dbu)}] \
   [expr {$corner_y - round(60 * $dbu)}] $corner_x [expr {$corner_y + round(220 * $dbu)}]]
 $corner_blockage setMaxDensity $::env(NOTCH_CORNER_DENSITY)
-puts [format "Macros: cell density at most %.0f%% beside the notch edge, from 60 um below its corner to 220 um above" \
-  $::env(NOTCH_CORNER_DENSITY)]
+puts [format "Macros: cell density at most %.0f%% within %.0f um of the notch edge, from 60 um below its corner to 220 um above" \
+  $::env(NOTCH_CORNER_DENSITY) $::env(NOTCH_CORNER_WIDTH)]
