@@ -80,7 +80,7 @@ FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl s
 PLACE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk scan_stitch.tcl clone_registers.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_prepare.tcl cts_finish.tcl) \
   $(PROJECT_ROOT)/scripts/clock_report.tcl
-ROUTE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk global_route_check.tcl)
+ROUTE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk global_route_layers.tcl global_route_check.tcl)
 
 # Keys of the layout stages
 # Each holds the stage's own scripts and the flow's command line. The thread count on that line stays in the key,
