@@ -301,7 +301,7 @@ every pin.
      - Metal2
      - x = 1079.52
      - clk
-     - 2.174
+     - 1.786
    * - ``s_axis_tdata[31:0]``
      - input
      - notch east-facing
@@ -350,28 +350,28 @@ every pin.
      - Metal2
      - x = 1071.84
      - clk
-     - 2.174
+     - 1.786
    * - ``scan_in[7:0]``
      - input
      - south
      - Metal2
      - x = 1041.12 to 1068.00
      - clk
-     - 2.174
+     - 1.786
    * - ``scan_mode``
      - input
      - south
      - Metal2
      - x = 1075.68
      - clk
-     - 2.174
+     - 1.786
    * - ``scan_out[7:0]``
      - output
      - south
      - Metal2
      - x = 1087.20 to 1114.08
      - clk
-     - 2.174
+     - 1.786
 
 .. Pin table end
 

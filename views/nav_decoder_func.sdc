@@ -2,7 +2,7 @@
 # Each port budget counts from the clock arrival at the register nearest the mean arrival at both corners.
 
 # Clocks
-create_clock -name clk -period 8.6950 [get_ports {clk}]
+create_clock -name clk -period 7.1420 [get_ports {clk}]
 set_clock_uncertainty -setup 0.2600 clk
 set_clock_uncertainty -hold 0.0500 clk
 set_propagated_clock [get_clocks {clk}]
@@ -11,24 +11,24 @@ set_clock_uncertainty 0.5000 hclk
 set_propagated_clock [get_clocks {hclk}]
 
 # Port budgets
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_domain_status.u_busy_sync.data_out$_DFF_PN0_/CLK}] [get_ports {haddr[*] hready hresetn hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_domain_status.u_busy_sync.data_out$_DFF_PN0_/CLK}] [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay 4.1665 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_domain_status.u_busy_sync.data_out$_DFF_PN0_/CLK}] [get_ports {hresetn}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {m_axis_tready rst_n s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid scan_en scan_in[*] scan_mode}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 2.17375 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {rst_n scan_en scan_in[*] scan_mode}]
-set_input_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_domain_status.u_busy_sync.data_out$_DFF_PN0_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_domain_status.u_busy_sync.data_out$_DFF_PN0_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid s_axis_tready scan_out[*]}]
-set_output_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 2.17375 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_viterbi_core.u_path_metric_store.g_quarter[1].metric_register[56]$_DFF_P_/CLK}] [get_ports {scan_out[*]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_register_file.data_high[5]$_DFFE_PN0P_/CLK}] [get_ports {haddr[*] hready hresetn hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_register_file.data_high[5]$_DFFE_PN0P_/CLK}] [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay 4.1665 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_register_file.data_high[5]$_DFFE_PN0P_/CLK}] [get_ports {hresetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {m_axis_tready rst_n s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid scan_en scan_in[*] scan_mode}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 1.7855 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {rst_n scan_en scan_in[*] scan_mode}]
+set_input_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_register_file.data_high[5]$_DFFE_PN0P_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_register_file.data_high[5]$_DFFE_PN0P_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid s_axis_tready scan_out[*]}]
+set_output_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 1.7855 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_output_stream.m_axis_tdata[11]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[*]}]
 
 # Exceptions
-set_max_delay -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {hclk}] 8.6950
-set_max_delay -ignore_clock_latency -from [get_clocks {hclk}] -to [get_clocks {clk}] 8.6950
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 8.6950
+set_max_delay -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {hclk}] 7.1420
+set_max_delay -ignore_clock_latency -from [get_clocks {hclk}] -to [get_clocks {clk}] 7.1420
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 7.1420
 set_false_path -hold -from [get_clocks {clk}] -to [get_clocks {hclk}]
 set_false_path -hold -from [get_clocks {hclk}] -to [get_clocks {clk}]
 set_false_path -hold -from [get_ports {rst_n}]
