@@ -7,15 +7,17 @@ its pins, feed its supply from your TopMetal2 grid, and clock it. Its function, 
 and registers are in the specification and the interface description. This document
 gives what you need to place, connect and time it.
 
-The figures here are those of release 1.2. They come from the layout that ``make
-signoff`` built in a clean clone of commit 3e51242 and signed off in run r36, and
+The figures here are those of release 2.0. They come from the layout that ``make
+signoff`` built in a clean clone of commit 4819174 and signed off in run r39, and
 from the views that it wrote and checked on the way, which are committed at that
 commit. The chip-level figures come from the integration trial on those views in the
-same run, unless a row names another run. Release 1.2 has the RTL and clock tree of
-release 1.1 and differs from its layout only in a few hold delay cells at the output
-ports (run r34). Figures that name release 1.1's runs r29 and r30 were measured on
-release 1.1. Release 1.0 (commit 961e9ed) had the layout of run r18 and the views of
-commit dd33a3f, with its sign-off in runs r20 and r23 and its trial in r22.
+same run, unless a row names another run. Release 2.0 has the RTL, pins, macro
+positions and clock tree structure of release 1.2 at a clk period of 7.142 ns, and its
+layout was rebuilt at that period (run r38). Release 1.2 (commit 9a3acc7, run r36) is
+the 115 MHz grade, and its figures are in the release notes. Figures that name
+release 1.1's runs r29 and r30 were measured on release 1.1. Release 1.0 (commit
+961e9ed) had the layout of run r18 and the views of commit dd33a3f, with its sign-off
+in runs r20 and r23 and its trial in r22.
 
 Views
 -----
@@ -91,19 +93,20 @@ rejects, and a copy of the netlist in which an AHB-Lite register takes its data 
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
-Every sign-off check passed on this layout in run r36, with 0 markers from the
+Every sign-off check passed on this layout in run r39, with 0 markers from the
 862 rules of the kit's DRC deck, its extra rules (latch-up and the maximal set)
-included, and LVS compared 122,371 instances, 39,625 nets and 190 ports without a
-fault. The stricter antenna deck found 0 markers on it in the same run. The extra
-rules also passed on the layouts of release 1.0 (run r21) and release 1.1 (run r34).
+included, and LVS compared 121,740 instances, 39,407 nets and 190
+ports without a fault. The stricter antenna deck found 0 markers on it in the same
+run. The extra rules also passed on the layouts of release 1.0 (run r21), release 1.1
+(run r34) and release 1.2 (run r36).
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the decap and fill cells. In the release 1.2 layout it holds 39,163 instances against
-122,371 components in the final DEF, of which 83,208 are decap and fill cells (see
-Decoupling capacitance). The other 39,163 components equal the netlist's instances,
-eight SRAMs and 27 antenna diodes among them.
+the decap and fill cells. In the release 2.0 layout it holds 38,929 instances against
+121,740 components in the final DEF, of which 82,811 are decap and fill cells (see
+Decoupling capacitance). The other 38,929 components equal the netlist's instances,
+eight SRAMs and 11 antenna diodes among them.
 
 Outline and placement
 ---------------------
@@ -389,12 +392,12 @@ layer that the net's wires inside the block reach, because only from that layer 
 are those gates and drivers joined to the pin. The partial metal and cut areas of the
 block's own wires and their cumulative ratios are given too.
 
-Inputs reach 0.109 to 1.560 um2 of gate, and 27 of them also reach an antenna diode
+Inputs reach 0.109 to 1.560 um2 of gate, and 11 of them also reach an antenna diode
 of 2.015 um2 inside the block. The largest gate area is that of ``clk``, whose net
 drives an ``sg13g2_buf_16``. ``htrans[0]`` reaches no gate, because
 the block does not read it. Outputs have 0.632 to 0.709 um2 of driver diffusion and
-reach no gate. The pins below were compared with the netlist view and the cells' LEF
-at commit 9facd8a:
+reach no gate. The pins below were compared with the final DEF of the release 2.0
+layout and the cells' LEF:
 
 .. list-table::
    :header-rows: 1
@@ -404,28 +407,29 @@ at commit 9facd8a:
      - From the cells' LEF
      - In the abstract
    * - ``clk``
-     - ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd2_1`` inputs, ``sg13g2_antennanp``
+     - ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd1_1`` inputs, ``sg13g2_antennanp``
      - gate 1.4508 + 0.1092, diffusion 2.0154
      - gate 1.5600, diffusion 2.0154, on Metal5
    * - ``haddr[0]``
      - ``sg13g2_buf_1`` input
      - gate 0.1807
-     - gate 0.1807 on Metal5, diffusion 0
+     - gate 0.1807 on Metal3, diffusion 0
    * - ``hwdata[28]``
-     - ``sg13g2_buf_2`` input, ``sg13g2_antennanp``
-     - gate 0.2132, diffusion 2.0154
-     - gate 0.2132, diffusion 2.0154, on Metal5
+     - ``sg13g2_dlygate4sd3_1`` input, ``sg13g2_antennanp``
+     - gate 0.1092, diffusion 2.0154
+     - gate 0.1092, diffusion 2.0154, on Metal5
    * - ``m_axis_tdata[0]``
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
      - diffusion 0.7086 on Metal3, gate 0
    * - ``hrdata[18]``
-     - ``sg13g2_buf_1`` output
-     - diffusion 0.7086
-     - diffusion 0.7086 on Metal2, gate 0
+     - ``sg13g2_dlygate4sd1_1`` output
+     - diffusion 0.6324
+     - diffusion 0.6324 on Metal2, gate 0
 
-The sign-off's antenna check passed on this layout in run r36. In the trial r30 the chip's own antenna check counted these areas and found 0 violations. Your nets
-into the block are yours to protect.
+The sign-off's antenna check passed on this layout in run r39. In the trial of run
+r39 the chip's own antenna check counted these areas and found 0 violations. Your
+nets into the block are yours to protect.
 
 Supply and IR drop
 ------------------
@@ -472,15 +476,17 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
 
    * - Figure
      - Value
-   * - Block power on the sustained workload, typical corner
-     - 18.09 mW, of which 4.23 mW in the clock
+   * - Block power on the sustained workload at 7.142 ns, typical corner
+     - 21.73 mW, of which 5.23 mW in the clock
    * - Static IR drop on VDD, fed at the crossings above
-     - 0.031%, 0.37 mV, against the block's share of 12 mV
+     - 0.342%, 4.1 mV, against the block's share of 12 mV
    * - Static IR drop on VSS, fed at the crossings above
-     - 0.030%, 0.37 mV, against the block's share of 12 mV
+     - 0.042%, 0.50 mV, against the block's share of 12 mV
 
-These are the figures of run r36, equal to release 1.1's (r29). Release 1.0 took 32.63 mW, with 0.070% on VDD and
-0.045% on VSS.
+These are the figures of run r39. The worst VDD drop is at the clock tree's root
+buffer (``clkbuf_0_clk``, at 1,114 and 666 um), which draws its current from the
+Metal1 rails between two TopMetal1 straps. Release 1.2 took 18.09 mW at 8.695 ns with
+0.031% on VDD (r36), and release 1.0 32.63 mW, with 0.070% on VDD and 0.045% on VSS.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -495,7 +501,7 @@ tree and the SRAM pin edges has not been measured in this layout.
 The kit's Liberty gives no capacitance for a decap cell. The values below were
 simulated with the kit's transistor models at the typical corner, 1.2 V and 25 C,
 on the cells' SPICE netlists (run r27). The counts are those of the final DEF of the
-release 1.2 layout.
+release 2.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -505,31 +511,31 @@ release 1.2 layout.
      - Capacitance per cell
      - Total
    * - ``sg13g2_decap_8``
-     - 57,287
+     - 57,113
      - 35.47 fF
-     - 2,032.0 pF
+     - 2,025.8 pF
    * - ``sg13g2_decap_4``
      - 7,689
      - 17.92 fF
      - 137.8 pF
    * - ``sg13g2_fill_2``
-     - 8,677
+     - 8,584
      - none
      -
    * - ``sg13g2_fill_1``
-     - 9,555
+     - 9,425
      - none
      -
    * - All decap cells
-     - 64,976
+     - 64,802
      -
-     - 2,169.8 pF
+     - 2,163.6 pF
 
-The block therefore adds about 2.17 nF of decoupling between VDD and VSS to your
-supply. The gate leakage of the decap cells is 48.4 uW at the typical corner, from the
-Liberty values of the cells (791 pW and 396 pW). The block power above includes it,
-since the power analysis of run r36 lists all 64,976 decap cells with that leakage,
-within the block's 59.4 uW of leakage in all.
+The block therefore adds about 2.16 nF of decoupling between VDD and VSS to your
+supply. The gate leakage of the decap cells is 48.2 uW at the typical corner, from the
+Liberty values of the cells (57,113 x 791 pW and 7,689 x 396 pW). The block power
+above includes it, since the power analysis of run r39 lists all 64,802 decap cells
+with that leakage, within the block's 59.4 uW of leakage in all.
 
 Clocks, resets and port budgets
 -------------------------------
@@ -541,7 +547,7 @@ Clocks, resets and port budgets
      - In operation
      - In scan shift
    * - clk
-     - 115 MHz (8.695 ns), driven as by ``sg13g2_buf_8``
+     - 140 MHz (7.142 ns), driven as by ``sg13g2_buf_8``
      - 25 MHz from the tester
    * - hclk
      - 60 MHz (16.666 ns), asynchronous to clk, driven as by ``sg13g2_buf_8``
@@ -583,7 +589,7 @@ your capturing register, its setup included.
      - 8.3 ns
    * - Resets, scan ports, and every port in shift
      - clk or hclk
-     - 25% of the clock's period
+     - 25% of the clock's period (1.786 ns on clk in operation)
 
 Because the budgets count from the block's registers, your tree must bring clk and
 hclk to your registers on these interfaces at the time they reach the block's
@@ -596,19 +602,21 @@ registers:
      - Slow
      - Fast
    * - clk
-     - 2.011 ns
-     - 0.837 ns
+     - 1.959 ns
+     - 0.802 ns
    * - hclk
-     - 2.107 ns
-     - 0.862 ns
+     - 1.956 ns
+     - 0.766 ns
 
-These are the arrivals that the chip constraints add to the budgets at each corner.
-The sign-off's clock check gives the same means (2.013 and 2.107 ns slow, 0.838 and
-0.862 ns fast), with the port registers of clk within 0.102 ns and those of hclk
-within 0.041 ns of them at the slow corner. In the trials r30 and r36 the stand-in
-registers were within 0.093 ns of these arrivals. Release 1.0's tree was longer (clk 3.426 and
-1.366 ns, hclk 3.565 and 1.599 ns), so a chip tree balanced to release 1.0 must be
-shortened on these interfaces.
+These are the arrivals in the sign-off of run r39, each at the register nearest the
+mean arrival at its corner. The chip constraints add the mean arrivals to the budgets
+(clk 1.957 ns and hclk 1.956 ns slow, 0.802 ns and 0.765 ns fast), which differ from
+these by 0.002 ns at most. The sign-off's clock check puts the port registers of clk
+within 0.114 ns of the mean at the slow corner. In the trial of run r39 the stand-in
+registers were 0.186 ns (clk) and 0.014 ns (hclk) early against the block's register
+arrival at the slow corner, and 0.057 ns early and 0.051 ns late at the fast corner.
+Release 1.0's tree was longer (clk 3.426 and 1.366 ns, hclk 3.565 and 1.599 ns), so a
+chip tree balanced to release 1.0 must be shortened on these interfaces.
 
 Inputs are modelled as driven by ``sg13g2_buf_4``. Outputs are signed off with 20 fF
 on the streams and scan and 30 fF on AHB-Lite, so keep your loads at or below those.
@@ -649,23 +657,26 @@ functional constraints at that corner without the drivers of the ports. A model 
 
 The block's 5% derates are in the models' setup and hold arcs. Their delay arcs, the
 clock tree paths and clock to output, carry none, so apply your on-chip variation
-derate to the block's instance as to any cell. The integration trials r30 and r36 measured
-this by timing the chip once more with the block's netlist and SPEF in place of the
-model. With your derates on the block's instance, the model gives the netlist's slack
-within 0.083 ns at the slow corner and 0.064 ns at the fast corner at every pin.
-Without them, the model's outputs read up to 0.222 ns better than the netlist. The
-netlist timed without derates on the block differs from the model's setup and hold
-arcs by up to 0.380 ns, which shows that those arcs carry the block's derates.
+derate to the block's instance as to any cell. The integration trials r30, r36 and r39
+measured this by timing the chip once more with the block's netlist and SPEF in place
+of the model. In the trial of run r39, with your derates on the block's instance, the
+model gives the netlist's slack within 0.048 ns at the slow corner and 0.023 ns at the
+fast corner at every pin. Without them, the model's outputs read up to 0.208 ns
+better than the netlist. The netlist timed without derates on the block differs from
+the model's setup and hold arcs by up to 0.353 ns (``haddr[4]`` setup at the slow
+corner), which shows that those arcs carry the block's derates.
 
 ``rst_n`` is bounded to one clk period with the clock latency ignored, which a model
-cannot give, since it folds that latency into its arcs. The model reads 5.744 ns at
-the slow corner where the block reads 3.942 ns, so keep to the budget of ``rst_n``
-rather than to the model's slack.
+cannot give, since it folds that latency into its arcs. The views' check reads 4.593 ns
+on the model at the slow corner where the block in the chip constraints reads
+2.829 ns, so keep to the budget of ``rst_n`` rather than to the model's slack.
 
 The table gives the worst slack at each interface's ports in the block's sign-off and
 in the trial's chip, timed with the model and your derates on its instance. The
 trial's chip takes less than the budgets on its side, so its setup slacks are larger
-than the block's. No slack is negative.
+than the block's. No slack is negative. The decoded stream's setup slack in the
+block at the slow corner (0.909 ns) is what the 7.142 ns period leaves after the
+3.9 ns budget. Release 1.2's figures are in the release notes.
 
 .. list-table::
    :header-rows: 1
@@ -676,87 +687,87 @@ than the block's. No slack is negative.
      - Block, fast
      - Chip, fast
    * - Symbol stream, setup
-     - 2.934 ns
-     - 5.393 ns
-     - 4.119 ns
-     - 7.203 ns
+     - 0.980 ns
+     - 3.451 ns
+     - 2.412 ns
+     - 5.497 ns
    * - Symbol stream, hold
-     - 0.291 ns
-     - 0.640 ns
-     - 0.080 ns
-     - 0.211 ns
+     - 0.239 ns
+     - 0.473 ns
+     - 0.090 ns
+     - 0.196 ns
    * - Decoded stream, setup
-     - 2.179 ns
-     - 5.307 ns
-     - 3.659 ns
-     - 7.274 ns
+     - 0.909 ns
+     - 4.237 ns
+     - 2.190 ns
+     - 5.860 ns
    * - Decoded stream, hold
-     - 0.423 ns
-     - 0.411 ns
-     - 0.135 ns
-     - 0.134 ns
+     - 0.340 ns
+     - 0.490 ns
+     - 0.056 ns
+     - 0.117 ns
    * - AHB-Lite, setup
-     - 2.217 ns
-     - 9.885 ns
-     - 5.763 ns
-     - 13.802 ns
+     - 2.196 ns
+     - 9.920 ns
+     - 5.719 ns
+     - 13.752 ns
    * - AHB-Lite, hold
-     - 0.907 ns
-     - 1.130 ns
-     - 0.061 ns
-     - 0.086 ns
+     - 0.883 ns
+     - 1.162 ns
+     - 0.053 ns
+     - 0.123 ns
    * - Reset, setup
-     - 3.941 ns
-     - 7.290 ns
-     - 5.452 ns
-     - 7.937 ns
+     - 2.827 ns
+     - 5.780 ns
+     - 4.322 ns
+     - 6.415 ns
    * - Reset, hold
-     - 1.077 ns
-     - 1.357 ns
-     - 0.088 ns
-     - 0.222 ns
+     - 0.932 ns
+     - 1.166 ns
+     - 0.059 ns
+     - 0.205 ns
    * - Scan, setup
-     - 3.827 ns
-     - 5.503 ns
-     - 5.437 ns
-     - 7.423 ns
+     - 3.018 ns
+     - 4.052 ns
+     - 4.330 ns
+     - 5.874 ns
    * - Scan, hold
-     - 0.206 ns
-     - 0.624 ns
-     - 0.050 ns
-     - 0.198 ns
+     - 0.305 ns
+     - 0.651 ns
+     - 0.074 ns
+     - 0.202 ns
 
 Hold at the block's outputs can read less in your chip than in the block's sign-off.
-At one pin the trial found up to 0.216 ns less on the decoded stream, 0.115 ns on
-AHB-Lite and 0.139 ns on ``scan_out`` at the slow corner, and up to 0.095 ns, 0.075 ns
-and 0.066 ns at the fast corner. Your hold check takes your capture clock late and the
-block's clock early, and the block's minimum output budget, counted from the
-early-derated arrival at its reference register, leaves that spread out. The block's
-hold repair therefore pads each path to an output port up to 0.15 ns in the
-sign-off's timing, where other paths get 0.05 ns, and its outputs hold at least
-0.155 ns at the fast corner (``hrdata[2]``). Allow for the spread in your hold margin
-on these paths.
+At one pin the trial of run r39 found up to 0.101 ns less on the decoded stream,
+0.069 ns on AHB-Lite and 0.082 ns on ``scan_out`` at the slow corner, and up to
+0.054 ns, 0.087 ns and 0.053 ns at the fast corner. Your hold check takes your
+capture clock late and the block's clock early, and the block's minimum output
+budget, counted from the early-derated arrival at its reference register, leaves that
+spread out. The block's hold repair therefore pads each path to an output port up to
+0.15 ns in the sign-off's timing, where other paths get 0.05 ns, and its outputs hold
+at least 0.191 ns at the fast corner (``m_axis_tdata[7]``). Allow for the spread in
+your hold margin on these paths.
 
 The views' own check compares each model with the flat block in the chip
 constraints, and the chip constraints with the block's own, port by port. At commit
-3e51242 the largest model difference was 0.098 ns for setup and 0.081 ns for hold at
-the slow corner and 0.051 ns and 0.038 ns at the fast corner, all at ``hwdata[30]``,
-against the check's limit of 0.15 ns. The two sets of constraints differed by at most
-0.010 ns, against a limit of 0.02 ns.
+4819174 the largest model difference was 0.050 ns for setup and 0.043 ns for hold at
+the slow corner and 0.029 ns and 0.025 ns at the fast corner, against the check's
+limit of 0.15 ns. All four are at ``hwdata[26]`` except the hold difference at the
+slow corner, which is at ``s_axis_tvalid``. The two sets of constraints differed by at
+most 0.001 ns, against a limit of 0.02 ns.
 
 Scan and memory test
 --------------------
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. You shift them
 with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains hold all
-6,858 scan flops. Chains 0 and 1 have 858 flops and the other six have 857, so 858
-shift cycles load every chain. Chain 0 passes twice between clk and hclk registers, and a lockup
-latch stands at each pass. These lengths come from tracing the chains in the netlist
-view of commit 3e51242. They equal those of the flow's stitching report and of the
-scan shift simulation of run r36, which shifted through all eight chains with no wrong
-bit.
-Clock gates take ``scan_en`` on
-their test enable, so gated registers shift too.
+6,856 scan flops. Every chain has 857 flops, so 857 shift cycles load every chain.
+Chain 0 passes twice between clk and hclk registers, and a lockup latch stands at each
+pass. These lengths come from the flow's stitching report of the release 2.0 layout,
+and tracing the chains in the netlist view of run r39 gives the same. The scan shift
+simulation of run r39 shifted through all eight chains (3,428 shift cycles) with no
+wrong bit. Clock gates take ``scan_en`` on their test enable, so gated registers shift
+too.
 
 The SRAMs are not tested by scan. Their enables are held low while ``scan_en`` is 1,
 and their BIST inputs are tied off inside the block, so you cannot reach them. The
@@ -777,5 +788,5 @@ Routing over the block, fill and density
 - The notch is yours on every layer.
 - The block's rows hold decap and fill cells, but the block has no metal or active
   fill, and its density was not checked in release 1.0's sign-off runs r20, r21 and
-  r23, nor in runs r29 and r36, whose DRC ran none of the kit's metal density rules. Fill over
-  and around the block, and the density rules, are yours.
+  r23, nor in runs r29, r36 and r39, whose DRC ran none of the kit's metal density
+  rules. Fill over and around the block, and the density rules, are yours.

@@ -1050,7 +1050,9 @@ worst input setup slack -0.243 ns, both at the code memory ``u_ldpc_core.u_code0
 With the paths as placed, the two sides meet only at a period of 7.261 ns. The input
 path that sets this figure is a 23-cell address cone from the edge fetch, which
 repair at the new period is expected to shorten, and the advance is kept at 1 ns for
-that reason.
+that reason. In the layout of release 2.0 the advance is 0.97 to 1.10 ns at the slow
+corner, the worst read slack +0.372 ns (a code memory) and the worst input setup slack
++0.677 ns, and with its paths both sides would fit down to 6.62 ns (run r39).
 
 The SRAM tree starts at a buffer beside the clk pin and is balanced by the tree
 builder, so all twelve SRAM clock pins see the same arrival within about 0.01 ns. Its
@@ -1389,6 +1391,7 @@ finishes far earlier than the others breaks the rule as surely as one that is la
 
 Run r37 measured a spread of 1.941 ns on the layout of release 1.2 with the 7.142 ns
 constraints, from stage 4 (earliest) to stage 2 (latest), within the 2.143 ns limit.
+The layout of release 2.0 spreads 0.822 ns, from stage 4 to stage 3 (run r39).
 
 Port budgets
 ~~~~~~~~~~~~
