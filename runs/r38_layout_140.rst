@@ -43,8 +43,10 @@ crossings), the code access unit's buses to the code memories, the edge fetch's 
 and the symbol stream inputs. In the box from x = 850 to 1,040 um and y = 700 to
 1,100 um the new layout held 1,011 cells against 801 in release 1.2's: 617 repair
 buffers against 379 and 193 rebuffer cells against 120, most of them on the edge
-fetch's nets. The repair for 7.142 ns buffered the long nets through the corner, and
-the corner had no room to spare (the README's open items since release 1.1 note the
+fetch's nets. In r37's classes these are the SRAM inputs of the code memories (the
+edge fetch and the code access unit) and the intake with its ``s_axis_*`` inputs. The
+repair for 7.142 ns buffered the long nets through the corner, and the corner had no
+room to spare (the README's open items since release 1.1 note the
 small margin there).
 
 Changes tried

@@ -222,7 +222,9 @@ Other checks of this release
   properties proved equal to release 961e9ed, in under 2 minutes on 4 jobs.
 - ``.ci/run`` on a clean clone of commit 7702095 with an empty environment apart from
   PATH: CI: PASS in 642 s (period check, model, unit benches, mutant proofs, bench,
-  coverage, placement, floorplan check, equivalence, early sign-off, mutants).
+  coverage, placement, floorplan check, equivalence, early sign-off, mutants), and on
+  a clean clone of commit 9236dbc, which adds this record and the documents: CI: PASS
+  in 608 s.
 - Release 1.2 stays signable from its commit: its limits file and testbench equal the
   locked ones (``signoff lock`` in a checkout of 9a3acc7: LOCK PASS), and the locked
   ``period_ns`` of 8.695 ns is the longest period that the limits admit.

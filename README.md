@@ -59,8 +59,9 @@ passed with the chip's clk at 140 MHz. Every target is met at 7.142 ns, and
 `signoff/pending` is empty. Release 1.2 (commit 9a3acc7) stays the 115 MHz grade. Its
 commit passes the lock check, since the locked limits and testbench equal its own, and
 its period is the longest that the limits admit. Later commits add records and
-documents only. The test command, `.ci/run`, passed on a clean clone of commit 7702095 with an
-empty environment apart from PATH in 642 s.
+documents only. The test command, `.ci/run`, passed on a clean clone of commit
+9236dbc, which holds these documents, with an empty environment apart from PATH in
+608 s.
 
 What is noticed and left open, each with its record:
 
