@@ -124,18 +124,53 @@ starts or ends at a memory reads up to 400 um long at the memory's end.
      - +1.181 ns
      - 0
 
-The worst path of each failing class:
+The worst path of every class, failing or not. Cell delay counts from the start pin
+(a register's Q or a memory's DOUT), so it leaves out the clock-to-output:
 
 .. code-block:: text
 
-   stage 2: u_check_store.u_check.read_data[11] -> u_ldpc_core.u_lane3.stage2_q[0]   -0.437 ns
-     21 cells, cell delay 5.440 ns, wire delay 0.233 ns, largest fanout 7, 805 um start to end, 2,529 um along
-   other lane registers: u_ldpc_core.u_lane2.stage5_edge[1] -> u_ldpc_core.u_lane2.iteration_failed   -0.414 ns
-     23 cells, cell delay 6.241 ns, wire delay 0.196 ns, largest fanout 6, 156 um start to end, 2,185 um along
-   SRAM inputs: u_ldpc_core.u_fetch.generator_code -> u_ldpc_core.u_code0.u_macro/A_ADDR[6]   -0.243 ns
-     23 cells, cell delay 5.454 ns, wire delay 0.190 ns, largest fanout 8, 1,949 um start to end, 2,615 um along
-   branch metrics: u_viterbi_core.issue_step[0] -> u_viterbi_core.u_branch_metric.branch[9]   -0.073 ns
-     19 cells, cell delay 5.488 ns, wire delay 0.173 ns, largest fanout 7, 1,677 um start to end, 2,218 um along
+   stage0: 0.309 ns, u_ldpc_core.u_scheduler.cycle_index[2]/Q -> u_llr_banks.u_bank1.u_macro/A_MEN
+     11 cells, cell 4.152 ns, wire 0.043 ns, fanout 6, 699 um start to end, 1,166 um along
+   stage1: 0.421 ns, u_llr_banks.u_bank1.u_macro/A_DOUT[10] -> u_llr_banks.u_bank1.read_data[10]/D
+     2 cells, cell 0.240 ns, wire 0.004 ns, fanout 1, 247 um start to end, 434 um along
+   stage2: -0.437 ns, u_check_store.u_check.read_data[11]/Q -> u_ldpc_core.u_lane3.stage2_q[0]/D
+     21 cells, cell 5.440 ns, wire 0.233 ns, fanout 7, 805 um start to end, 2,529 um along
+   stage3: 0.387 ns, u_ldpc_core.u_lane0.stage2_edge[0]/Q -> u_ldpc_core.u_lane0.stage3_index[3]/D
+     27 cells, cell 5.449 ns, wire 0.078 ns, fanout 8, 177 um start to end, 1,226 um along
+   stage4: 1.419 ns, u_ldpc_core.u_lane3.u_stage4_row_fifo.head_valid/Q -> u_ldpc_core.u_lane3.u_stage4_row_fifo.slot_data[1][10]/D
+     17 cells, cell 4.460 ns, wire 0.220 ns, fanout 8, 186 um start to end, 1,876 um along
+   stage5: 0.906 ns, u_ldpc_core.u_lane1.u_stage4_row_fifo.head_data[11]/Q -> u_ldpc_core.u_lane1.stage5_sum[7]/D
+     19 cells, cell 4.868 ns, wire 0.032 ns, fanout 6, 799 um start to end, 841 um along
+   stage6: 0.554 ns, u_ldpc_core.u_scheduler.cycle_index[2]/Q -> u_llr_banks.u_bank0.u_macro/B_MEN
+     14 cells, cell 3.903 ns, wire 0.035 ns, fanout 8, 1,160 um start to end, 1,172 um along
+   lane_other: -0.414 ns, u_ldpc_core.u_lane2.stage5_edge[1]/Q -> u_ldpc_core.u_lane2.iteration_failed/D
+     23 cells, cell 6.241 ns, wire 0.196 ns, fanout 6, 156 um start to end, 2,185 um along
+   sram_read: 0.011 ns, u_ldpc_core.u_code0.u_macro/A_DOUT[13] -> u_ldpc_core.u_code0.read_data[13]/D
+     2 cells, cell 0.480 ns, wire 0.061 ns, fanout 1, 641 um start to end, 1,061 um along
+   sram_input: -0.243 ns, u_ldpc_core.u_fetch.generator_code/Q -> u_ldpc_core.u_code0.u_macro/A_ADDR[6]
+     23 cells, cell 5.454 ns, wire 0.190 ns, fanout 8, 1,949 um start to end, 2,615 um along
+   stall: 1.007 ns, u_ldpc_core.u_scheduler.advance/Q -> u_ldpc_core.u_lane3.read_queue[2][3]/D
+     13 cells, cell 4.412 ns, wire 0.061 ns, fanout 6, 983 um start to end, 1,159 um along
+   scheduler: 0.184 ns, u_ldpc_core.u_lane0.u_stage4_row_fifo.head_valid/Q -> u_ldpc_core.u_scheduler.held_read_slot[11]/D
+     20 cells, cell 5.728 ns, wire 0.092 ns, fanout 6, 874 um start to end, 1,032 um along
+   edge_fetch: 0.126 ns, u_ldpc_core.state[0]/Q -> u_ldpc_core.u_fetch.next_valid[3]/D
+     26 cells, cell 5.702 ns, wire 0.144 ns, fanout 8, 1,294 um start to end, 3,172 um along
+   branch_metric: -0.073 ns, u_viterbi_core.issue_step[0]/Q -> u_viterbi_core.u_branch_metric.branch[9]/D
+     19 cells, cell 5.488 ns, wire 0.173 ns, fanout 7, 1,677 um start to end, 2,218 um along
+   acs_update: 0.984 ns, u_viterbi_core.u_path_metric_store.lower_select[14]/Q -> u_viterbi_core.u_path_metric_store.g_quarter[3].metric_register[144]/D
+     23 cells, cell 4.767 ns, wire 0.028 ns, fanout 8, 169 um start to end, 562 um along
+   traceback: 0.491 ns, u_viterbi_core.frame_type[2]/Q -> u_viterbi_core.u_traceback.bit_value[3]/D
+     20 cells, cell 4.965 ns, wire 0.025 ns, fanout 6, 433 um start to end, 534 um along
+   output_stream: 0.626 ns, m_axis_tready -> u_output_stream.crc_failed/D
+     4 cells, cell 1.712 ns, wire 0.092 ns, fanout 4, 652 um start to end, 734 um along
+   intake: 0.609 ns, u_ldpc_core.u_scheduler.cycle_index[2]/Q -> u_intake.g_buffer[0].tail_entry[17]/D
+     18 cells, cell 5.097 ns, wire 0.038 ns, fanout 8, 731 um start to end, 913 um along
+   control: 0.287 ns, u_output_stream.crc_failed/Q -> u_control.u_event_counters.crc_failures[15]/D
+     17 cells, cell 5.238 ns, wire 0.183 ns, fanout 3, 1,583 um start to end, 1,823 um along
+   crossing: 1.181 ns, u_control.u_clk_access.access_error/Q -> u_control.u_ahb_slave.hrdata[30]/D
+     11 cells, cell 5.073 ns, wire 0.129 ns, fanout 6, 99 um start to end, 2,141 um along
+   other: 0.999 ns, u_frame_control.process_half/Q -> u_viterbi_core.u_forward_gate.u_cell/GATE
+     17 cells, cell 4.145 ns, wire 0.182 ns, fanout 8, 712 um start to end, 2,895 um along
 
 Each failing path is a long chain of small gates (19 to 23 cells, most of them
 one-drive NAND, AOI and OAI cells) whose wires take under 0.25 ns. The stage 2 path
