@@ -96,9 +96,11 @@ proc scan_sinks {net} {
 }
 
 # Trace each scan chain from scan_in to scan_out
+# The spare flip-flops (spare_*) are held off the chains, so they are not counted.
 set block [ord::get_db_block]
 set scan_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     incr scan_flops
   }

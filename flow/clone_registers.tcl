@@ -86,8 +86,10 @@ proc connect_group {group net name x y} {
   $inverter setPlacementStatus PLACED
 }
 
-# The copies join the chains when they are stitched, so the chains must not exist yet
+# The copies join the chains when they are stitched, so the chains must not exist yet. The spare flip-flops' scan
+# inputs are tied and stay off the chains.
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
     utl::error FLW 940 "Register cloning: [$inst getName] is on a scan chain already; clone before stitching"
   }

@@ -53,12 +53,44 @@ export UPPER_BANK_GAP = 57.4
 export TRACE_NOTCH_GAP = 30
 # Share of the west part's free height that goes to the lane channel; the edge-fetch channel takes the rest
 export LANE_CHANNEL_SHARE = 0.745
-# Highest cell density, in percent, beside the notch's inner corner, and the width of that zone west of the notch edge
+# Highest cell density, in percent, beside the notch's inner corner, the width of that zone west of the notch edge
+# and its height above the corner (it starts 60 um below it)
 export NOTCH_CORNER_DENSITY = 30
 export NOTCH_CORNER_WIDTH = 250
+export NOTCH_CORNER_HEIGHT = 300
+# Highest cell density, in percent, in the strip between u_trace and the notch, and the strip's length east of the
+# notch's corner
+export TRACE_STRIP_DENSITY = 30
+export TRACE_STRIP_WIDTH = 250
 
 # Power grid
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# Spare cells for metal-only changes (specification, Floorplan, Spare cells)
+# SPARE_MIX is one group, as master and count. Each tie cell of a group drives at most SPARE_TIE_FANOUT inputs, the
+# Liberty fanout limit. Groups stand on a staggered pattern from SPARE_PATTERN_ORIGIN at SPARE_PATTERN_PITCH (x, y),
+# the first and every other pattern row shifted east by half the x pitch, and at each named place in SPARE_PLACES.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+export SPARE_MIX = sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 1 \
+  sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_buf_8 1 \
+  sg13g2_tiehi 1
+export SPARE_TIE_FANOUT = 8
+export SPARE_PATTERN_PITCH = 440 240
+export SPARE_PATTERN_ORIGIN = 110 75
+# The units that change most often, at the median of their registers in release 2.0's layout (run r40), and the
+# north end of the column beside the code memories, where the pattern's nearest groups lie about 300 um away
+export SPARE_PLACES = control 2150 650 frame_control 2150 300 output_stream 2150 185 intake 516 658 \
+  fetch_column 990 1560
+# Areas without groups, as boxes in um: the column beside the upper banks from the lane channel's top past the notch
+# corner's zone, the corridor below the notch's inner corner, the strip between u_trace and the notch edge, and the
+# east end of the gap between the upper banks and u_code0. The wires from the notch corner pass there, and groups in
+# them left global-route overflow (run r40).
+export SPARE_KEEP_OUT = 864 650 1031 1150 1030 650 1140 802 1140 765 1400 802 700 964 912 1032
+export SPARE_GROUP_GAP = 10
+# The plan's group count, and the bound on the Manhattan distance from each register to the nearest spare of every
+# type, which the spare-cell report holds the layout to
+export SPARE_GROUPS = 36
+export SPARE_BOUND_UM = 320
 
 # Placement
 export PLACE_DENSITY = 0.55

@@ -110,7 +110,15 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 set corner_x [expr {round(($notch_x - ([$die xMax] - [$core xMax]) / $dbu) * $dbu)}]
 set corner_y [expr {round($core_notch_y * $dbu)}]
 set corner_blockage [odb::dbBlockage_create $block [expr {$corner_x - round($::env(NOTCH_CORNER_WIDTH) * $dbu)}] \
-  [expr {$corner_y - round(60 * $dbu)}] $corner_x [expr {$corner_y + round(220 * $dbu)}]]
+  [expr {$corner_y - round(60 * $dbu)}] $corner_x [expr {$corner_y + round($::env(NOTCH_CORNER_HEIGHT) * $dbu)}]]
 $corner_blockage setMaxDensity $::env(NOTCH_CORNER_DENSITY)
-puts [format "Macros: cell density at most %.0f%% within %.0f um of the notch edge, from 60 um below its corner to 220 um above" \
-  $::env(NOTCH_CORNER_DENSITY) $::env(NOTCH_CORNER_WIDTH)]
+puts [format "Macros: cell density at most %.0f%% within %.0f um of the notch edge, from 60 um below its corner to %.0f um above" \
+  $::env(NOTCH_CORNER_DENSITY) $::env(NOTCH_CORNER_WIDTH) $::env(NOTCH_CORNER_HEIGHT)]
+
+# Keep the cells sparse in the strip between u_trace and the notch, east of the corner
+# The wires from the corner eastwards take the strip's horizontal tracks, which its cells' own wiring then left short.
+set strip_blockage [odb::dbBlockage_create $block $corner_x [[$macro(trace) getBBox] yMax] \
+  [expr {$corner_x + round($::env(TRACE_STRIP_WIDTH) * $dbu)}] $corner_y]
+$strip_blockage setMaxDensity $::env(TRACE_STRIP_DENSITY)
+puts [format "Macros: cell density at most %.0f%% between u_trace and the notch, %.0f um east of the notch's corner" \
+  $::env(TRACE_STRIP_DENSITY) $::env(TRACE_STRIP_WIDTH)]

@@ -68,8 +68,10 @@ proc data_source {net} {
 }
 
 # Scan flops and their clock domains
+# The spare flip-flops stay off the chains: their clock and scan inputs are tied (spare_cells.tcl).
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     lappend flops $inst
     set ::scan_domain($inst) [clock_root [$inst findITerm CLK]]

@@ -411,11 +411,12 @@ proc chain_successors {net} {
   }
   return $found
 }
+# Count the scan flops, less the spare flip-flops, which stay off the chains
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} { incr scan_flops }
+  if {[string match sg13g2_sdf* $master] && ![string match spare_* [$inst getName]]} { incr scan_flops }
   if {[string match sg13g2_df* $master]} { incr plain_flops }
 }
 result [expr {$plain_flops == 0}] "$plain_flops flops without scan"
