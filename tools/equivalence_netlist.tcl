@@ -28,6 +28,41 @@ if {$fault eq ""} {
   write_verilog $::env(EQUIVALENCE_FULL_NETLIST)
 }
 
+# Take out the spare cells and their tie cells
+# Every spare (instance name spare_*) has its inputs on its group's tie nets and its outputs open, so it takes no part
+# in the function. Only instances of that name go, and none of them may drive a load.
+set spares 0
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![string match spare_* [[$load getInst] getName]]} {
+        error "Equivalence netlist: spare [$inst getName] drives [[$load getInst] getName]"
+      }
+    }
+  }
+  lappend spare_insts $inst
+  incr spares
+}
+set spare_nets {}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} { lappend spare_nets $net }
+}
+foreach net $spare_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $spare_insts {
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach net $spare_nets {
+  odb::dbNet_destroy $net
+}
+puts "Equivalence netlist: $spares spare and tie cells taken out"
+
 # Take off the scan outputs, which the RTL ties to 0
 set removed 0
 foreach port [$block getBTerms] {

@@ -77,7 +77,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 FLOORPLAN_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk floorplan.tcl scan_replace.tcl tracks.tcl \
   fastroute.tcl macros.tcl outline.tcl pins.tcl pdn.tcl)
-PLACE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk scan_stitch.tcl clone_registers.tcl)
+PLACE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk spare_cells.tcl scan_stitch.tcl clone_registers.tcl)
 CTS_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk cts_prepare.tcl cts_finish.tcl) \
   $(PROJECT_ROOT)/scripts/clock_report.tcl
 ROUTE_SCRIPTS := $(addprefix $(PROJECT_ROOT)/flow/,config.mk global_route_layers.tcl global_route_check.tcl)
@@ -227,9 +227,12 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb $(call stamp,eco_final)
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
+# The GDS writer stamps the time into the file, so the copy gets fixed dates and the same layout gives the same bytes
 $(LAYOUT_BUILD)/eco/6_final.def: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(LAYOUT_BUILD)/eco
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(LAYOUT_BUILD)/eco/
+	python3 $(PROJECT_ROOT)/scripts/gds_fixed_dates.py $(LAYOUT_BUILD)/eco/6_final.gds
+	cd $(LAYOUT_BUILD)/eco && sha256sum 6_final.def 6_final.gds | tee 6_final.sha256
 
 .PHONY: eco
 eco: $(LAYOUT_BUILD)/eco/6_final.def
