@@ -76,7 +76,8 @@ early: signoff_early
 signoff: eco
 	$(MAKE) views_for_signoff
 	$(MAKE) signoff_run
-	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict
+	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict \
+	  spare_report
 
 # The configuration reads 6_final.def and 6_final.gds from the folder in its variable layout, which is set to the
 # folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise. The layout extractor of the
@@ -99,7 +100,15 @@ signoff_run:
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
 # testbench and the flow pass.
-CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage place check_floorplan equivalence early mutants
+CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage place check_floorplan spare_placed equivalence \
+  early mutants
+
+# Spare cells of the placed layout, and the report's failing case on a broken copy of it
+.PHONY: spare_placed
+spare_placed:
+	$(MAKE) --no-print-directory spare_report SPARE_DEF=$(LAYOUT_BUILD)/3_place.def \
+	  SPARE_REPORT=$(LAYOUT_BUILD)/checks/spare_report_placed.txt
+	$(MAKE) --no-print-directory spare_report_fault SPARE_DEF=$(LAYOUT_BUILD)/3_place.def
 
 .PHONY: ci
 ci:

@@ -51,3 +51,34 @@ path_classes:
 	done
 	python3 $(PROJECT_ROOT)/scripts/sram_floor.py $(ANALYSIS_DIR)/sram_slow.txt $(ANALYSIS_DIR)/sram_fast.txt \
 	  | tee $(ANALYSIS_DIR)/sram_floor.txt
+
+# Register positions by unit on a placed or routed DEF
+UNIT_MAP_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+UNIT_MAP_REPORT ?= $(LAYOUT_BUILD)/checks/unit_map.txt
+
+.PHONY: unit_map
+unit_map:
+	@mkdir -p $(dir $(UNIT_MAP_REPORT))
+	env CHECK_LEF="$(ANALYSIS_LEF)" CHECK_DATABASE=$(abspath $(UNIT_MAP_DEF)) CHECK_REPORT=$(abspath $(UNIT_MAP_REPORT)) \
+	  openroad -no_splash -no_init -exit $(PROJECT_ROOT)/scripts/unit_map.tcl
+
+# Spare cells against the plan in the layout settings
+spare_setting = $(shell sed -n -e ':join' -e '/\\$$/{N;b join' -e '}' -e 's/\\\n */ /g' \
+  -e 's/^export $(1) = //p' $(PROJECT_ROOT)/flow/config.mk)
+SPARE_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+SPARE_REPORT ?= $(LAYOUT_BUILD)/checks/spare_report.txt
+SPARE_FAULT_DIR ?= $(LAYOUT_BUILD)/failures/spare_report
+SPARE_ENV = CHECK_LEF="$(ANALYSIS_LEF)" SPARE_MIX="$(call spare_setting,SPARE_MIX)" \
+  SPARE_GROUPS="$(call spare_setting,SPARE_GROUPS)" SPARE_TIE_FANOUT="$(call spare_setting,SPARE_TIE_FANOUT)" \
+  SPARE_BOUND_UM="$(call spare_setting,SPARE_BOUND_UM)"
+
+.PHONY: spare_report spare_report_fault
+spare_report:
+	@mkdir -p $(dir $(SPARE_REPORT))
+	@$(SPARE_ENV) CHECK_DATABASE=$(abspath $(SPARE_DEF)) CHECK_REPORT=$(abspath $(SPARE_REPORT)) \
+	  openroad -no_splash -no_init -exit $(PROJECT_ROOT)/scripts/spare_report.tcl
+
+# Remove a group and open a spare input in a copy of the layout, and see the report fail on both
+spare_report_fault:
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@$(SPARE_ENV) $(PROJECT_ROOT)/tests/scripts/test_spare_report.sh $(abspath $(SPARE_DEF)) $(SPARE_FAULT_DIR)
