@@ -82,3 +82,17 @@ spare_report:
 spare_report_fault:
 	@mkdir -p $(SPARE_FAULT_DIR)
 	@$(SPARE_ENV) $(PROJECT_ROOT)/tests/scripts/test_spare_report.sh $(abspath $(SPARE_DEF)) $(SPARE_FAULT_DIR)
+
+# Trial metal-only change on the routed layout, and the sign-off's frozen, routing and antenna checks of it
+METAL_CHANGE_DIR ?= $(LAYOUT_BUILD)/metal_change
+
+.PHONY: metal_change_trial
+metal_change_trial:
+	@mkdir -p $(METAL_CHANGE_DIR)
+	TRIAL_DATABASE=$(ECO_RESULTS)/6_1_fill.odb TRIAL_OUTPUT=$(METAL_CHANGE_DIR)/layout \
+	  $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/tests/metal_change/trial_change.tcl \
+	  > $(METAL_CHANGE_DIR)/change.log 2>&1 || (tail -20 $(METAL_CHANGE_DIR)/change.log; false)
+	grep "^Trial:" $(METAL_CHANGE_DIR)/change.log
+	$(PROJECT_ROOT)/tests/metal_change/stream.sh $(METAL_CHANGE_DIR)/layout
+	cd $(PROJECT_ROOT) && signoff run tests/metal_change/frozen_trial.toml --only frozen,routing,antenna \
+	  -D layout=$(METAL_CHANGE_DIR)/layout --out $(METAL_CHANGE_DIR)/signoff -j $(THREADS)

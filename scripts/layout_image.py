@@ -31,6 +31,7 @@ units = [
 ]
 
 # Cells that serve the layout rather than a unit, by name prefix
+spare_prefixes = ("spare_",)
 clock_prefixes = ("clkbuf_", "sram_clock_tap_", "hclk_delay")
 repair_prefixes = ("rebuffer", "hold", "fanout", "input", "output", "load_slew", "max_cap", "ANTENNA", "scan_lockup")
 left_out_masters = re.compile(r"sg13g2_(fill|decap)")
@@ -60,7 +61,9 @@ cells = {name: master for name, (master, box) in design.instances.items()
 role = {}
 unit = {}
 for name in cells:
-    if name.startswith(clock_prefixes):
+    if name.startswith(spare_prefixes):
+        role[name] = "spare"
+    elif name.startswith(clock_prefixes):
         role[name] = "clock"
     elif name.startswith(repair_prefixes):
         role[name] = "repair"
@@ -129,6 +132,9 @@ picture.layer("clock", 0x555555)
 picture.layer("repair", 0xb0b0b0)
 legend.append(("clock", "Clock tree"))
 legend.append(("repair", "Repair buffers"))
+if counts["spare"]:
+    picture.layer("spare", 0x000080)
+    legend.append(("spare", "Spare cells"))
 if counts["unassigned"]:
     picture.layer("unassigned", 0xff00ff)
     legend.append(("unassigned", "Unassigned"))
