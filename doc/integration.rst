@@ -7,14 +7,16 @@ its pins, feed its supply from your TopMetal2 grid, and clock it. Its function, 
 and registers are in the specification and the interface description. This document
 gives what you need to place, connect and time it.
 
-The figures here are those of release 2.0. They come from the layout that ``make
-signoff`` built in a clean clone of commit 4819174 and signed off in run r39, and
+The figures here are those of release 2.1. They come from the layout that ``make
+signoff`` built in a clean clone of commit 819babb and signed off in run r41, and
 from the views that it wrote and checked on the way, which are committed at that
 commit. The chip-level figures come from the integration trial on those views in the
-same run, unless a row names another run. Release 2.0 has the RTL, pins, macro
-positions and clock tree structure of release 1.2 at a clk period of 7.142 ns, and its
-layout was rebuilt at that period (run r38). Release 1.2 (commit 9a3acc7, run r36) is
-the 115 MHz grade, and its figures are in the release notes. Figures that name
+same run, unless a row names another run. Release 2.1 has the RTL, pins, macro
+positions and clk period (7.142 ns) of release 2.0, and adds 36 groups of spare cells,
+792 cells with their tie cells, for metal-only changes (see Metal-only changes). Its
+layout was rebuilt with the spare cells in place. Release 2.0 (the layout of commit
+4819174, run r39) is the first 140 MHz grade, and release 1.2 (commit 9a3acc7, run
+r36) is the 115 MHz grade. Their figures are in the release notes. Figures that name
 release 1.1's runs r29 and r30 were measured on release 1.1. Release 1.0 (commit
 961e9ed) had the layout of run r18 and the views of commit dd33a3f, with its sign-off
 in runs r20 and r23 and its trial in r22.
@@ -93,20 +95,20 @@ rejects, and a copy of the netlist in which an AHB-Lite register takes its data 
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
-Every sign-off check passed on this layout in run r39, with 0 markers from the
+Every sign-off check passed on this layout in run r41, with 0 markers from the
 862 rules of the kit's DRC deck, its extra rules (latch-up and the maximal set)
-included, and LVS compared 121,740 instances, 39,407 nets and 190
+included, and LVS compared 119,992 instances, 40,220 nets and 190
 ports without a fault. The stricter antenna deck found 0 markers on it in the same
 run. The extra rules also passed on the layouts of release 1.0 (run r21), release 1.1
-(run r34) and release 1.2 (run r36).
+(run r34), release 1.2 (run r36) and release 2.0 (run r39).
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the decap and fill cells. In the release 2.0 layout it holds 38,929 instances against
-121,740 components in the final DEF, of which 82,811 are decap and fill cells (see
-Decoupling capacitance). The other 38,929 components equal the netlist's instances,
-eight SRAMs and 11 antenna diodes among them.
+the decap and fill cells. In the release 2.1 layout it holds 39,744 instances against
+119,992 components in the final DEF, of which 80,248 are decap and fill cells (see
+Decoupling capacitance). The other 39,744 components equal the netlist's instances,
+eight SRAMs, 13 antenna diodes and the 792 spare and tie cells among them.
 
 Outline and placement
 ---------------------
@@ -392,11 +394,11 @@ layer that the net's wires inside the block reach, because only from that layer 
 are those gates and drivers joined to the pin. The partial metal and cut areas of the
 block's own wires and their cumulative ratios are given too.
 
-Inputs reach 0.109 to 1.560 um2 of gate, and 11 of them also reach an antenna diode
+Inputs reach 0.109 to 1.560 um2 of gate, and 10 of them also reach an antenna diode
 of 2.015 um2 inside the block. The largest gate area is that of ``clk``, whose net
 drives an ``sg13g2_buf_16``. ``htrans[0]`` reaches no gate, because
 the block does not read it. Outputs have 0.632 to 0.709 um2 of driver diffusion and
-reach no gate. The pins below were compared with the final DEF of the release 2.0
+reach no gate. The pins below were compared with the final DEF of the release 2.1
 layout and the cells' LEF:
 
 .. list-table::
@@ -407,7 +409,7 @@ layout and the cells' LEF:
      - From the cells' LEF
      - In the abstract
    * - ``clk``
-     - ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd1_1`` inputs, ``sg13g2_antennanp``
+     - ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd2_1`` inputs, ``sg13g2_antennanp``
      - gate 1.4508 + 0.1092, diffusion 2.0154
      - gate 1.5600, diffusion 2.0154, on Metal5
    * - ``haddr[0]``
@@ -421,14 +423,14 @@ layout and the cells' LEF:
    * - ``m_axis_tdata[0]``
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
-     - diffusion 0.7086 on Metal3, gate 0
+     - diffusion 0.7086 on Metal2, gate 0
    * - ``hrdata[18]``
      - ``sg13g2_dlygate4sd1_1`` output
      - diffusion 0.6324
      - diffusion 0.6324 on Metal2, gate 0
 
-The sign-off's antenna check passed on this layout in run r39. In the trial of run
-r39 the chip's own antenna check counted these areas and found 0 violations. Your
+The sign-off's antenna check passed on this layout in run r41. In the trial of run
+r41 the chip's own antenna check counted these areas and found 0 violations. Your
 nets into the block are yours to protect.
 
 Supply and IR drop
@@ -477,16 +479,21 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
    * - Figure
      - Value
    * - Block power on the sustained workload at 7.142 ns, typical corner
-     - 21.73 mW, of which 5.23 mW in the clock
+     - 21.85 mW, of which 5.32 mW in the clock
    * - Static IR drop on VDD, fed at the crossings above
-     - 0.342%, 4.1 mV, against the block's share of 12 mV
+     - 0.066%, 0.79 mV, against the block's share of 12 mV
    * - Static IR drop on VSS, fed at the crossings above
-     - 0.042%, 0.50 mV, against the block's share of 12 mV
+     - 0.044%, 0.53 mV, against the block's share of 12 mV
 
-These are the figures of run r39. The worst VDD drop is at the clock tree's root
-buffer (``clkbuf_0_clk``, at 1,114 and 666 um), which draws its current from the
-Metal1 rails between two TopMetal1 straps. Release 1.2 took 18.09 mW at 8.695 ns with
-0.031% on VDD (r36), and release 1.0 32.63 mW, with 0.070% on VDD and 0.045% on VSS.
+These are the figures of run r41. The worst VDD drop is at the clock buffer
+``clkbuf_7_4__f_clk``, at 930.48 and 437.97 um. In release 2.0 (r39) the worst VDD
+drop sat at the clock tree's root buffer ``clkbuf_0_clk`` (4.1 mV, 0.342%), which
+drew its current from the Metal1 rails between two TopMetal1 straps. In release 2.1
+the tree builder placed that root buffer, an ``sg13g2_buf_8``, at 1,093.4 and
+590.1 um, where it sees 0.32 mV, less than a tenth of that. No change was made to the
+layout for it. Release 2.0 (r39) took 21.73 mW, release 1.2 18.09 mW at 8.695 ns with
+0.031% on VDD (r36), and release 1.0 32.63 mW, with 0.070% on VDD and 0.045% on
+VSS.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +508,7 @@ tree and the SRAM pin edges has not been measured in this layout.
 The kit's Liberty gives no capacitance for a decap cell. The values below were
 simulated with the kit's transistor models at the typical corner, 1.2 V and 25 C,
 on the cells' SPICE netlists (run r27). The counts are those of the final DEF of the
-release 2.0 layout.
+release 2.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -511,31 +518,31 @@ release 2.0 layout.
      - Capacitance per cell
      - Total
    * - ``sg13g2_decap_8``
-     - 57,113
+     - 54,933
      - 35.47 fF
-     - 2,025.8 pF
+     - 1,948.5 pF
    * - ``sg13g2_decap_4``
-     - 7,689
+     - 7,398
      - 17.92 fF
-     - 137.8 pF
+     - 132.6 pF
    * - ``sg13g2_fill_2``
-     - 8,584
+     - 8,468
      - none
      -
    * - ``sg13g2_fill_1``
-     - 9,425
+     - 9,449
      - none
      -
    * - All decap cells
-     - 64,802
+     - 62,331
      -
-     - 2,163.6 pF
+     - 2,081.0 pF
 
-The block therefore adds about 2.16 nF of decoupling between VDD and VSS to your
-supply. The gate leakage of the decap cells is 48.2 uW at the typical corner, from the
-Liberty values of the cells (57,113 x 791 pW and 7,689 x 396 pW). The block power
-above includes it, since the power analysis of run r39 lists all 64,802 decap cells
-with that leakage, within the block's 59.4 uW of leakage in all.
+The block therefore adds about 2.08 nF of decoupling between VDD and VSS to your
+supply. The gate leakage of the decap cells is 46.4 uW at the typical corner, from the
+Liberty values of the cells (54,933 x 791 pW and 7,398 x 396 pW). The block power
+above includes it, since the power analysis of run r41 lists all 62,331 decap cells
+with that leakage, within the block's 57.7 uW of leakage in all.
 
 Clocks, resets and port budgets
 -------------------------------
@@ -602,19 +609,19 @@ registers:
      - Slow
      - Fast
    * - clk
-     - 1.959 ns
-     - 0.802 ns
+     - 2.008 ns
+     - 0.841 ns
    * - hclk
-     - 1.956 ns
-     - 0.766 ns
+     - 1.997 ns
+     - 0.779 ns
 
-These are the arrivals in the sign-off of run r39, each at the register nearest the
+These are the arrivals in the sign-off of run r41, each at the register nearest the
 mean arrival at its corner. The chip constraints add the mean arrivals to the budgets
-(clk 1.957 ns and hclk 1.956 ns slow, 0.802 ns and 0.765 ns fast), which differ from
+(clk 2.006 ns and hclk 1.997 ns slow, 0.840 ns and 0.779 ns fast), which differ from
 these by 0.002 ns at most. The sign-off's clock check puts the port registers of clk
-within 0.114 ns of the mean at the slow corner. In the trial of run r39 the stand-in
-registers were 0.186 ns (clk) and 0.014 ns (hclk) early against the block's register
-arrival at the slow corner, and 0.057 ns early and 0.051 ns late at the fast corner.
+within 0.074 ns of the mean at the slow corner. In the trial of run r41 the stand-in
+registers were 0.188 ns (clk) and 0.021 ns (hclk) early against the block's register
+arrival at the slow corner, and 0.072 ns early and 0.049 ns late at the fast corner.
 Release 1.0's tree was longer (clk 3.426 and 1.366 ns, hclk 3.565 and 1.599 ns), so a
 chip tree balanced to release 1.0 must be shortened on these interfaces.
 
@@ -657,26 +664,26 @@ functional constraints at that corner without the drivers of the ports. A model 
 
 The block's 5% derates are in the models' setup and hold arcs. Their delay arcs, the
 clock tree paths and clock to output, carry none, so apply your on-chip variation
-derate to the block's instance as to any cell. The integration trials r30, r36 and r39
-measured this by timing the chip once more with the block's netlist and SPEF in place
-of the model. In the trial of run r39, with your derates on the block's instance, the
-model gives the netlist's slack within 0.048 ns at the slow corner and 0.023 ns at the
-fast corner at every pin. Without them, the model's outputs read up to 0.208 ns
-better than the netlist. The netlist timed without derates on the block differs from
-the model's setup and hold arcs by up to 0.353 ns (``haddr[4]`` setup at the slow
-corner), which shows that those arcs carry the block's derates.
+derate to the block's instance as to any cell. The integration trials r30, r36, r39
+and r41 measured this by timing the chip once more with the block's netlist and SPEF
+in place of the model. In the trial of run r41, with your derates on the block's
+instance, the model gives the netlist's slack within 0.050 ns at the slow corner and
+0.020 ns at the fast corner at every pin. Without them, the model's outputs read up to
+0.216 ns better than the netlist. The netlist timed without derates on the block
+differs from the model's setup and hold arcs by up to 0.340 ns (``haddr[5]`` setup at
+the slow corner), which shows that those arcs carry the block's derates.
 
 ``rst_n`` is bounded to one clk period with the clock latency ignored, which a model
-cannot give, since it folds that latency into its arcs. The views' check reads 4.593 ns
+cannot give, since it folds that latency into its arcs. The views' check reads 4.698 ns
 on the model at the slow corner where the block in the chip constraints reads
-2.829 ns, so keep to the budget of ``rst_n`` rather than to the model's slack.
+2.917 ns, so keep to the budget of ``rst_n`` rather than to the model's slack.
 
 The table gives the worst slack at each interface's ports in the block's sign-off and
 in the trial's chip, timed with the model and your derates on its instance. The
 trial's chip takes less than the budgets on its side, so its setup slacks are larger
 than the block's. No slack is negative. The decoded stream's setup slack in the
-block at the slow corner (0.909 ns) is what the 7.142 ns period leaves after the
-3.9 ns budget. Release 1.2's figures are in the release notes.
+block at the slow corner (0.861 ns) is what the 7.142 ns period leaves after the
+3.9 ns budget. Release 2.0's figures are in the record of run r39.
 
 .. list-table::
    :header-rows: 1
@@ -687,73 +694,74 @@ block at the slow corner (0.909 ns) is what the 7.142 ns period leaves after the
      - Block, fast
      - Chip, fast
    * - Symbol stream, setup
-     - 0.980 ns
-     - 3.451 ns
-     - 2.412 ns
-     - 5.497 ns
+     - 1.017 ns
+     - 3.520 ns
+     - 2.415 ns
+     - 5.525 ns
    * - Symbol stream, hold
-     - 0.239 ns
-     - 0.473 ns
-     - 0.090 ns
-     - 0.196 ns
+     - 0.237 ns
+     - 0.498 ns
+     - 0.086 ns
+     - 0.185 ns
    * - Decoded stream, setup
-     - 0.909 ns
-     - 4.237 ns
-     - 2.190 ns
-     - 5.860 ns
+     - 0.861 ns
+     - 4.261 ns
+     - 2.165 ns
+     - 5.876 ns
    * - Decoded stream, hold
-     - 0.340 ns
-     - 0.490 ns
-     - 0.056 ns
-     - 0.117 ns
+     - 0.437 ns
+     - 0.529 ns
+     - 0.128 ns
+     - 0.149 ns
    * - AHB-Lite, setup
-     - 2.196 ns
-     - 9.920 ns
-     - 5.719 ns
-     - 13.752 ns
+     - 2.463 ns
+     - 10.100 ns
+     - 5.820 ns
+     - 13.816 ns
    * - AHB-Lite, hold
-     - 0.883 ns
-     - 1.162 ns
-     - 0.053 ns
-     - 0.123 ns
+     - 0.918 ns
+     - 1.183 ns
+     - 0.054 ns
+     - 0.135 ns
    * - Reset, setup
-     - 2.827 ns
-     - 5.780 ns
-     - 4.322 ns
-     - 6.415 ns
+     - 2.915 ns
+     - 5.972 ns
+     - 4.339 ns
+     - 6.489 ns
    * - Reset, hold
-     - 0.932 ns
-     - 1.166 ns
-     - 0.059 ns
-     - 0.205 ns
+     - 0.906 ns
+     - 1.164 ns
+     - 0.050 ns
+     - 0.203 ns
    * - Scan, setup
-     - 3.018 ns
-     - 4.052 ns
-     - 4.330 ns
-     - 5.874 ns
+     - 2.703 ns
+     - 3.921 ns
+     - 4.283 ns
+     - 5.843 ns
    * - Scan, hold
-     - 0.305 ns
-     - 0.651 ns
-     - 0.074 ns
-     - 0.202 ns
+     - 0.255 ns
+     - 0.608 ns
+     - 0.067 ns
+     - 0.169 ns
 
 Hold at the block's outputs can read less in your chip than in the block's sign-off.
-At one pin the trial of run r39 found up to 0.101 ns less on the decoded stream,
-0.069 ns on AHB-Lite and 0.082 ns on ``scan_out`` at the slow corner, and up to
-0.054 ns, 0.087 ns and 0.053 ns at the fast corner. Your hold check takes your
-capture clock late and the block's clock early, and the block's minimum output
-budget, counted from the early-derated arrival at its reference register, leaves that
-spread out. The block's hold repair therefore pads each path to an output port up to
-0.15 ns in the sign-off's timing, where other paths get 0.05 ns, and its outputs hold
-at least 0.191 ns at the fast corner (``m_axis_tdata[7]``). Allow for the spread in
-your hold margin on these paths.
+At one pin the trial of run r41 found up to 0.058 ns less on the decoded stream and
+0.050 ns on AHB-Lite at the slow corner, and up to 0.026 ns and 0.082 ns at the fast
+corner. Every ``scan_out`` pin read at least as much hold in the chip as in the block
+at both corners of that trial, where the trial of release 2.0 (r39) found up to
+0.082 ns less. Your hold check takes your capture clock late and the block's clock
+early, and the block's minimum output budget, counted from the early-derated arrival
+at its reference register, leaves that spread out. The block's hold repair therefore
+pads each path to an output port up to 0.15 ns in the sign-off's timing, where other
+paths get 0.05 ns, and its outputs hold at least 0.202 ns at the fast corner
+(``hreadyout``). Allow for the spread in your hold margin on these paths.
 
 The views' own check compares each model with the flat block in the chip
 constraints, and the chip constraints with the block's own, port by port. At commit
-4819174 the largest model difference was 0.050 ns for setup and 0.043 ns for hold at
-the slow corner and 0.029 ns and 0.025 ns at the fast corner, against the check's
-limit of 0.15 ns. All four are at ``hwdata[26]`` except the hold difference at the
-slow corner, which is at ``s_axis_tvalid``. The two sets of constraints differed by at
+819babb the largest model difference was 0.049 ns for setup and 0.031 ns for hold at
+the slow corner and 0.028 ns and 0.024 ns at the fast corner, against the check's
+limit of 0.15 ns. All four are at ``hwdata[30]`` except the hold difference at the
+slow corner, which is at ``hwdata[28]``. The two sets of constraints differed by at
 most 0.001 ns, against a limit of 0.02 ns.
 
 Scan and memory test
@@ -763,11 +771,11 @@ The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. You shift th
 with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains hold all
 6,856 scan flops. Every chain has 857 flops, so 857 shift cycles load every chain.
 Chain 0 passes twice between clk and hclk registers, and a lockup latch stands at each
-pass. These lengths come from the flow's stitching report of the release 2.0 layout,
-and tracing the chains in the netlist view of run r39 gives the same. The scan shift
-simulation of run r39 shifted through all eight chains (3,428 shift cycles) with no
-wrong bit. Clock gates take ``scan_en`` on their test enable, so gated registers shift
-too.
+pass. The 72 spare flip-flops are on no chain. These lengths come from the flow's
+stitching report of the release 2.1 layout, and tracing the chains in the netlist view
+of run r41 gives the same. The scan shift simulation of run r41 shifted through all
+eight chains (3,428 shift cycles) with no wrong bit. Clock gates take ``scan_en`` on
+their test enable, so gated registers shift too.
 
 The SRAMs are not tested by scan. Their enables are held low while ``scan_en`` is 1,
 and their BIST inputs are tied off inside the block, so you cannot reach them. The
@@ -788,5 +796,109 @@ Routing over the block, fill and density
 - The notch is yours on every layer.
 - The block's rows hold decap and fill cells, but the block has no metal or active
   fill, and its density was not checked in release 1.0's sign-off runs r20, r21 and
-  r23, nor in runs r29, r36 and r39, whose DRC ran none of the kit's metal density
-  rules. Fill over and around the block, and the density rules, are yours.
+  r23, nor in runs r29, r36, r39 and r41, whose DRC ran none of the kit's metal
+  density rules. Fill over and around the block, and the density rules, are yours.
+
+Metal-only changes
+------------------
+
+Release 2.1 carries spare cells in its rows, so that a later change can be made
+without new base masks. The specification gives their mix and positions (Floorplan,
+Spare cells). Every input of a spare cell is tied low to a tie cell of its own group,
+its outputs are open, and its cells and tie nets are named ``spare_g<group>_<role>``.
+A metal-only change rewires these cells in the signal routing layers and their vias
+alone, and every other layer keeps the release's masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers (GDS layer)
+     - In a metal-only change
+   * - Metal1 (8) and every layer below it
+     - Unchanged. These hold the cells, the fill and decap cells and the supply
+       rails.
+   * - Via1 (19), Metal2 (10), Via2 (29), Metal3 (30), Via3 (49), Metal4 (50),
+       Via4 (66), Metal5 (67)
+     - Changed on the nets that the change reconnects. The Metal5 supply straps and
+       the supply via stacks stay as they are.
+   * - TopVia1 (125), TopMetal1 (126)
+     - Unchanged. TopMetal1 carries the supply straps, which are the block's supply
+       pins.
+   * - TopVia2 (133), TopMetal2 (134)
+     - Not used by the block.
+
+The names are those of the kit's LEF technology file (``sg13g2_tech.lef``) and the
+layer numbers those of its GDS layer map (``sg13g2.map``), drawing datatype 0.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+You start from the release's routed database as make builds it in a clean clone of
+the release commit, ``build/nav_decoder/results/ihp-sg13g2/nav_decoder/eco/6_1_fill.odb``,
+which is the hold ECO's result with its fill cells in place. First check that the
+rebuild is the release: the SHA-256 checksums of ``6_final.def`` and ``6_final.gds``
+in ``build/nav_decoder/eco/`` must equal those that the release record gives.
+
+The change is a script on that database. It disconnects the inputs of the chosen
+spare cells from their tie nets and connects them to the design's nets, connects the
+spare outputs to the loads that they take over, routes only the changed nets with an
+incremental global route and the detailed router, and writes its DEF and GDS into a
+folder of its own. It never adds, moves or resizes a cell. The fill cells also stay
+where they are: nothing is placed, so the change does not take them out and put them
+back as the hold ECO does. The spare gates, tie cells and tie nets are marked so that
+no tool changes them, which also blocks every new connection, so the script lifts the
+mark around its edits and sets it again. Note that a spare flip-flop taken into use
+adds a load to the clock net that it is connected to, and that it stays off the scan
+chains unless the change stitches it in.
+
+The functional change itself comes as resynthesised RTL together with the script. The
+RTL change is a patch in ``eco/`` that make applies to a copy of the RTL, so the
+release's RTL and scripts stay as they are and make still rebuilds the start
+database. The patched copy is synthesized, and equivalence then compares the changed
+layout's netlist with that synthesis and with the new RTL, not with the release's.
+
+Sign-off of a change
+~~~~~~~~~~~~~~~~~~~~
+
+A change has its own sign-off configuration. It includes the specification's limits
+file, names the new synthesized netlist and the change's layout, and adds a
+``[frozen]`` table that compares the final layout with the release's. It cannot
+include the release's configuration whole, because a setting of an included file
+(here ``files.synth``) cannot be given again.
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/nav_decoder/results/ihp-sg13g2/nav_decoder/eco/6_1_fill.def"
+   keep = ["base_layers", "pins", "outline"]
+   layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   reason = "metal-only change: spare inputs are reconnected and only the changed nets are routed again on the signal layers"
+
+``base_layers`` holds every cell, the fill cells included, in its place, ``pins``
+holds the pin shapes and ``outline`` the die and core. ``layers`` lists the layers
+that must stay unchanged, not those that may change. The start is the DEF that the
+flow writes beside the database, because the sign-off command cannot read the flow's
+``.odb`` (schema revision 0.139 against the 0.129 that it reads). The check counts a
+Via1 via as a change on Metal1 as well as on Via1 and Metal2. The router keeps the
+via on a reconnected input pin where it stood and changes only its net, so such pins
+do not show, while a new via, such as the one on a spare output that had no net, does.
+A change therefore adds ``except`` to the table with exactly the net names that the
+check's failure prints. A name in ``except`` that matches no change fails the check.
+``signoff run`` with ``--only frozen`` runs this check alone, in about two minutes.
+
+The entry was run on the release 2.0 layout (run r40), with that release's
+``6_1_fill.def`` as start and its ``6_final.def`` as the final layout, and passed with
+8 of 8 items and no cell added, removed, resized or moved and no net rerouted. On
+copies of that DEF it failed for a Metal1 supply rail shortened and for a Via1 via
+moved (both on ``layer/Metal1``), passed a Metal3 wire moved, and passed the moved via
+once its net stood in ``except``.
+
+``make metal_change_trial`` makes a trial change of this kind on the release 2.1
+database (``tests/metal_change/trial_change.tcl``). It takes the NAND gate and an
+inverter of the group beside the control unit, moves the NAND's inputs from their tie
+net to two register outputs nearby and its output to the inverter, and routes the five
+touched nets again. The inverter's output stays open, so no function changes. It then
+streams the GDS and runs the sign-off's frozen, routing and antenna checks with the
+entry above (``tests/metal_change/frozen_trial.toml``, whose ``except`` names the new
+net). In run r41 the detailed route took about 2 s and rerouted only those five nets,
+and the three checks passed. No timing, DRC or LVS was run on the trial layout.

@@ -2,14 +2,84 @@ Release notes
 =============
 
 nav_decoder is released as a hard block timed at the slow corner. Releases 1.0 to 1.2
-are the 115 MHz grade (clk period 8.695 ns), and release 2.0 is a 140 MHz grade
-(7.142 ns) of the same block.
+are the 115 MHz grade (clk period 8.695 ns), and releases 2.0 and 2.1 the 140 MHz
+grade (7.142 ns) of the same block.
 
 Each release is a commit of this repository whose layout was built from an empty
 build folder in a clean clone and signed off there, and its run record in ``runs/``
 holds the commands, the report lines and the figures. The hand-off views of the latest
 release are committed in ``views/``, and ``make views`` builds its GDS, netlist and
-SPEF. You can rebuild releases 1.0 to 1.2 from their commits.
+SPEF. You can rebuild releases 1.0 to 2.0 from their commits.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a fault found
+after tape-out can be fixed by a metal-only change. The RTL, testbench, pins, outline,
+macros and the 7.142 ns period are release 2.0's, and the chip can take it in place of
+release 2.0. Its record is run r41.
+
+The 612 spares (2.0% of the synthesized cells) stand in 36 groups of one mix: two
+scan flip-flops of the design's register type, NAND2, NOR2 and inverters, an AND-OR
+and an OR-AND gate, XOR, XNOR, a 2:1 multiplexer, three buffer sizes and a tie-high
+cell. Five tie-low cells in each group hold every input, the flip-flops' clock and
+reset included, so the spares never switch and their outputs stay open. The groups
+stand on a staggered pattern over the L and beside the control unit, the frame
+controller, the output stream and the intake, and every register lies within 320 um
+of a spare of each type. A script places and fixes them before global placement, and
+``make spare_report`` holds the layout to the plan. The groups keep out of the wires
+from the notch corner, and the corner's density zone now reaches 300 um above the
+corner, with a second zone over the strip above ``u_trace`` (run r40). The integration
+notes give the procedure and the sign-off entry for a change, which a trial change
+through two spares passed, and run r41 the checksums of the release's routed DEF and
+GDS, the start database of a change.
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 819babb, and the release run on the commit that adds the recorded figures and
+the documents (run r41).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (r39)
+     - Release 2.1 (r41)
+   * - Setup slack, func, slow, typical, fast
+     - +0.372, +1.750, +2.190 ns
+     - +0.389, +1.702, +2.165 ns
+   * - Hold slack, worst
+     - +0.053 ns
+     - +0.049 ns
+   * - Output hold, fast
+     - +0.191 ns
+     - +0.202 ns
+   * - Power on the workload, typical corner
+     - 21.73 mW
+     - 21.85 mW, of which 0.15 uW is the spares' leakage
+   * - Stage spread, limit 2.143 ns
+     - 0.822 ns
+     - 0.860 ns
+   * - Clock skew, port skew
+     - 0.271, 0.114 ns
+     - 0.235, 0.074 ns
+   * - Static IR drop, VDD and VSS
+     - 0.342%, 0.042%
+     - 0.066%, 0.044%
+   * - Cells placed, cell area
+     - 38,921, 726,488 um2
+     - 39,736, 738,729 um2
+   * - Spare and tie cells
+     - none
+     - 612 and 180 in 36 groups, farthest register 307.1 um (bound 320 um)
+   * - Global-route overflow
+     - 0
+     - 0
+   * - DRC, LVS
+     - 0 markers (862 rules), clean
+     - 0 markers (862 rules), clean
+   * - Integration trial
+     - passed at 140 MHz, worst AHB-Lite hold +0.123 ns
+     - passed at 140 MHz, worst AHB-Lite hold +0.135 ns
 
 Release 2.0
 -----------

@@ -6,9 +6,10 @@ It takes soft symbols a frame at a time from the tracking engine, deinterleaves 
 as they are written, decodes GPS L1C frames with a layered offset min-sum LDPC
 decoder and every other signal with a K=7 Viterbi decoder, checks CRC-24Q, and sends
 the decoded bits with their status to the navigation CPU. It is one flat block on
-IHP SG13G2 with eight SRAM macros. Release 2.0 is timed at 140 MHz at the slow
-corner (1.08 V, 125 C). Release 1.2 is the 115 MHz grade of the same design and is
-built from its own commit (9a3acc7).
+IHP SG13G2 with eight SRAM macros. Releases 2.0 and 2.1 are timed at 140 MHz at the
+slow corner (1.08 V, 125 C), and release 2.1 adds spare cells for metal-only changes.
+Release 1.2 is the 115 MHz grade of the same design and is built from its own commit
+(9a3acc7).
 
 This document fixes every width, saturation, tie-break and cycle count that the
 reference model (``model/``) and the RTL share. The ports, registers and frame
@@ -733,7 +734,8 @@ corners below are those of the fixed outline.
      - R0
      - (490.08, 744.66)
      - south, into the lane channel
-     - As ``u_bank2``. The intake sits beside its east end, against the notch.
+     - As ``u_bank2``. The plan put the intake beside its east end, against the
+       notch. The placer puts it south of the bank (see Channels).
    * - ``u_code0``
      - MX
      - (60.00, 1,031.94)
@@ -756,7 +758,8 @@ corners below are those of the fixed outline.
      - R0
      - (1,137.12, 578.34)
      - south, into the Viterbi channel
-     - The Viterbi core sits between ``u_check`` and ``u_trace``, below the notch.
+     - The plan put the Viterbi core between ``u_check`` and ``u_trace``, below the
+       notch. The placer puts most of it east of them (see Channels).
 
 Channels
 ~~~~~~~~
@@ -804,25 +807,120 @@ cell until the first synthesis run gives each unit's area.
      - 53%
 
 The edge-fetch channel's rows hold 48,600 um2 at 55%, so the fetch logic beside its
-read registers has room for about 2,400 cells. The Viterbi core can also spread east
-into the south-east region, which is 653.84 um wide and 770.02 um high east of
-``u_check`` and ``u_trace`` and holds the control unit, the CRC and the output unit
-(about 4,000 cells, 14% of its area).
+read registers has room for about 2,400 cells. The plan put the Viterbi core between
+``u_check`` and ``u_trace``, free to spread east into the south-east region (653.84 um
+wide and 770.02 um high), where the control unit, the CRC and the output unit take
+about 4,000 cells, 14% of its area. It put the intake in the strip between
+``u_bank1``'s halo and the notch's east-facing edge, 58.91 um of rows wide beside
+``u_bank1`` and 136.88 um beside the code memories, and the frame controller in the
+corridor.
 
-The intake sits in the strip between ``u_bank1``'s halo and the notch's east-facing
-edge, 58.91 um of rows wide beside ``u_bank1`` and 136.88 um beside the code
-memories. The frame controller and the clk reset synchronizer sit in the corridor,
-and the hclk reset synchronizer sits in the south-east region beside its pin.
+No placement region holds the units, and the placer does not keep to that plan. The
+table gives the units as release 2.1 has them, from the register centres of its
+routed layout (``make unit_map``, run r41): the number of registers, their median, and
+the span from 10% to 90% of their x and of their y.
 
-Beside the notch edge, from 60 um below its inner corner to 220 um above it and
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Median (um)
+     - x, 10% to 90% (um)
+     - y, 10% to 90% (um)
+   * - ``u_intake``
+     - 309
+     - (718.3, 652.0)
+     - 533.9 to 1,046.2
+     - 587.8 to 1,196.4
+   * - ``u_frame_control``
+     - 109
+     - (2,197.2, 296.7)
+     - 1,921.6 to 2,296.8
+     - 243.8 to 554.5
+   * - ``u_control``
+     - 573
+     - (2,139.6, 708.8)
+     - 1,762.8 to 2,304.9
+     - 580.2 to 795.7
+   * - ``u_output_stream``
+     - 232
+     - (2,169.8, 173.9)
+     - 812.5 to 2,274.4
+     - 28.4 to 323.2
+   * - ``u_ldpc_core.u_fetch``
+     - 641
+     - (979.0, 735.2)
+     - 892.6 to 2,361.8
+     - 568.9 to 1,495.0
+   * - ``u_ldpc_core.u_lane0``
+     - 843
+     - (596.4, 542.4)
+     - 141.8 to 2,114.3
+     - 323.9 to 663.4
+   * - ``u_ldpc_core.u_lane1``
+     - 844
+     - (1,158.5, 304.3)
+     - 972.0 to 2,028.3
+     - 100.2 to 436.6
+   * - ``u_ldpc_core.u_lane2``
+     - 844
+     - (436.7, 425.2)
+     - 82.8 to 1,980.9
+     - 304.3 to 508.4
+   * - ``u_ldpc_core.u_lane3``
+     - 837
+     - (707.3, 379.9)
+     - 413.8 to 2,085.1
+     - 295.2 to 474.4
+   * - ``u_viterbi_core``
+     - 1,171
+     - (2,431.9, 425.2)
+     - 1,232.9 to 2,559.6
+     - 115.3 to 602.9
+   * - ``u_viterbi_core.u_path_metric_store``
+     - 903
+     - (2,463.1, 357.2)
+     - 2,331.7 to 2,563.0
+     - 107.7 to 625.6
+   * - ``u_viterbi_core.u_traceback``
+     - 74
+     - (829.7, 540.5)
+     - 740.4 to 1,404.2
+     - 504.6 to 613.1
+
+The intake is placed south of ``u_bank1``, in the lane channel, and reaches north into
+the column beside the upper banks and east under the notch's inner corner. The path
+metric store, which holds most of the Viterbi core's registers, is placed east of
+``u_check`` and ``u_trace`` (their east edge is at x = 1,921.60 um), and the channel
+between the two macros holds lane logic instead. Every lane reaches past x = 1,980 um
+at its 90% point. The traceback is placed in the lane channel. The control unit and
+the frame controller are placed in the south-east region with the output stream, which
+keeps next to its pins on the south edge. The edge fetch is placed mostly in the
+column east of the code memories, and the edge-fetch channel stays almost empty (5.5%
+in run r18). Release 2.0 placed the units alike (run r40 gives its medians of the
+control unit, the frame controller, the output stream and the intake, where spare
+groups now stand).
+
+Placement regions were tried in run r18 to keep the edge fetch, the code access and
+the code memories' registers where the plan put them. Every region made the overflow
+in the column beside ``u_bank1`` worse or moved it to another gap, because it added
+the code port or the code memories' buses to the wires that must pass the upper
+banks, or pushed other logic into the gaps. The free placement left the least
+overflow, so the region script was removed at commit 40b1de1. No region was tried for
+the intake or the Viterbi core.
+
+Beside the notch edge, from 60 um below its inner corner to 300 um above it and
 250 um wide, the cells are held to 30% density, since the symbol stream pins, the
 intake and the wires between the two parts of the L all meet there (runs r06 and
 r18). The zone was 150 um wide up to release 1.2. At the 7.142 ns period the timing
 repair leaves more buffers on the wires through the corner, and the wider zone
-halved the global-route overflow there (run r38). The placer leaves the edge-fetch channel almost empty (5.5% in run r18): a
-placement region that kept the edge fetch there, or in the lane channel's west half,
-left more global-route overflow than the free placement, because it added the code
-port or the code memories' buses to the wires that must pass the upper banks.
+halved the global-route overflow there (run r38). Up to release 2.0 the zone ended
+220 um above the corner. With the spare cells the placer piled cells up just above
+that edge, where the column overflowed, and the taller zone took the tightest part
+of the column from 113 to 117% of the detailed router's capacity to 109% (run r40).
+The same 30% holds in the strip between ``u_trace`` and the notch, for 250 um east of
+the corner, whose horizontal tracks carry the wires from the corner eastwards.
 
 The floorplan script reports each channel's density at the floorplan. A channel
 above the placement density of 55% means that the floorplan must change before
@@ -908,6 +1006,128 @@ on the 512x64 macro and 47 um on the bank). ``VDD!`` and ``VDDARRAY!`` both conn
 to the block's VDD. The integration notes give the pitch at which the chip's TopMetal2
 straps must cross the TopMetal1 straps, and the IR analysis feeds the grid only at
 those crossings.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the block carries spare cells in its base layers, so that a fault
+found after tape-out can be fixed by a metal-only change, with new masks for the
+signal routing layers and their vias alone. The integration notes give the procedure
+(Metal-only changes). The spares stand in 36 groups of one mix, 612 cells and 180 tie
+cells in all. The 612 spares are 2.0% of the 31,304 cells of the synthesized netlist.
+
+Each group holds the cells below, in two rows 43.2 um long. The change that will use
+them is not known, so the mix holds what a small change is built from: a next-state
+term, a register field, a status bit or a counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - A new register bit. It is the design's own register type, with the
+       asynchronous reset and scan pins of the functional registers.
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Two-input terms, and any function with the inverters
+   * - ``sg13g2_inv_1``
+     - 2
+     - Inversions, and a term's missing polarity
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - A set, clear or enable term in one cell
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - Counter bits, parity and compares
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A read-back select or a choice of next state
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - 1 each
+     - Drive for a long change wire, in three of the sizes that timing repair used
+       in release 2.0 (1,067, 309 and 429 instances). The one-size buffer is left
+       out, since a spare gate drives as much.
+   * - ``sg13g2_tiehi``
+     - 1
+     - A constant 1 for a changed input
+   * - ``sg13g2_tielo``
+     - 5
+     - Tie-offs of the group's inputs, not spares
+
+As an example, take a sticky status bit that is set when a condition ``c`` is true,
+cleared by a register write ``w``, and read back in place of a reserved bit of a
+status register, selected by an address term ``a``. The next state is
+``NOR(w, NOR(q, c))``, which takes both NOR gates and one spare flip-flop. The read
+data bit becomes ``MUX2(old, q, a)``, and a NAND gate with an inverter builds ``a``
+from two address decode signals that the design already has. The group keeps a
+flip-flop, a NAND gate, an inverter, the AND-OR-invert and OR-AND-invert gates, XOR,
+XNOR and the buffers for the wires.
+
+Groups stand on a staggered pattern over the whole standard-cell area of the L, 440 um
+apart in x and 240 um in y, from (110, 75) um, with the first and every other pattern
+row shifted east by 220 um. A pattern point that falls on a macro or a halo moves to the
+nearest free place in the rows, and points in the notch are dropped, which leaves 31
+groups. Five more groups stand beside the logic that changes most often, at the median
+of its registers in release 2.0's layout (run r40): the control unit with the AHB-Lite
+slave at (2,150, 650) um, the frame controller at (2,150, 300), the output stream at
+(2,150, 185) and the intake at (516, 658). The fifth stands at (990, 1,560) um, at the
+north end of the column beside the code memories, which the pattern reaches only at
+about 300 um.
+
+No group stands where the wires from the notch's inner corner pass: the column beside
+the upper banks from y = 650 um to 1,150 um, the corridor below the notch's inner
+corner, the strip between ``u_trace`` and the notch edge up to x = 1,400 um, and the
+east end of the gap between the upper banks and ``u_code0`` (from x = 700 um). Groups
+there left global-route overflow at the corner in run r40. The groups in the lane and
+Viterbi channels and in the edge-fetch channel take a few hundred square microns each
+and bring no wire into the channel but their own tie-offs.
+
+Every functional register lies within 320 um (Manhattan distance, centre to centre) of
+a spare of each type. The pattern puts every register within about 300 um of a
+group's centre (286 um at most in run r40), and a cell of a given type lies up to half
+a group's length beyond it. A
+wire of 320 um on Metal2 or Metal3 is about 55 fF and 0.66 kOhm at the flow's per-unit
+figures, which a one-size NAND gate at the slow corner drives in about 0.35 ns. A
+change through one spare gate takes two such wires, so it fits a path with about 1 ns
+of setup slack at 7.142 ns, and a spare buffer drives the longer wire where that is
+short. A bound of 250 um would need about 45 groups on the pattern, which at the same
+cell count leaves 14 cells to a group and too few flip-flops.
+
+Every input of a spare, the clock pins included, is tied low to one of the group's
+five tie cells, each driving at most eight inputs (the Liberty fanout limit). A change
+frees an input by cutting its wire to the tie net, in metal alone. Outputs stay open.
+The spare flip-flops have clock, data, scan data, scan enable and reset all low, so
+they are held in reset with the clock stopped and never change state. They sit off the
+scan chains, whose lengths and shift test stay as in release 2.0 (8 x 857 flops), and
+off the clock tree, which neither drives nor balances them. A change that takes a spare
+flip-flop into use connects its clock to a leaf net of the clock tree nearby (at most
+eight loads a net), its reset to the reset of the registers around it, and its scan
+enable to ``scan_en``. Its scan data input stays tied, so the new flip-flop is not
+scanned unless the change also stitches it into a chain.
+
+The placing script (``flow/spare_cells.tcl``) runs before global placement. It reads
+the rows and the placement blockages from the floorplan, places each group on two rows
+near its target, and fixes it, so that placement builds around the groups and no
+later step moves them. The spares and tie cells are named ``spare_g<group>_<role>``
+and their tie nets after their tie cell with ``_low``, and nothing else in the design
+starts with ``spare_``. The gates and tie cells are marked so that timing repair and
+buffer removal leave them alone. The flip-flops are not, because a flip-flop so
+marked stops the clock tree builder.
+
+``make spare_report`` holds a layout to this plan: the count of each type, each
+group's place, the farthest register from a spare of each type against the bound, and
+every spare that is not fixed, has an input off its group's tie nets, drives a load,
+or sits on a scan path or the clock tree. CI runs it on the placed layout together
+with a case that takes a group out and leaves an input open, which it must fail.
+
+The sign-off command needs no setting for the spares. The project's own equivalence
+proof takes every ``spare_*`` instance out of the placed netlist before the proof,
+after checking that none of them drives a load, and compares every functional
+register. The floorplan check, the views' netlist check and the scan stitching count
+the scan flops without the spare flip-flops.
 
 Clocking and timing budgets
 ---------------------------
