@@ -17,7 +17,7 @@ Release 2.1
 Release 2.1 is release 2.0 with spare cells in its base layers, so that a fault found
 after tape-out can be fixed by a metal-only change. The RTL, testbench, pins, outline,
 macros and the 7.142 ns period are release 2.0's, and the chip can take it in place of
-release 2.0. Its record is run r41.
+release 2.0. Its commit is 87adc56, and its record is run r41.
 
 The 612 spares (2.0% of the synthesized cells) stand in 36 groups of one mix: two
 scan flip-flops of the design's register type, NAND2, NOR2 and inverters, an AND-OR
@@ -35,7 +35,7 @@ through two spares passed, and run r41 the checksums of the release's routed DEF
 GDS, the start database of a change.
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 819babb, and the release run on the commit that adds the recorded figures and
+commit 819babb, and the release run on 87adc56, which adds the recorded figures and
 the documents (run r41).
 
 .. list-table::

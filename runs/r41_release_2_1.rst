@@ -1,13 +1,16 @@
 r41: release 2.1
 ================
 
-Release 2.1 is release 2.0 with 36 groups of spare cells in its base layers (run r40),
+Release 2.1 is commit 87adc56. It is release 2.0 with 36 groups of spare cells in its
+base layers (run r40),
 at the same 7.142 ns period, outline, pins, RTL and testbench. Its layout and figures
 come from ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit
 819babb with an empty build folder and the locked limits beside it. The recorded
-figures, ``runs/signoff.csv``, were then committed with this record and the documents,
-and ``signoff run signoff/nav_decoder.toml --release`` ran in the same clone on that
-commit and the same layout, with its own ``--out``.
+figures, ``runs/signoff.csv``, were then committed with this record and the documents
+as 87adc56, after commit daa4369, which adds the trial change's make target and the
+picture's legend and changes no input of the sign-off. ``signoff run
+signoff/nav_decoder.toml --release`` ran in the same clone on 87adc56 and the same
+layout, with its own ``--out``.
 
 .. code-block:: text
 
@@ -45,11 +48,21 @@ commit and the same layout, with its own ``--out``.
    Registers beyond the bound of 320 um: 0
    Spare cells: PASS
 
+   signoff run ... --release (commit 87adc56):
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 1141 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=21.849 period_ns=7.142 setup_slack_ns=0.38932 hold_slack_ns=0.049192
+   SIGNOFF PASS nav_decoder: 31 passed; not applicable: frozen, levels, faults
+
 The sign-off command needed no setting for the spares: structure, equiv, rtl,
 gatesim and crossings read the final netlist with them, and constrained and clocks
 found no endpoint left by the spare flip-flops. The DRC ran the kit's main and extra
 rules (862 rules, 0 markers). The flow took about 5 minutes from synthesis to the
-ECO's DEF, the sign-off run 57 minutes, and the whole target 84 minutes with the own checks.
+ECO's DEF, the sign-off run 57 minutes, and the whole target 84 minutes with the own
+checks. The release run took 26 minutes.
 
 The start database
 ------------------
@@ -243,7 +256,7 @@ Other checks of this release
   properties proved equal to release 961e9ed.
 - ``.ci/run`` on a clean clone of commit 819babb with an empty environment apart from
   PATH: CI: PASS in 572 s, with the spare-cell report and its failing case on the
-  placed layout.
+  placed layout, and on a clean clone of 87adc56: CI: PASS in 653 s.
 - ``make unit_map`` on this layout (the same DEF sums, in the working checkout) gave
   the units' places that the specification's Channels section tables.
 - Releases 1.2 and 2.0 stay signable from their commits: their limits files and

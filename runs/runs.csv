@@ -39,4 +39,4 @@ r37_analysis_140,2026-12-20,25a375b (release 1.2 layout with the clk period at 7
 r38_layout_140,2026-12-20,2bae97b (layout at 7.142 ns; variants in build folders of their own),synthesis to routed ECO layout at 7.142 ns; notch-corner global route; slack clocks electrical power routing,+0.372,0.000,+0.053,0,90 router markers at the notch edge,
 r39_release_2_0,2026-12-20,4819174 (release 4b4f5d5),release sign-off (--record with the extra DRC rules then --release) and integration trial at 140 MHz,+0.372,0.000,+0.053,0,0,
 r40_spare_cells,2026-12-21,b29ea00 (spare cells; variants a to i in the working build and build folders of their own),synthesis to routed ECO layout with 36 spare groups; notch-corner global route; spare report; trial sign-off of the netlist and timing groups,+0.380,0.000,+0.049,0,,
-r41_release_2_1,2026-12-21,819babb (release; figures and documents in the next commit),release sign-off (--record with the extra DRC rules) with the own checks and the spare-cell report; integration trial at 140 MHz; trial metal-only change,+0.389,0.000,+0.049,0,0,738729
+r41_release_2_1,2026-12-21,819babb (release 87adc56),release sign-off (--record with the extra DRC rules then --release) with the own checks and the spare-cell report; integration trial at 140 MHz; trial metal-only change,+0.389,0.000,+0.049,0,0,738729

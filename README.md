@@ -18,7 +18,7 @@ groups, as `make layout_image` draws it from the routed DEF.
 ## Targets and results
 
 The 115 MHz figures are those of release 1.2 (commit 9a3acc7, run r36), and the
-140 MHz figures those of release 2.1 (run r41). Each comes from
+140 MHz figures those of release 2.1 (commit 87adc56, run r41). Each comes from
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone and the release run on the
 commit that adds the recorded figures. `doc/release_notes.rst` gives the figures of
 every release, release 2.0's among them.
@@ -26,7 +26,7 @@ every release, release 2.0's among them.
 | Target | Specification | 115 MHz grade (release 1.2, r36) | 140 MHz grade (release 2.1, r41) |
 |---|---|---|---|
 | clk period, slow corner | the grade's period | 8.695 ns (115 MHz) | 7.142 ns (140 MHz) |
-| Sign-off, both modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, also under `--release` | SIGNOFF PASS with `--record` |
+| Sign-off, both modes, slow and fast corners | SIGNOFF PASS | SIGNOFF PASS, also under `--release` | SIGNOFF PASS, also under `--release` |
 | Power on the workload, typical corner | at most 26.1 mW | 18.09 mW (clock 4.23, registers 8.51, SRAM 3.00, logic 2.34, leakage 0.06) | 21.85 mW (clock 5.32, registers 10.19, SRAM 3.51, logic 2.83, leakage 0.06, of which the spares 0.00015) |
 | Setup slack, func, slow corner (0.26 ns uncertainty, 5% OCV) | at least 0 | +1.116 ns (typical +3.165, fast +3.659) | +0.389 ns (typical +1.702, fast +2.165) |
 | Hold slack, all modes and corners | at least 0 | +0.050 ns (func and shift, fast) | +0.049 ns (shift, fast) |
@@ -50,7 +50,7 @@ every release, release 2.0's among them.
 
 ## Status
 
-Release 2.1 is signed off at 140 MHz. It is release 2.0
+Release 2.1 (commit 87adc56) is signed off at 140 MHz. It is release 2.0
 (commit 4b4f5d5, run r39) with 612 spare cells and 180 tie cells in 36 fixed groups,
 placed before global placement and tied off, so that a fault found after tape-out can
 be fixed in metal and vias alone (the specification's Spare cells section and the
@@ -60,15 +60,16 @@ clean clone of commit 819babb passed all 30 checks of the sign-off command that
 applied, the lock and the kit's extra DRC rules included, and the project's own checks
 passed on the same layout: stage balance, register fanout, scan shift through all
 eight chains, the four-state run, the clock report, the stricter antenna deck and the
-spare-cell report. The integration trial passed with the chip's clk at 140 MHz. The
-release run follows on the commit that adds the recorded figures and the documents. The release's routed DEF and GDS rebuild with the
+spare-cell report. The release run on commit 87adc56, which adds the recorded figures
+and the documents, passed all 31 checks under `--release`, and the integration trial
+passed with the chip's clk at 140 MHz. Later commits add records only. The release's routed DEF and GDS rebuild with the
 SHA-256 sums that run r41 gives, which identify the start database of a metal-only
 change. Every target is met at 7.142 ns, and `signoff/pending` is empty.
 
 Releases 1.2 (commit 9a3acc7, 115 MHz) and 2.0 stay buildable and signable from their
-commits, whose limits and testbench equal the locked ones. The test command,
-`.ci/run`, passed on a clean clone of commit 819babb with an empty environment apart
-from PATH in 572 s.
+commits, whose limits and testbench equal the locked ones (`signoff lock` passes on
+both). The test command, `.ci/run`, passed on a clean clone of commit 87adc56 with an
+empty environment apart from PATH in 653 s.
 
 What is noticed and left open, each with its record:
 
