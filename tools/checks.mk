@@ -8,8 +8,8 @@ CHECK_LIBERTY := $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 CHECK_LEF := $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM)/lef/$(macro).lef)
-ROUTED_DB ?= $(ECO_RESULTS)/6_final.odb
-ROUTED_SPEF ?= $(ECO_RESULTS)/6_final.spef
+ROUTED_DB ?= $(RELEASE_RESULTS)/6_final.odb
+ROUTED_SPEF ?= $(RELEASE_RESULTS)/6_final.spef
 SCAN_REPORT ?= $(LAYOUT_BUILD)/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
 
 # The layout checks run in laypnr on its own databases, with the functional constraints and the scan controls held

@@ -17,6 +17,12 @@ RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
 FUNC_SDC := $(PROJECT_ROOT)/constraints/nav_decoder.sdc
 SDC_FILES := $(FUNC_SDC) $(PROJECT_ROOT)/constraints/nav_decoder_environment.sdc
 
+# Released layout
+# Release 2.2 is a metal-only change of release 2.1, so the checks, views and sign-off read the change stage's layout.
+# The stages below build the full layout of the current RTL, the start of the next base-layer release.
+RELEASE_RESULTS := $(LAYOUT_BUILD)/results/ihp-sg13g2/$(DESIGN)/change
+RELEASE_LAYOUT := $(LAYOUT_BUILD)/change
+
 # Content keys of the stages' inputs
 # Each stage depends on a key file instead of its sources. The key is rewritten only when the content of an input
 # file or the value of a listed variable changes, so a checkout's file dates neither rerun a stage nor hide a change.
@@ -150,11 +156,11 @@ CLOCK_LIBERTY_FAST := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
 .PHONY: clock_report_route
-clock_report_route: $(RESULTS)/6_final.odb
+clock_report_route: $(RELEASE_RESULTS)/6_final.odb
 	@mkdir -p $(LAYOUT_BUILD)/checks
 	env -u SCAN_CONTROLS_FREE CLOCK_DATABASE=$< CLOCK_SDC=$(FUNC_SDC) \
 	  CLOCK_LIBERTY_SLOW="$(CLOCK_LIBERTY_SLOW)" CLOCK_LIBERTY_FAST="$(CLOCK_LIBERTY_FAST)" \
-	  CLOCK_SPEF_SLOW=$(RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final.spef \
+	  CLOCK_SPEF_SLOW=$(RELEASE_RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(RELEASE_RESULTS)/6_final.spef \
 	  CLOCK_REPORT=$(LAYOUT_BUILD)/checks/clock_report_route.txt \
 	  /usr/local/bin/laypnr -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $(LAYOUT_BUILD)/checks/clock_report_route.log 2>&1; \
 	  status=$$?; grep -E "^(Clock report|FAIL)" $(LAYOUT_BUILD)/checks/clock_report_route.log; exit $$status

@@ -1,10 +1,10 @@
 # Hand-off views
 
-# Views from the ECO layout
+# Views from the released layout
 # VIEWS_LAYOUT is the folder of the final database, DEF and GDS, and VIEWS_PARASITICS the sign-off run's folder of
 # extracted SPEF, one file a corner. The flow's own extraction has one set of rules, so the sign-off's maximum and
 # minimum RC extractions are copied instead.
-VIEWS_LAYOUT ?= $(ECO_RESULTS)
+VIEWS_LAYOUT ?= $(RELEASE_RESULTS)
 VIEWS_PARASITICS ?= $(LAYOUT_BUILD)/signoff/parasitics
 VIEWS_DIR := $(LAYOUT_BUILD)/views
 VIEWS_WORK := $(LAYOUT_BUILD)/views_work
