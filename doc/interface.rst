@@ -294,13 +294,13 @@ refuses gets a two-cycle ERROR response and changes nothing.
      - FRAMES_DROPPED
      - RO
      - 0
-     - 15:0 frames dropped (clk domain, wraps)
+     - 15:0 frames dropped (clk domain, stops at 0xFFFF)
    * - 0x038
      - CRC_FAILURES
      - RO
      - 0
      - 15:0 frames in which some checked CRC failed, counted once a frame (clk
-       domain, wraps)
+       domain, stops at 0xFFFF)
 
 CTRL, LDPC_CONFIG, CODE_A_BASE to MESSAGE_BASE form the settings that the clk domain
 copies. A read of CODE_DATA_LOW, a write of CODE_DATA_HIGH, and a read of
@@ -308,7 +308,7 @@ FRAMES_DONE, FRAMES_DROPPED or CRC_FAILURES are carried out in the clk domain: t
 transfer waits with ``hreadyout`` low until the clk domain acknowledges it. A code
 access gets ERROR when CTRL.ENABLE is 1, when the clk domain's copy still has ENABLE
 set or a frame is in the decoder or the output unit, or while the clk domain is in
-reset. A counter read gets ERROR while the clk domain is in reset.
+reset. A counter read gets ERROR while STATUS.CLK_RESET reads 1.
 
 A counter read and the count of a frame can meet. The read returns the count as it
 stands at the clk edge that takes its request, and that value does not change while
@@ -316,6 +316,37 @@ the read waits. That edge is the third clk edge after the hclk edge that ends th
 read's first wait state, or later while the acknowledge of an earlier access to the
 clk domain is still falling. A frame whose status word moves on that edge or later is
 counted only by a later read. In silicon the synchronizer can take one clk cycle more.
+
+FRAMES_DONE wraps from 0xFFFF to 0, so that software can take the difference of two
+reads modulo 65,536. FRAMES_DROPPED and CRC_FAILURES saturate: each counts up to
+0xFFFF and then holds 0xFFFF, whatever further frames it would count, until ``rst_n``
+resets the clk domain. However seldom software reads them, a count above 65,535 never
+reads as a small one, and 0xFFFF means 65,535 events or more. A difference that takes
+in a saturated counter has no meaning. This holds from release 2.2. Release 2.1 and
+earlier wrap all three counters, and no register tells the two behaviours apart. Where
+requests meet:
+
+- A read that meets the frame which takes an error counter from 0xFFFE to 0xFFFF
+  follows the rule above. If the frame's status word moved on an earlier clk edge than
+  the one that takes the read's request, the read returns 0xFFFF. If it moves on that
+  edge or later, the read returns 0xFFFE and a later read 0xFFFF.
+- A frame that an error counter would count at 0xFFFF leaves it at 0xFFFF, also when
+  its status word moves on the clk edge that takes a read of that counter. The read
+  returns 0xFFFF, as does every later read until ``rst_n``. FRAMES_DONE still counts
+  that frame.
+- ``rst_n`` alone, in the middle of traffic, with a counter at 0xFFFF, returns all
+  three counters to 0 like every other clk-domain reset. The frames that the reset
+  cuts are not counted, and the counters count again from the first frame whose
+  status word is sent after it. A counter read that ``rst_n`` interrupts ends with
+  ERROR, as a code access does. ``hresetn`` alone leaves the counters as they are, a
+  saturated one at 0xFFFF.
+- A counter read whose address phase is in the first hclk cycle after ``rst_n`` rises
+  gets ERROR, because STATUS.CLK_RESET still reads 1 (see Resets). Once
+  STATUS.CLK_RESET reads 0, a counter read returns 0 until a frame is counted. A
+  counter read whose address phase is in the first cycle after ``hresetn`` rises is
+  taken, waits while the acknowledge of an access that the reset cut is still
+  falling, and returns the count that the clk domain holds, 0xFFFF for a saturated
+  counter.
 
 A write to a read-only register gets ERROR. A read of CODE_DATA_LOW changes only the
 kept bits 63:32, and CODE_DATA_LOW keeps the value last written to it. A write of

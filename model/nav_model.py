@@ -567,11 +567,12 @@ class NavModel:
         self.state_words[channel] = store
 
     def _count(self, output):
+        # FRAMES_DONE wraps; the two error counters stop at COUNTER_MASK
         self.frames_done = (self.frames_done + 1) & COUNTER_MASK
         if output.frame_error:
-            self.frames_dropped = (self.frames_dropped + 1) & COUNTER_MASK
+            self.frames_dropped = min(self.frames_dropped + 1, COUNTER_MASK)
         if output.crc_failed:
-            self.crc_failures = (self.crc_failures + 1) & COUNTER_MASK
+            self.crc_failures = min(self.crc_failures + 1, COUNTER_MASK)
 
 
 def input_vectors(items):

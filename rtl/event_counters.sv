@@ -27,7 +27,16 @@ module event_counters (
         .gated_clk (counter_clock)
     );
 
-    // Count each event, wrapping at 16 bits
+    // Count each event. FRAMES_DONE wraps at 16 bits; the two error counters saturate:
+    // each stops at 16'hFFFF and holds it until the reset, so that a count read seldom
+    // is never taken for a low one. The full flags look at the registers alone and not
+    // at the incrementers, whose carry chains start from the events.
+    logic frames_dropped_full;
+    logic crc_failures_full;
+
+    assign frames_dropped_full = &frames_dropped;
+    assign crc_failures_full = &crc_failures;
+
     always_ff @(posedge counter_clock or negedge rst_n) begin
         if (!rst_n) begin
             frames_done <= 16'd0;
@@ -37,10 +46,10 @@ module event_counters (
             if (frame_sent) begin
                 frames_done <= frames_done + 16'd1;
             end
-            if (frame_dropped) begin
+            if (frame_dropped && !frames_dropped_full) begin
                 frames_dropped <= frames_dropped + 16'd1;
             end
-            if (crc_failed) begin
+            if (crc_failed && !crc_failures_full) begin
                 crc_failures <= crc_failures + 16'd1;
             end
         end
