@@ -9,7 +9,10 @@ include $(REPOSITORY)/tools/checks.mk
 include $(REPOSITORY)/tools/equivalence.mk
 include $(REPOSITORY)/tools/views.mk
 include $(REPOSITORY)/tools/integration.mk
+include $(REPOSITORY)/tools/metal_change.mk
 include $(REPOSITORY)/scripts/layout_checks.mk
+include $(REPOSITORY)/scripts/bench.mk
+include $(REPOSITORY)/scripts/gds_compare.mk
 include $(REPOSITORY)/scripts/pictures.mk
 include $(REPOSITORY)/scripts/power_analysis.mk
 
@@ -59,7 +62,7 @@ gating_proof:
 	THREADS=$(GATING_PROOF_JOBS) $(PROJECT_ROOT)/tests/gating_proof/run.sh $(GATING_PROOF_RELEASE) \
 	  $(GATING_PROOF_DIR)/current
 
-# Plant six faults, each in a copy of the RTL, and see the proof that covers it refute it
+# Plant seven faults, each in a copy of the RTL, and see the proof that covers it refute it
 gating_proof_fault:
 	THREADS=$(GATING_PROOF_JOBS) $(PROJECT_ROOT)/tests/gating_proof/faults.sh $(GATING_PROOF_RELEASE) \
 	  $(GATING_PROOF_DIR)/fault
@@ -68,21 +71,23 @@ gating_proof_fault:
 .PHONY: early
 early: signoff_early
 
-# Whole sign-off: the layout is rebuilt up to the hold ECO, its hand-off views are built from the sign-off command's
-# extraction so that the run can compare them with the committed ones, the sign-off command runs on it, and the
-# project's own checks follow on the same layout. SIGNOFF_FLAGS passes more options to the sign-off command, such as
-# --record or --release.
+# Whole sign-off: release 2.1's layout is rebuilt from its commit and changed, the current RTL is synthesized for the
+# equivalence check, the hand-off views are built from the sign-off command's extraction so that the run can compare
+# them with the committed ones, the sign-off command runs on the changed layout, and the project's own checks follow
+# on the same layout. The scan chains are release 2.1's. SIGNOFF_FLAGS passes more options to the sign-off command,
+# such as --record or --release.
 .PHONY: signoff
-signoff: eco
+signoff: synth change
 	$(MAKE) views_for_signoff
 	$(MAKE) signoff_run
-	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict \
-	  spare_report
+	$(MAKE) stage_balance_route register_fanout_route four_state clock_report_route antenna_strict \
+	  spare_report_change change_timing gds_compare
+	$(MAKE) scan_shift_route SCAN_REPORT=$(START_LAYOUT)/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
 
 # The configuration reads 6_final.def and 6_final.gds from the folder in its variable layout, which is set to the
 # folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise. The layout extractor of the
 # LVS check crashes at start when HOME is unset, so a temporary folder stands in for it then.
-ROUTED_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+ROUTED_DEF ?= $(RELEASE_LAYOUT)/6_final.def
 
 .PHONY: signoff_run
 signoff_run:

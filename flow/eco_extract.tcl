@@ -42,4 +42,3 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   close $out
   puts "ECO: wrote $::env(ECO_PARASITICS)_$corner.spef"
 }
-file delete $nominal

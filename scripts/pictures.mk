@@ -9,7 +9,7 @@ PICTURE_SIZE_LIMIT := 300000
 
 # Routed layout by unit, for the README
 LAYOUT_IMAGE := $(PROJECT_ROOT)/doc/layout.png
-LAYOUT_IMAGE_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+LAYOUT_IMAGE_DEF ?= $(RELEASE_LAYOUT)/6_final.def
 
 $(LAYOUT_IMAGE): $(LAYOUT_IMAGE_DEF) $(addprefix $(PROJECT_ROOT)/scripts/,layout_image.py layout_drawing.py)
 	klayout -zz -r $(PROJECT_ROOT)/scripts/layout_image.py -rd input=$< -rd output=$@ -rd width=$(PICTURE_WIDTH) \

@@ -1,6 +1,6 @@
 # Power analysis of a routed layout and its sign-off run
 
-POWER_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+POWER_DEF ?= $(RELEASE_LAYOUT)/6_final.def
 POWER_SIGNOFF ?= $(LAYOUT_BUILD)/signoff
 POWER_DIR ?= $(LAYOUT_BUILD)/power_analysis
 POWER_THREADS ?= $(THREADS)

@@ -7,16 +7,25 @@ design = "design.json"
 # 180 minutes in a drc check alone on 4 threads.
 patience = 1
 
-# The routed layout: the hold ECO stage's, which finishes the flow (-D layout=build/nav_decoder for the layout before it)
+# The routed layout: the change stage's, a metal-only change of release 2.1 (-D layout=FOLDER for another)
 # The hand-off views that make views built beside it (-D views=FOLDER for others)
 [vars]
-layout = "build/nav_decoder/eco"
+layout = "build/nav_decoder/change"
 views = "$layout/../views"
 
 [files]
 synth = "build/nav_decoder/synth/nav_decoder.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# The change against release 2.1's layout, which make rebuilds from the release's commit
+# The router rewires the changed nets and their neighbours on Metal1 to Metal5 and Via1 to Via4, so only the power
+# grid's layers are held besides the base layers.
+[frozen]
+start = "build/nav_decoder/start/build/nav_decoder/eco/6_final.def"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.2 is a metal-only change of release 2.1: 42 spare gates are connected and the touched nets routed again"
 
 # Functional mode, scan controls held inactive
 [[mode]]
