@@ -1,7 +1,7 @@
 # Layout checks outside the sign-off
 
 # Stricter antenna deck on the final GDS
-ANTENNA_GDS ?= $(LAYOUT_BUILD)/eco/6_final.gds
+ANTENNA_GDS ?= $(RELEASE_LAYOUT)/6_final.gds
 ANTENNA_DIR ?= $(LAYOUT_BUILD)/checks/antenna_strict
 ANTENNA_THREADS ?= $(THREADS)
 
@@ -15,7 +15,7 @@ antenna_strict_failures:
 	$(PROJECT_ROOT)/tests/scripts/test_antenna_strict.sh $(LAYOUT_BUILD)/failures/antenna_strict
 
 # Setup paths by class, and the SRAM clock advance table, on a routed DEF with the parasitics of a sign-off run
-ANALYSIS_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+ANALYSIS_DEF ?= $(RELEASE_LAYOUT)/6_final.def
 ANALYSIS_SIGNOFF ?= $(LAYOUT_BUILD)/signoff
 ANALYSIS_DIR ?= $(LAYOUT_BUILD)/checks/analysis
 ANALYSIS_SLACK ?= 1.5
@@ -53,7 +53,7 @@ path_classes:
 	  | tee $(ANALYSIS_DIR)/sram_floor.txt
 
 # Register positions by unit on a placed or routed DEF
-UNIT_MAP_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+UNIT_MAP_DEF ?= $(RELEASE_LAYOUT)/6_final.def
 UNIT_MAP_REPORT ?= $(LAYOUT_BUILD)/checks/unit_map.txt
 
 .PHONY: unit_map
@@ -63,25 +63,35 @@ unit_map:
 	  openroad -no_splash -no_init -exit $(PROJECT_ROOT)/scripts/unit_map.tcl
 
 # Spare cells against the plan in the layout settings
+# SPARE_DEF may also name a layout database (.odb), which SPARE_PROGRAM must be able to read. A changed layout needs the
+# change's record of used spares in SPARE_USED, and its database, because a DEF does not carry dont_touch.
 spare_setting = $(shell sed -n -e ':join' -e '/\\$$/{N;b join' -e '}' -e 's/\\\n */ /g' \
   -e 's/^export $(1) = //p' $(PROJECT_ROOT)/flow/config.mk)
-SPARE_DEF ?= $(LAYOUT_BUILD)/eco/6_final.def
+SPARE_DEF ?= $(RELEASE_LAYOUT)/6_final.def
+SPARE_USED ?=
+SPARE_PROGRAM ?= openroad
 SPARE_REPORT ?= $(LAYOUT_BUILD)/checks/spare_report.txt
 SPARE_FAULT_DIR ?= $(LAYOUT_BUILD)/failures/spare_report
+SPARE_FAULT_CHANGED ?=
+SPARE_FAULT_RECORD ?=
 SPARE_ENV = CHECK_LEF="$(ANALYSIS_LEF)" SPARE_MIX="$(call spare_setting,SPARE_MIX)" \
   SPARE_GROUPS="$(call spare_setting,SPARE_GROUPS)" SPARE_TIE_FANOUT="$(call spare_setting,SPARE_TIE_FANOUT)" \
-  SPARE_BOUND_UM="$(call spare_setting,SPARE_BOUND_UM)"
+  SPARE_BOUND_UM="$(call spare_setting,SPARE_BOUND_UM)" SPARE_PROGRAM="$(SPARE_PROGRAM)"
 
 .PHONY: spare_report spare_report_fault
 spare_report:
 	@mkdir -p $(dir $(SPARE_REPORT))
 	@$(SPARE_ENV) CHECK_DATABASE=$(abspath $(SPARE_DEF)) CHECK_REPORT=$(abspath $(SPARE_REPORT)) \
-	  openroad -no_splash -no_init -exit $(PROJECT_ROOT)/scripts/spare_report.tcl
+	  SPARE_USED="$(if $(SPARE_USED),$(abspath $(SPARE_USED)))" \
+	  $(SPARE_PROGRAM) -no_splash -no_init -exit $(PROJECT_ROOT)/scripts/spare_report.tcl
 
-# Remove a group and open a spare input in a copy of the layout, and see the report fail on both
+# Break copies of the layout (a group taken out, an input left open, a small change through three spares with faulty
+# records) and see the report fail on each. SPARE_FAULT_CHANGED and SPARE_FAULT_RECORD add a changed layout whose
+# record leaves out a used spare.
 spare_report_fault:
 	@mkdir -p $(SPARE_FAULT_DIR)
-	@$(SPARE_ENV) $(PROJECT_ROOT)/tests/scripts/test_spare_report.sh $(abspath $(SPARE_DEF)) $(SPARE_FAULT_DIR)
+	@$(SPARE_ENV) $(PROJECT_ROOT)/tests/scripts/test_spare_report.sh $(abspath $(SPARE_DEF)) $(SPARE_FAULT_DIR) \
+	  $(if $(SPARE_FAULT_CHANGED)$(SPARE_FAULT_RECORD),"$(abspath $(SPARE_FAULT_CHANGED))" "$(abspath $(SPARE_FAULT_RECORD))")
 
 # Trial metal-only change on the routed layout, and the sign-off's frozen, routing and antenna checks of it
 METAL_CHANGE_DIR ?= $(LAYOUT_BUILD)/metal_change

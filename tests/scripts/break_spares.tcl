@@ -6,16 +6,27 @@ foreach variable {CHECK_LEF CHECK_DATABASE BROKEN_DEF} {
     exit 1
   }
 }
-foreach lef $::env(CHECK_LEF) {
-  read_lef $lef
+if {[file extension $::env(CHECK_DATABASE)] eq ".odb"} {
+  read_db $::env(CHECK_DATABASE)
+} else {
+  foreach lef $::env(CHECK_LEF) {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DATABASE)
 }
-read_def $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 
 # Remove group 5 with its tie nets
+# A database keeps the dont_touch marks of the spares, which block every edit, so each mark is lifted first.
 set removed 0
+foreach net [$block getNets] {
+  if {[string match spare_g05_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match spare_g05_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
@@ -37,6 +48,8 @@ if {$inst eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
   puts "FAIL: spare_g01_nand2_1_0/A is missing or open already"
   exit 1
 }
+$inst setDoNotTouch 0
+[[$inst findITerm A] getNet] setDoNotTouch 0
 [$inst findITerm A] disconnect
 puts "Broken layout: spare_g01_nand2_1_0/A disconnected"
 
