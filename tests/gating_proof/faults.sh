@@ -12,8 +12,10 @@ work=$2
 repository=$(cd "$(dirname "$0")/../.." && pwd)
 
 # Faults: the proof that must refute it, the file, and the change
-# The last lets the frame controller leave FRAME_OUTPUT_WAIT without output_done, so that it can start
-# the output stream while the stream is busy.
+# The sixth lets the frame controller leave FRAME_OUTPUT_WAIT without output_done, so that it can start
+# the output stream while the stream is busy. The seventh takes the full flag of FRAMES_DROPPED as the OR
+# of its bits, so that the counter stops at 1. Dropping the saturation altogether is left out, because
+# that fault shows only after 65,535 dropped frames, far beyond the depth that the proof search reaches.
 # Each fault gets a copy of the RTL of its own, so that a verdict speaks for one fault only.
 faults=(
     "register_file|register_file.sv|s/^\(    assign register_enable = ~hreset_n | \)write_enable | /\1/"
@@ -22,14 +24,17 @@ faults=(
     "nav_decoder|output_stream.sv|s/^\(    assign word_enable = ~rst_n | push\) | skid_valid;$/\1;/"
     "intake_flags_type7|intake.sv|s/beat_first ? ((beat_user\[2:0\] == 3.d7) | beat_last)/beat_first ? beat_last/"
     "output_stream_idle_at_rest|frame_control.sv|s/^\(                if (\)output_done\() begin\)$/\11'b1\2/"
+    "control|event_counters.sv|s/^\(    assign frames_dropped_full = \)&frames_dropped;$/\1|frames_dropped;/"
 )
 
 rm -rf "$work"
 mkdir -p "$work"
 caught=0
+number=0
 for fault in "${faults[@]}"; do
     IFS='|' read -r proof file change <<< "$fault"
-    rtl=$work/$proof.rtl
+    number=$((number + 1))
+    rtl=$work/$number.$proof.rtl
     mkdir -p "$rtl"
     cp "$repository"/rtl/*.sv "$rtl/"
 
@@ -39,13 +44,13 @@ for fault in "${faults[@]}"; do
         echo "$proof: ERROR: the fault in $file could not be planted"
         continue
     fi
-    echo "== $proof, with $file changed to:"
+    echo "== fault $number, $proof, with $file changed to:"
     diff "$repository/rtl/$file" "$rtl/$file" | sed -n 's/^> /    /p'
 
     # Run the proof, which must refute the fault
-    THREADS=${THREADS:-4} "$repository/tests/gating_proof/run.sh" "$release" "$work/$proof" "$rtl" "$proof" \
-        | grep "^$proof"
-    if grep -q "^DIFFERS\|^FAILS" "$work/$proof/$proof/verdict" 2> /dev/null; then
+    THREADS=${THREADS:-4} "$repository/tests/gating_proof/run.sh" "$release" "$work/$number.$proof" "$rtl" "$proof" \
+        | grep "^$proof\|^GATING PROOF FAIL: .* does not apply"
+    if grep -q "^DIFFERS\|^FAILS" "$work/$number.$proof/$proof/verdict" 2> /dev/null; then
         caught=$((caught + 1))
     else
         echo "$proof: the fault was not caught"

@@ -15,12 +15,22 @@ rtl=${4:-$repository/rtl}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/verilog
 jobs=${THREADS:-4}
-runs="workload fill_during_decode halves padding_and_errors channel_state clk_reset hclk_reset registers
-      long_backpressure ldpc_stall prescan settings_claim"
 mkdir -p "$build"
 
+# Take the runs from the testbench plusargs of the design description, where a run may chain several tests
+runs=$(python3 -c '
+import json, re, sys
+for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    match = re.fullmatch(r"\+test=(\w+(,\w+)*)", plusargs)
+    if not match:
+        sys.exit(f"unparsed testbench plusargs in design.json: {plusargs}")
+    print(match.group(1))
+' "$repository/design.json")
+echo "== runs: $(echo $runs)"
+
 echo "== release $release beside $rtl"
-python3 "$repository/tests/release/release_shadow.py" "$repository" "$release" "$record" "$build"
+python3 "$repository/tests/release/release_shadow.py" "$repository" "$release" "$record" "$build" \
+    "$repository/tests/gating_proof/saturating_counters.patch"
 
 # List the SRAM models, the gate cell, both designs, the testbench and the shadow
 echo "== file list"
