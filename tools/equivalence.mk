@@ -132,7 +132,7 @@ release_compare: $(RELEASE_RECORD)
 	  $(RELEASE_COMPARE_DIR)/current
 
 release_compare_fault: $(RELEASE_RECORD)
-	@rm -rf $(RELEASE_COMPARE_DIR)/fault_rtl
+	@rm -rf $(RELEASE_COMPARE_DIR)/fault_rtl $(RELEASE_COMPARE_DIR)/fault
 	@mkdir -p $(RELEASE_COMPARE_DIR)/fault_rtl
 	@cp $(PROJECT_ROOT)/rtl/*.sv $(RELEASE_COMPARE_DIR)/fault_rtl/
 	@sed -i 's/^\(    assign output_enable = .*\) | output_done;$$/\1;/' $(RELEASE_COMPARE_DIR)/fault_rtl/output_stream.sv
@@ -143,5 +143,9 @@ release_compare_fault: $(RELEASE_RECORD)
 	@if THREADS=$(THREADS) $(PROJECT_ROOT)/tests/release/run.sh $(RELEASE_COMMIT) $(RELEASE_RECORD) \
 	  $(RELEASE_COMPARE_DIR)/fault $(RELEASE_COMPARE_DIR)/fault_rtl; then \
 	  echo "Release compare fault: FAIL, the wrong enable was not caught"; exit 1; \
-	fi
-	@echo "Release compare fault: PASS, the wrong enable was caught"
+	fi; \
+	caught=$$(grep -l "^RELEASE COMPARE FAIL" $(RELEASE_COMPARE_DIR)/fault/*.log 2> /dev/null | wc -l); \
+	if [ "$$caught" -eq 0 ]; then \
+	  echo "Release compare fault: FAIL, the comparison stopped before any run reported a mismatch"; exit 1; \
+	fi; \
+	echo "Release compare fault: PASS, the wrong enable was caught in $$caught runs"
