@@ -56,18 +56,23 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set listed {}
 set loaded {}
+set spares 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
   lappend listed $name
+  if {[string match "u_nav_decoder/spare_g*" $name]} {
+    incr spares
+  }
   set net [get_nets -quiet -of_objects [get_pins $name]]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend loaded $name
   }
 }
-set text "[llength $listed] drivers without full parasitics, [llength $loaded] of them with loads"
+set text "[llength $listed] drivers without full parasitics ($spares of them spare-cell outputs),\
+  [llength $loaded] of them with loads"
 if {[llength $loaded]} {
   append text ": [lrange $loaded 0 9]"
 }
