@@ -227,3 +227,184 @@ top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
      - The wording follows the tree, and the SRAM clock advance section counts the
        0.14 ns.
      - Sign-off setup at the slow corner on the SRAM read paths.
+
+Metal-only change of release 2.2
+--------------------------------
+
+The change of release 2.2 (saturating FRAMES_DROPPED and CRC_FAILURES through spare
+cells) was reviewed from its specification and change plan alone, with the cells'
+models and Liberty tables, before its layout was timed. The review modelled the
+full-flag tree and an incrementer of the described form over all 131,072 pairs of
+counter value and event, with no miss, and modelled one counter through scan load,
+saturation and reset. It found no fault in the cases below, each of which holds for
+the reason given in the specification: the loop through the incrementer (the flag
+takes the register bits alone), the tree's function and gate counts, hold on the new
+paths, the tie cells, scan shift, the counters' clock gate, reset assertion and
+release, a read on the edge on which a counter saturates or one edge before or after
+it, and FRAMES_DONE. Rows M1 to M21 are the faults that it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - The path from ``q[12]`` runs through seven one-size spare gates and eight new
+       wires into the 15-stage carry chain. With spares chosen only by distance from
+       their drivers, a trial of the stage left 0.08 ns of setup slack at the slow
+       corner, against 2.55 ns before the change, and another choice of spares missed
+       by 0.66 ns.
+     - The stage takes spares from two more groups than cover the plan, chooses them
+       from the chain back to the registers, and then moves gates to shorten the
+       slowest estimated path. The counter paths keep 0.611 ns (run r43).
+     - ``make change_timing`` and the sign-off's slack check at every corner.
+   * - M2
+     - moderate
+     - The query took as chain gates every load of the event net that reaches the
+       counter. A scan data input on a counter register would have been moved to the
+       gated event, which changes shift only when 16 counter bits and the event
+       register all hold 1.
+     - Only combinational loads can be chain gates. The stage stops unless there are
+       exactly two, and unless every other load is a scan data input.
+     - The stage's own check; ``make change_faults`` sees it stop on its own result;
+       scan shift through all eight chains on the changed netlist.
+   * - M3
+     - moderate
+     - A buffer on the event net, or bit 0 built as an XNOR of an inverted event, makes
+       the query find the wrong net or no chain.
+     - The stage stops unless bit 0's data input comes from an XOR or XNOR gate, and
+       on any event-net load that is neither a chain gate nor a scan data input.
+     - The stage's own checks; the equivalence proofs.
+   * - M4
+     - moderate
+     - The plan read "1 NAND of the two high terms, 1 NOR of the two low terms, then 1
+       inverter". With the inverter on the NAND the counter never counts from 0 and
+       still wraps.
+     - The specification says that the inverter follows the NOR.
+     - Equivalence of the changed layout with the changed RTL (sign-off ``equiv`` and
+       ``rtl``).
+   * - M5
+     - moderate
+     - The MUX2, AOI21 and XNOR2 pins were named by position. A MUX2 with ``A0`` on a
+       register bit and ``A1`` tied gives a full flag wrong only at 0xFAFF and 0xFFFF.
+     - The specification and the stage name the pins: MUX2 ``S`` and ``A1`` used and
+       ``A0`` tied, AOI21 ``A1`` and ``A2`` used and ``B1`` tied, XNOR2 ``A`` used and
+       ``B`` tied.
+     - Equivalence proofs, which cover all 65,536 values; the spare-cell report counts
+       the inputs each used spare keeps on its tie net.
+   * - M6
+     - moderate
+     - The choice of spares by distance from the drivers pulls the OAI21 towards the
+       event register and lets the first counter take the nearest spares.
+     - Gates are taken from the chain back to the registers, the counters in turn, and
+       ties fall to the database's instance order.
+     - Two runs of the stage gave the same layout (run r43).
+   * - M7
+     - minor
+     - The spare-cell section gave 0.35 ns for a one-size NAND gate on 320 um. The
+       Liberty tables give up to 0.48 ns falling, and 0.58 to 0.70 ns for a NOR gate's
+       rising output.
+     - The change's own delay estimate uses 0.75 ns a millimetre for an inverter or
+       NAND gate and more for the weaker cells, read from the trial's paths.
+     - Sign-off slack and the change's timing record.
+   * - M8
+     - minor
+     - One-size gates on long wires give slow transitions (an OAI21 output about
+       1.2 ns on 450 um at the slow corner).
+     - The longest new net is 496 um (run r43), and the sign-off checks every slew.
+     - Sign-off ``electrical``.
+   * - M9
+     - minor
+     - A record of the new paths alone misses the rerouted nets' other loads, such as
+       each counter bit's read path and scan data pin.
+     - The change's timing record gives the block's worst setup and hold beside the
+       counter paths, in both modes at three corners.
+     - ``make change_timing``; sign-off ``slack``.
+   * - M10
+     - moderate
+     - A long change wire can break an antenna rule, and a metal-only change cannot
+       add a diode.
+     - The stage checks antennas after routing, and repairs nothing by adding cells.
+     - Sign-off ``antenna`` and the stricter antenna deck; ``frozen`` fails on any new
+       cell.
+   * - M11
+     - moderate
+     - The steps did not say what happens to metal fill.
+     - The release layouts carry no metal fill, since the kit's density rules pass
+       without it, so the stage fills nothing. The specification says so.
+     - Sign-off DRC with the density rules; the GDS comparison.
+   * - M12
+     - minor
+     - ``dont_touch`` left off the used spares and their tie nets lets a later repair
+       resize a spare or buffer a tie net.
+     - The stage sets the mark again after connecting.
+     - The spare-cell report checks the mark on every used spare.
+   * - M13
+     - moderate
+     - The project's own equivalence proof takes every ``spare_*`` instance out after
+       checking that none drives a load, so it stops on the changed layout.
+     - That proof runs on the placed full layout of the current RTL, where no spare is
+       used. The changed layout is proved by the sign-off command's ``equiv`` and
+       ``rtl``.
+     - Sign-off ``equiv`` and ``rtl`` on the changed layout.
+   * - M14
+     - moderate
+     - The spare-cell report's release 2.1 rules fail on the changed layout by design.
+     - The report takes the change's record of used spares, lists them by name, holds
+       the free spares to the old rules and reports the farthest register from a free
+       spare of each type.
+     - ``make spare_report`` on the changed layout, and its case with a used spare
+       left off the list, which must fail.
+   * - M15
+     - moderate
+     - Scan capture patterns made for release 2.1 expect 0x0000 where release 2.2
+       holds 0xFFFF, and no pattern aims at the 42 new gates.
+     - The block delivers scan chains and their shift test, not capture patterns. The
+       integration notes say that capture patterns must come from the changed netlist.
+     - Not tested; listed as open.
+   * - M16
+     - moderate
+     - The outcome of a counter read that ``rst_n`` interrupts was not stated.
+     - It ends with ERROR, as a code access does (interface description, counter
+       reads).
+     - Run ``clk_reset``.
+   * - M17
+     - moderate
+     - The outcome of a counter read whose address phase follows ``hresetn`` while the
+       acknowledge of a cut access is still up was not stated for the counters.
+     - The read waits for that acknowledge to fall and returns its own register
+       (interface description, counter reads).
+     - Run ``hclk_reset``.
+   * - M18
+     - minor
+     - Two rules for ERROR on a counter read disagreed near a reset: "while the clk
+       domain is in reset" and "while STATUS.CLK_RESET reads 1".
+     - The interface description keeps the STATUS.CLK_RESET rule alone.
+     - Runs ``clk_reset`` and ``counters``.
+   * - M19
+     - moderate
+     - Software cannot tell whether the counters wrap or saturate. A driver for
+       release 2.1 takes differences modulo 65,536 and reads nothing once a counter
+       holds 0xFFFF.
+     - No register changes in a metal-only change that is limited to the counters.
+       The interface description says that no register tells the behaviours apart and
+       that a difference with a saturated counter has no meaning.
+     - Not testable; listed as open.
+   * - M20
+     - minor
+     - Simulation presets a counter near 0xFFFF and never passes 0xFAFF, where a
+       swapped MUX2 would fail.
+     - The equivalence proofs cover every value; the testbench limit is listed.
+     - Sign-off ``equiv`` and ``rtl``.
+   * - M21
+     - minor
+     - Detailed routing after the incremental global route also reroutes nets near the
+       change.
+     - The sign-off counts every rerouted net (99 for 95 touched, run r43), and the
+       rerouted nets are timed with the rest.
+     - Sign-off ``frozen`` and ``slack``.

@@ -803,24 +803,26 @@ Metal-only changes
 ------------------
 
 Release 2.1 carries spare cells in its rows, so that a later change can be made
-without new base masks. The specification gives their mix and positions (Floorplan,
-Spare cells). Every input of a spare cell is tied low to a tie cell of its own group,
-its outputs are open, and its cells and tie nets are named ``spare_g<group>_<role>``.
-A metal-only change rewires these cells in the signal routing layers and their vias
-alone, and every other layer keeps the release's masks.
+without new base masks, and release 2.2 is such a change. The specification gives the
+spares' mix and positions (Floorplan, Spare cells) and the change of release 2.2
+(Metal-only change of release 2.2). Every input of a free spare cell is tied low to a
+tie cell of its own group, its outputs are open, and its cells and tie nets are named
+``spare_g<group>_<role>``. A metal-only change rewires these cells in the routing
+layers and their vias alone, and every other layer keeps the release's masks.
 
 .. list-table::
    :header-rows: 1
 
    * - Layers (GDS layer)
      - In a metal-only change
-   * - Metal1 (8) and every layer below it
-     - Unchanged. These hold the cells, the fill and decap cells and the supply
-       rails.
-   * - Via1 (19), Metal2 (10), Via2 (29), Metal3 (30), Via3 (49), Metal4 (50),
-       Via4 (66), Metal5 (67)
-     - Changed on the nets that the change reconnects. The Metal5 supply straps and
-       the supply via stacks stay as they are.
+   * - Every layer below Metal1
+     - Unchanged. These hold the cells' devices, the fill and decap cells.
+   * - Metal1 (8), Via1 (19), Metal2 (10), Via2 (29), Metal3 (30), Via3 (49),
+       Metal4 (50), Via4 (66), Metal5 (67)
+     - Changed on the nets that the change reconnects and on nets that the router
+       moves beside them. Metal1 changes too, where the router reaches a pin again.
+       The supply rails, the Metal5 supply straps and the supply via stacks stay as
+       they are.
    * - TopVia1 (125), TopMetal1 (126)
      - Unchanged. TopMetal1 carries the supply straps, which are the block's supply
        pins.
@@ -828,77 +830,83 @@ alone, and every other layer keeps the release's masks.
      - Not used by the block.
 
 The names are those of the kit's LEF technology file (``sg13g2_tech.lef``) and the
-layer numbers those of its GDS layer map (``sg13g2.map``), drawing datatype 0.
+layer numbers those of its GDS layer map (``sg13g2.map``). In release 2.2 the layers
+Metal1 to Metal5 and Via1 to Via4 differ from release 2.1's and no other layer does
+(``make gds_compare``, run r45). The block has no metal fill, so no fill datatype
+changes.
 
 Making a change
 ~~~~~~~~~~~~~~~
 
-You start from the release's routed database as make builds it in a clean clone of
-the release commit, ``build/nav_decoder/results/ihp-sg13g2/nav_decoder/eco/6_1_fill.odb``,
-which is the hold ECO's result with its fill cells in place. First check that the
-rebuild is the release: the SHA-256 checksums of ``6_final.def`` and ``6_final.gds``
-in ``build/nav_decoder/eco/`` must equal those that the release record gives.
+A change starts from the routed database of the release that it changes, rebuilt
+from that release's commit. ``make start_layout`` takes the files of release 2.1's
+commit from git into the build folder, runs its flow there up to the hold ECO and the
+GDS, and fails unless the DEF and GDS carry the SHA-256 sums of the release record
+(``flow/start_layout.sha256``). The clone must hold the repository's history. The
+changed RTL is the golden design of the change, so the base layers can never come
+from synthesizing it: a full layout of the changed RTL differs in every layer and is
+the next base-layer release.
 
-The change is a script on that database. It disconnects the inputs of the chosen
-spare cells from their tie nets and connects them to the design's nets, connects the
-spare outputs to the loads that they take over, routes only the changed nets with an
-incremental global route and the detailed router, and writes its DEF and GDS into a
-folder of its own. It never adds, moves or resizes a cell. The fill cells also stay
-where they are: nothing is placed, so the change does not take them out and put them
-back as the hold ECO does. The spare gates, tie cells and tie nets are marked so that
-no tool changes them, which also blocks every new connection, so the script lifts the
-mark around its edits and sets it again. Note that a spare flip-flop taken into use
-adds a load to the clock net that it is connected to, and that it stays off the scan
-chains unless the change stitches it in.
+The change is a script on the start's hold-ECO database (``6_1_fill.odb``),
+``flow/counter_saturation.tcl`` for release 2.2, which ``make change`` runs after
+checking the sums. It finds the nets to change and the free spares by query, lifts
+``dont_touch`` on the spares that it takes and their tie nets, detaches the used
+inputs from their tie nets, makes the new connections, sets the marks again, destroys
+the wires of every touched net within an incremental global route, and runs the
+detailed router. It never adds, moves, resizes or removes a cell, and the fill cells
+stay where they are. The flow's final report and GDS merge then finish the database
+as a flow variant of its own. Keep the thread count fixed, since the stage's key holds
+it.
 
-The functional change itself comes as resynthesised RTL together with the script. The
-RTL change is a patch in ``eco/`` that make applies to a copy of the RTL, so the
-release's RTL and scripts stay as they are and make still rebuilds the start
-database. The patched copy is synthesized, and equivalence then compares the changed
-layout's netlist with that synthesis and with the new RTL, not with the release's.
+What release 2.2 taught:
+
+- Synthesis folds an increment's enable into the carry chain, so a term taken from the
+  chain holds the enable. Gating the enable with such a term closes a combinational
+  loop. Build the term from register outputs alone.
+- A wide AND takes many spare gates, since the mix holds two-input gates only. The
+  16-input full flags of two counters took 42 spares from seven groups.
+- The nearest spare to each gate's drivers is not good enough on a slow path. Choosing
+  spares that way left 0.08 ns of setup slack on the counter paths, and choosing them
+  from the chain back to the registers with an estimate of the slowest path left
+  0.61 ns (run r43). Time the change at every corner before signing it off
+  (``make change_timing``).
+- The router reroutes a few nets beside the touched ones (99 for 95 in run r43), and
+  reaches pins on Metal1 again.
+- After the change, seven spare types stand more than 320 um from some register of
+  the control unit (606 um for an inverter), so a later change there finds fewer
+  spares nearby (``make spare_report_change``).
 
 Sign-off of a change
 ~~~~~~~~~~~~~~~~~~~~
 
-A change has its own sign-off configuration. It includes the specification's limits
-file, names the new synthesized netlist and the change's layout, and adds a
-``[frozen]`` table that compares the final layout with the release's. It cannot
-include the release's configuration whole, because a setting of an included file
-(here ``files.synth``) cannot be given again.
+The release's sign-off configuration reads the changed layout, names the changed
+RTL's synthesized netlist for the equivalence check, and adds a ``[frozen]`` table
+that compares the changed layout with the start:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/nav_decoder/results/ihp-sg13g2/nav_decoder/eco/6_1_fill.def"
-   keep = ["base_layers", "pins", "outline"]
-   layers = ["Metal1", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-   reason = "metal-only change: spare inputs are reconnected and only the changed nets are routed again on the signal layers"
+   start = "build/nav_decoder/start/build/nav_decoder/eco/6_final.def"
+   keep = ["base_layers", "pins", "outline", "clock_tree"]
+   layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+   reason = "release 2.2 is a metal-only change of release 2.1: 42 spare gates are connected and the touched nets routed again"
 
 ``base_layers`` holds every cell, the fill cells included, in its place, ``pins``
-holds the pin shapes and ``outline`` the die and core. ``layers`` lists the layers
-that must stay unchanged, not those that may change. The start is the DEF that the
-flow writes beside the database, because the sign-off command cannot read the flow's
-``.odb`` (schema revision 0.139 against the 0.129 that it reads). The check counts a
-Via1 via as a change on Metal1 as well as on Via1 and Metal2. The router keeps the
-via on a reconnected input pin where it stood and changes only its net, so such pins
-do not show, while a new via, such as the one on a spare output that had no net, does.
-A change therefore adds ``except`` to the table with exactly the net names that the
-check's failure prints. A name in ``except`` that matches no change fails the check.
-``signoff run`` with ``--only frozen`` runs this check alone, in about two minutes.
+holds the pin shapes, ``outline`` the die and core, and ``clock_tree`` the tree's
+cells, places and sinks. ``layers`` lists the layers that must stay unchanged, not
+those that may change, here the supply grid's. The start is the DEF that the flow
+writes beside the database, because the sign-off command cannot read the flow's
+``.odb`` (schema revision 0.139 against the 0.129 that it reads). In run r45 the check
+passed with 8 of 8 items, no cell added, removed, resized or moved and 99 nets
+rerouted, with no ``except``. A change that freezes Metal1 must list in ``except``
+exactly the nets that the check's failure prints.
 
-The entry was run on the release 2.0 layout (run r40), with that release's
-``6_1_fill.def`` as start and its ``6_final.def`` as the final layout, and passed with
-8 of 8 items and no cell added, removed, resized or moved and no net rerouted. On
-copies of that DEF it failed for a Metal1 supply rail shortened and for a Via1 via
-moved (both on ``layer/Metal1``), passed a Metal3 wire moved, and passed the moved via
-once its net stood in ``except``.
+The spare-cell report of a changed layout needs the change's record of the spares
+taken (``SPARE_USED``) and the database, not the DEF, because a DEF does not carry
+the ``dont_touch`` marks. ``make spare_report_change`` runs it so.
 
-``make metal_change_trial`` makes a trial change of this kind on the release 2.1
-database (``tests/metal_change/trial_change.tcl``). It takes the NAND gate and an
-inverter of the group beside the control unit, moves the NAND's inputs from their tie
-net to two register outputs nearby and its output to the inverter, and routes the five
-touched nets again. The inverter's output stays open, so no function changes. It then
-streams the GDS and runs the sign-off's frozen, routing and antenna checks with the
-entry above (``tests/metal_change/frozen_trial.toml``, whose ``except`` names the new
-net). In run r41 the detailed route took about 2 s and rerouted only those five nets,
-and the three checks passed. No timing, DRC or LVS was run on the trial layout.
+``make metal_change_trial`` still makes the trial change of release 2.1 on the
+current flow's layout (``tests/metal_change/trial_change.tcl``). It reconnects a NAND
+gate and an inverter with no change of function, streams the GDS and runs the
+sign-off's frozen, routing and antenna checks
+(``tests/metal_change/frozen_trial.toml``). In run r41 the three checks passed.
