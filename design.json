@@ -77,7 +77,7 @@
       "+test=workload",
       "+test=fill_during_decode",
       "+test=halves",
-      "+test=padding_and_errors",
+      "+test=padding_and_errors,counters",
       "+test=channel_state",
       "+test=clk_reset",
       "+test=hclk_reset",

@@ -81,6 +81,13 @@ class Alternative:
 
 
 @dataclasses.dataclass
+class Repeated:
+    """A frame written once in the vectors that the testbench sends again, times more, in the same place."""
+    frame: InputFrame
+    times: int
+
+
+@dataclasses.dataclass
 class Case:
     name: str
     settings: nav_model.Settings
@@ -128,6 +135,8 @@ def shifted_message_base(settings):
 
 
 def beats_of(item):
+    if isinstance(item, Repeated):
+        return beats_of(item.frame)
     if isinstance(item, InputFrame):
         return len(item.data)
     if isinstance(item, Beat):
@@ -143,6 +152,8 @@ def segment_count(items):
     """Frames as the bench counts them: runs of beats ended by tlast."""
     count = 0
     for item in items:
+        if isinstance(item, Repeated):
+            item = item.frame
         if isinstance(item, InputFrame):
             count += sum(1 for last in item.last if last)
         elif isinstance(item, Beat) and item.last:
@@ -992,6 +1003,119 @@ def settings_claim():
     return Case("settings_claim", first, items, control)
 
 
+# Counter runs: the counter under test stands at COUNTER_AFTER_REPEATS after the repeated frame
+COUNTER_AFTER_REPEATS = 0xFFFD
+COUNTER_ADDRESSES = {"FRAMES_DONE": 0x030, "FRAMES_DROPPED": 0x034, "CRC_FAILURES": 0x038}
+
+# Control line of the counter runs from which each frame that meets a read takes five lines
+COUNTER_MEETING_LINE = 16
+
+
+def failed_crc_frame(channel, rng):
+    """A noiseless F/NAV page whose CRC fails by one flipped payload bit; it uses no stored state."""
+    bits = frames.flip_bit(frames.random_message(TYPE_FNAV, rng), 5)
+    return frames.terminated_frame(channel, TYPE_FNAV, rng, bits=bits)
+
+
+def counter_case(name, counter, seed, event_frame, meeting_offsets, reset_edges):
+    """Frames that take one error counter to 0xFFFF and past it, with reads, hresetn and rst_n around it.
+
+    event_frame(rng) builds a frame that the counter counts. A repeated event frame takes the counter to
+    COUNTER_AFTER_REPEATS and FRAMES_DONE to 0xFFFF, the next event frame wraps FRAMES_DONE, and the one after it
+    saturates the counter. meeting_offsets gives, for that wrap, the saturation and two events at 0xFFFF, the clk edge
+    on which the frame's status word moves, counted from the edge that takes a read (FRAMES_DONE for the wrap).
+    rst_n falls in a read of the counter, reset_edges clk edges after the hclk edge that ends its first wait state.
+    """
+    rng = frames.make_rng(seed)
+    settings = nav_model.Settings()
+    sbas = frames.ContinuousStream(50, TYPE_SBAS, rng, esn0_db=3.0)
+
+    # Two frames that the counter does not count, and the counts before the repeated frame
+    items = [frames.terminated_frame(1, TYPE_FNAV, rng, esn0_db=3.0)]
+    items.append(failed_crc_frame(2, rng) if counter == "FRAMES_DROPPED" else frames.short_frame(3, TYPE_FNAV, 9, rng))
+    before = NavModel(settings)
+    before.run(items)
+    counts = before.counters()
+    if counts["FRAMES_DONE"] - counts[counter] != 2:
+        raise RuntimeError(f"{name}: {counts} before the repeated frame")
+
+    # The repeated frame, then the wrap, the saturation and two events at 0xFFFF, each met by a read
+    repeated_segment = segment_count(items)
+    repeated = Repeated(event_frame(rng), COUNTER_AFTER_REPEATS - counts[counter] - 1)
+    items.append(repeated)
+    meetings = []
+    for offset, address in zip(meeting_offsets, ("FRAMES_DONE", counter, counter, counter)):
+        meetings.append((segment_count(items), address, offset))
+        items.append(event_frame(rng))
+
+    # Frames at 0xFFFF of every kind: dropped ones, a failed and a passed CRC, an I/NAV page
+    items += [
+        frames.undefined_type_frame(4, 17, rng),
+        failed_crc_frame(5, rng),
+        frames.long_frame(6, TYPE_FNAV, 3, rng),
+        frames.terminated_frame(7, TYPE_CNAV, rng, esn0_db=3.0),
+        frames.short_frame(8, TYPE_L5, 1, rng),
+        sbas.next_frame(continuation=False),
+    ]
+    items += list(frames.inav_frames(20, rng, esn0_db=3.0))
+    items.append(event_frame(rng))
+
+    # An F/NAV page decoding at hresetn, and frames after it
+    hresetn_segment = segment_count(items)
+    hresetn_frame = frames.terminated_frame(9, TYPE_FNAV, rng, esn0_db=3.0)
+    cycles = decode_alone(hresetn_frame, settings).cycles
+    items += [hresetn_frame, event_frame(rng), sbas.next_frame(continuation=True)]
+
+    # rst_n with a page held in the decoded stream and the next frame half in
+    hold_frame = segment_count(items)
+    items.append(frames.terminated_frame(10, TYPE_FNAV, rng, esn0_db=3.0))
+    split = failed_crc_frame(11, rng)
+    first_beats, last_beats = split_frame(split, 20)
+    reset_beat = beat_count(items) + len(first_beats)
+    items += first_beats + [ClockReset()] + last_beats
+
+    # Counting again from 0
+    items += [event_frame(rng), frames.undefined_type_frame(12, 2, rng), failed_crc_frame(13, rng),
+              frames.terminated_frame(14, TYPE_FNAV, rng, esn0_db=3.0), event_frame(rng)]
+
+    def counter_value(frame, register):
+        return lambda counters: counters[frame][register]
+
+    control = [(COUNTER_ADDRESSES[counter], f"{counter}, the counter under test"),
+               (repeated_segment, "repeated frame, as input and output frame"),
+               (repeated.times, "sends of the repeated frame after its first"),
+               (counter_value(repeated_segment, "FRAMES_DONE"), "FRAMES_DONE after the repeated frame"),
+               (counter_value(repeated_segment, "FRAMES_DROPPED"), "FRAMES_DROPPED after the repeated frame"),
+               (counter_value(repeated_segment, "CRC_FAILURES"), "CRC_FAILURES after the repeated frame"),
+               (len(meetings), "frames that meet a counter read"),
+               (hresetn_segment, "frame decoding at hresetn"),
+               (cycles // 3, "cycles from that frame's last beat to hresetn"),
+               (hold_frame, "frame held in the decoded stream at rst_n"),
+               (reset_beat, "beats moved before rst_n"),
+               (lambda counters: counters[-1]["FRAMES_DONE"], "FRAMES_DONE at the end"),
+               (lambda counters: counters[-1]["FRAMES_DROPPED"], "FRAMES_DROPPED at the end"),
+               (lambda counters: counters[-1]["CRC_FAILURES"], "CRC_FAILURES at the end"),
+               (reset_edges, "clk edges from the hclk edge that ends the first wait state of a read to rst_n")]
+    control += [(0, "unused")] * (COUNTER_MEETING_LINE - len(control))
+    for frame, address, offset in meetings:
+        control += [(frame, "frame that meets a read"),
+                    (COUNTER_ADDRESSES[address], f"{address}, read"),
+                    (offset & 0xFFFFFFFF, "edge of its status word from the edge that takes the read"),
+                    (counter_value(frame - 1, address), f"{address} before the frame"),
+                    (counter_value(frame, address), f"{address} after the frame")]
+    return Case(name, settings, items, control)
+
+
+def counters():
+    return counter_case("counters", "FRAMES_DROPPED", 1111, lambda rng: frames.undefined_type_frame(60, 1, rng),
+                        (0, 0, 0, -1), 1)
+
+
+def crc_counter():
+    return counter_case("crc_counter", "CRC_FAILURES", 1212, lambda rng: failed_crc_frame(61, rng), (-1, -1, 0, 1),
+                        5)
+
+
 RUNS = {
     "workload": workload,
     "fill_during_decode": fill_during_decode,
@@ -1005,6 +1129,8 @@ RUNS = {
     "ldpc_stall": ldpc_stall,
     "prescan": prescan,
     "settings_claim": settings_claim,
+    "counters": counters,
+    "crc_counter": crc_counter,
 }
 
 
@@ -1033,28 +1159,69 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
+def send_repeated(model, item):
+    """Send a repeated frame through the model, every time, and return the output of its first send.
+
+    Viterbi decoding is a function of the symbols, the type, the start state and the unit count alone, so each
+    result is decoded once and reused while the frame is sent again.
+    """
+    produced = model.run([item.frame])
+    decode = viterbi.decode_frame
+    results = {}
+
+    def decode_once(llrs, signal_type, start_state=None, acs_units=viterbi.DEFAULT_ACS_UNITS):
+        key = (tuple(llrs), signal_type, start_state, acs_units)
+        if key not in results:
+            results[key] = decode(llrs, signal_type, start_state=start_state, acs_units=acs_units)
+        return results[key]
+
+    viterbi.decode_frame = decode_once
+    try:
+        for send in range(item.times):
+            if len(model.run([item.frame])) != 1:
+                raise RuntimeError("a repeated frame did not give one output frame")
+            if send % 16384 == 16383:
+                print(f"  {send + 1} of {item.times} repeated sends", flush=True)
+    finally:
+        viterbi.decode_frame = decode
+    return produced
+
+
 def write_case(case):
     """Run a case through the model and write its beats, expected words and control values."""
     model = NavModel(case.settings)
+    outputs = []
+    counters = []
+    repeats = {}
     beat_lines = []
     section_starts = []
     segments = 0
     alternatives = []
     for item in case.items:
         if isinstance(item, Alternative):
-            alternatives.append(len(model.outputs))
-            model.run([item.frame])
-            continue
-        if isinstance(item, ClockReset):
-            section_starts.append(len(model.outputs))
-        elif isinstance(item, InputFrame):
-            beat_lines.append(input_comment(segments, item))
-            beat_lines += [beat.vector() for beat in item.beats()]
-        elif isinstance(item, Beat):
-            beat_lines.append(item.vector())
-        segments += segment_count([item])
-        model.run([item])
-    outputs = model.outputs
+            alternatives.append(len(outputs))
+            produced = model.run([item.frame])
+        else:
+            if isinstance(item, ClockReset):
+                section_starts.append(len(outputs))
+            elif isinstance(item, Repeated):
+                beat_lines.append(input_comment(segments, item.frame) + f", sent {item.times + 1} times")
+                beat_lines += [beat.vector() for beat in item.frame.beats()]
+            elif isinstance(item, InputFrame):
+                beat_lines.append(input_comment(segments, item))
+                beat_lines += [beat.vector() for beat in item.beats()]
+            elif isinstance(item, Beat):
+                beat_lines.append(item.vector())
+            segments += segment_count([item])
+            if isinstance(item, Repeated):
+                produced = send_repeated(model, item)
+                repeats[len(outputs)] = item.times + 1
+            else:
+                produced = model.run([item])
+
+        # Keep the model's counters after each written frame
+        outputs += produced
+        counters += [None] * (len(produced) - 1) + [model.counters()] * min(len(produced), 1)
 
     # Every input frame gives one output frame, and every reset leaves a frame after it
     if segments + len(alternatives) != len(outputs):
@@ -1070,13 +1237,16 @@ def write_case(case):
         comment = frame_comment(index, output)
         if index in alternatives:
             comment += ", the frame before with other settings"
+        if index in repeats:
+            comment += f", expected {repeats[index]} times"
         expected_lines.append(comment)
         words = output.vectors()
         if index in section_starts:
             words[0] = f"{int(words[0], 16) | SECTION_START:09x}"
         expected_lines += words
 
-    control_lines = [f"{value:08x} // {comment}" for value, comment in case.control]
+    control_lines = [f"{value(counters) if callable(value) else value:08x} // {comment}"
+                     for value, comment in case.control]
 
     base = os.path.join(CASES, case.name)
     write_lines(base + ".beats.hex", beat_lines)

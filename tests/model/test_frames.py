@@ -413,6 +413,53 @@ def test_frame_errors(settings):
           and NavModel(settings).run([plain])[0].words == NavModel(settings).run([noisy])[0].words)
 
 
+# Event counters
+
+def test_counters(settings):
+    section("Event counters")
+    rng = frames.make_rng(91)
+    dropped = frames.undefined_type_frame(60, 1, rng)
+    failed = frames.terminated_frame(2, 4, rng, bits=frames.flip_bit(frames.random_message(4, rng), 5))
+    passed = frames.terminated_frame(3, 4, rng)
+    even, odd = frames.inav_frames(20, rng)
+
+    # Dropped frames alone: FRAMES_DROPPED stops at 0xFFFF, FRAMES_DONE wraps
+    model = NavModel(settings)
+    model.run([dropped] * 0xFFFE)
+    check("65,534 dropped frames count 0xFFFE in both", model.counters()
+          == {"FRAMES_DONE": 0xFFFE, "FRAMES_DROPPED": 0xFFFE, "CRC_FAILURES": 0}, str(model.counters()))
+    model.run([dropped])
+    check("the 65,535th takes both to 0xFFFF", model.counters()
+          == {"FRAMES_DONE": 0xFFFF, "FRAMES_DROPPED": 0xFFFF, "CRC_FAILURES": 0}, str(model.counters()))
+    model.run([dropped])
+    check("the next one wraps FRAMES_DONE to 0 and leaves FRAMES_DROPPED at 0xFFFF", model.counters()
+          == {"FRAMES_DONE": 0, "FRAMES_DROPPED": 0xFFFF, "CRC_FAILURES": 0}, str(model.counters()))
+    model.run([dropped] * 4 + [passed])
+    check("four more and a decoded frame: FRAMES_DONE 5, FRAMES_DROPPED still 0xFFFF", model.counters()
+          == {"FRAMES_DONE": 5, "FRAMES_DROPPED": 0xFFFF, "CRC_FAILURES": 0}, str(model.counters()))
+
+    # CRC failures from just below 0xFFFF; frames without a failed checked CRC leave the counter alone
+    model.crc_failures = 0xFFFD
+    outputs = model.run([failed, passed, dropped, even, failed])
+    check("the frames between the failures are a pass, a drop and an unchecked part",
+          [output.crc_failed for output in outputs] == [True, False, False, False, True]
+          and outputs[3].crc_not_checked)
+    check("two failures from 0xFFFD give 0xFFFF", model.crc_failures == 0xFFFF, f"0x{model.crc_failures:04X}")
+    outputs = model.run([failed, failed, odd])
+    check("failures at 0xFFFF, an odd I/NAV part with its CRC passed among them, leave it there",
+          model.crc_failures == 0xFFFF and outputs[2].crc_checked and outputs[2].crc_passed,
+          f"0x{model.crc_failures:04X}")
+    check("FRAMES_DONE counts every one of those frames", model.frames_done == 13, str(model.frames_done))
+
+    # A clk reset returns the saturated counters to 0, and they count again
+    model.run([ClockReset()])
+    check("a clk reset clears both saturated counters and FRAMES_DONE", model.counters()
+          == {"FRAMES_DONE": 0, "FRAMES_DROPPED": 0, "CRC_FAILURES": 0}, str(model.counters()))
+    model.run([dropped, failed])
+    check("they count again from 0 after it", model.counters()
+          == {"FRAMES_DONE": 2, "FRAMES_DROPPED": 1, "CRC_FAILURES": 1}, str(model.counters()))
+
+
 # Schedule pre-scan
 
 def prescan_pattern(outputs):
@@ -485,6 +532,7 @@ def main():
     test_stale_state(settings)
     test_inav(settings)
     test_frame_errors(settings)
+    test_counters(settings)
     test_prescan(settings)
     section("Done")
     if failures:
