@@ -105,8 +105,8 @@ signoff_run:
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
 # testbench and the flow pass.
-CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage place check_floorplan spare_placed equivalence \
-  early mutants
+CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage bench_counters_release place check_floorplan \
+  spare_placed equivalence early change change_faults spare_report_change spare_report_change_fault gds_compare mutants
 
 # Spare cells of the placed layout, and the report's failing case on a broken copy of it
 .PHONY: spare_placed

@@ -314,8 +314,10 @@ A counter read and the count of a frame can meet. The read returns the count as 
 stands at the clk edge that takes its request, and that value does not change while
 the read waits. That edge is the third clk edge after the hclk edge that ends the
 read's first wait state, or later while the acknowledge of an earlier access to the
-clk domain is still falling. A frame whose status word moves on that edge or later is
-counted only by a later read. In silicon the synchronizer can take one clk cycle more.
+clk domain is still falling. A frame is counted on the clk edge after the one on which
+its status word moves, so a frame whose status word moves on the edge before that
+edge or later is counted only by a later read. In silicon the synchronizer can take
+one clk cycle more.
 
 FRAMES_DONE wraps from 0xFFFF to 0, so that software can take the difference of two
 reads modulo 65,536. FRAMES_DROPPED and CRC_FAILURES saturate: each counts up to
@@ -327,19 +329,22 @@ earlier wrap all three counters, and no register tells the two behaviours apart.
 requests meet:
 
 - A read that meets the frame which takes an error counter from 0xFFFE to 0xFFFF
-  follows the rule above. If the frame's status word moved on an earlier clk edge than
-  the one that takes the read's request, the read returns 0xFFFF. If it moves on that
-  edge or later, the read returns 0xFFFE and a later read 0xFFFF.
+  follows the rule above. If the frame's status word moved two or more clk edges
+  before the one that takes the read's request, the read returns 0xFFFF. If it moves
+  one edge before it or later, the read returns 0xFFFE and a later read 0xFFFF.
 - A frame that an error counter would count at 0xFFFF leaves it at 0xFFFF, also when
-  its status word moves on the clk edge that takes a read of that counter. The read
+  it is counted on the clk edge that takes a read of that counter. The read
   returns 0xFFFF, as does every later read until ``rst_n``. FRAMES_DONE still counts
   that frame.
 - ``rst_n`` alone, in the middle of traffic, with a counter at 0xFFFF, returns all
   three counters to 0 like every other clk-domain reset. The frames that the reset
   cuts are not counted, and the counters count again from the first frame whose
-  status word is sent after it. A counter read that ``rst_n`` interrupts ends with
-  ERROR, as a code access does. ``hresetn`` alone leaves the counters as they are, a
-  saturated one at 0xFFFF.
+  status word is sent after it. A counter read that ``rst_n`` interrupts before the
+  clk edge that takes its request ends with ERROR, as a code access does. Once that
+  edge has passed, the read ends either with OKAY and the count taken or with ERROR,
+  whichever of the acknowledge and STATUS.CLK_RESET reaches the hclk side first, and
+  the order depends on the phase of the two clocks. ``hresetn`` alone leaves the
+  counters as they are, a saturated one at 0xFFFF.
 - A counter read whose address phase is in the first hclk cycle after ``rst_n`` rises
   gets ERROR, because STATUS.CLK_RESET still reads 1 (see Resets). Once
   STATUS.CLK_RESET reads 0, a counter read returns 0 until a frame is counted. A

@@ -436,6 +436,25 @@ the frame error bit set. A frame whose expected last beat has no ``s_axis_tlast`
 handed on as dropped at that beat. The discarding that follows ends at the next
 ``s_axis_tlast`` or at a clk-domain reset.
 
+Event counters
+~~~~~~~~~~~~~~
+
+Three 16-bit counters in the clk domain (``u_control.u_event_counters``) count the
+frames whose status word is sent: FRAMES_DONE every such frame, dropped ones
+included, FRAMES_DROPPED the dropped ones and CRC_FAILURES those in which some checked
+CRC failed. A frame is counted on the clk edge after the one on which its status word
+moves, since the output unit registers its event flags, and
+``rst_n`` returns all three to 0. ``hresetn`` does not reach them.
+
+FRAMES_DONE wraps from 0xFFFF to 0. From release 2.2, FRAMES_DROPPED and CRC_FAILURES
+saturate: each stops at 0xFFFF and holds it until ``rst_n``, so that a large count never
+reads as a small one, however seldom software reads them. Each error counter has a full
+flag, the AND of its 16 register bits, and counts an event only while the flag is 0.
+The flag is taken from the register bits alone, never from the incrementer, whose
+carry chain starts from the event (see Metal-only change of release 2.2). The
+interface description (Registers) gives the outcome wherever a read, an event and a
+reset meet. Releases up to 2.1 wrap all three counters.
+
 Clocks, resets and modes
 ------------------------
 
@@ -1013,8 +1032,11 @@ Spare cells
 From release 2.1 the block carries spare cells in its base layers, so that a fault
 found after tape-out can be fixed by a metal-only change, with new masks for the
 signal routing layers and their vias alone. The integration notes give the procedure
-(Metal-only changes). The spares stand in 36 groups of one mix, 612 cells and 180 tie
-cells in all. The 612 spares are 2.0% of the 31,304 cells of the synthesized netlist.
+(Metal-only changes). The spares stand in 36 groups of one mix, 612 spares (the 36
+tie-high cells among them) and 180 tie-low cells in all. The 612 spares are 2.0% of the
+31,296 standard cells of the synthesized netlist, which holds 31,304 instances with the
+eight SRAM macros. The sign-off command's cell count (``synth_cells``) is the first
+figure, and the synthesis log's the second.
 
 Each group holds the cells below, in two rows 43.2 um long. The change that will use
 them is not known, so the mix holds what a small change is built from: a next-state
@@ -1128,6 +1150,178 @@ proof takes every ``spare_*`` instance out of the placed netlist before the proo
 after checking that none of them drives a load, and compares every functional
 register. The floorplan check, the views' netlist check and the scan stitching count
 the scan flops without the spare flip-flops.
+
+Metal-only change of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 makes FRAMES_DROPPED and CRC_FAILURES saturate (Event counters) as a
+metal-only change of release 2.1. Its base layers are release 2.1's, cell for cell and
+place for place, and only the routing layers and their vias change. The changed RTL is
+the golden design of release 2.2, and the changed layout is proved equivalent to it.
+Release 2.1's RTL stays at its own commit, from which make rebuilds the start layout. A
+full layout of the changed RTL is left to the next base-layer release.
+
+**What the release 2.1 netlist holds.** Synthesis built each counter as an incrementer
+``q + event``. Bit 0 is ``XOR(q[0], event)``, and a carry chain of alternating NAND and
+NOR gates starts with ``NAND(event, q[0])`` and takes one register bit a stage. The
+event net (``u_output_stream.frame_dropped`` or ``u_output_stream.crc_failed``, a
+register output) has three loads: that XOR gate, that NAND gate, and the scan data input
+of an unrelated flip-flop. Every carry of the chain therefore holds the event.
+
+**The change.** The event is replaced, at the XOR and NAND gates that start the chain
+and nowhere else, by the gated event ``event AND NOT full``, where ``full`` is the AND
+of the counter's 16 register bits. When the counter is full, the gated event is 0,
+every carry is 0 and each bit's next state is itself, so the counter holds 0xFFFF.
+The clock gate of the counters, enabled by ``frame_sent`` or while the clk domain is in
+reset, is not touched. It still opens on every sent frame, and FRAMES_DONE still counts
+through it.
+
+``full`` must not be taken from the carry chain. The chain's last carry AND the top
+bit equals ``event AND full``, one gate away, but it is computed from the event that
+the change gates. Gating the chain's input with it closes a combinational loop
+through the incrementer, and with the counter at 0xFFFF and the event high the gated
+event would be its own complement. The full flag is built from the register outputs
+alone, in a tree of spare gates of its own.
+
+**Gates.** The spare mix has no AND gate of more than two inputs, and a group holds
+two NAND and two NOR gates, so the tree uses every two-input type that a group holds.
+For one counter, with register bits ``q[0]`` to ``q[15]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Gates
+     - Output
+   * - bits 0 to 7
+     - 4 NAND of pairs ``(q[0], q[1])`` to ``(q[6], q[7])``
+     - 4 terms, each low when its pair is all ones
+   * - bits 8 to 11
+     - 2 MUX2 with ``S`` on the lower bit, ``A1`` on the upper bit and ``A0`` left on
+       its tie net, so that each is a two-input AND
+     - 2 terms, each high when its pair is all ones
+   * - bits 12 to 15
+     - 4 inverters, then 2 NOR of the inverted pairs
+     - 2 terms, each high when its pair is all ones
+   * - second level
+     - 2 NOR of the NAND terms of bits 0 to 7, 1 NAND of the MUX2 terms, 1 NAND of
+       the NOR terms of bits 12 to 15
+     - bits 0 to 3 and 4 to 7 all ones (high), bits 8 to 11 and 12 to 15 not all
+       ones (low when all ones)
+   * - third level
+     - 1 NAND of the two high terms, and 1 NOR of the two low terms followed by 1
+       inverter
+     - bits 0 to 7 not all ones, bits 8 to 15 not all ones (both low when all ones)
+   * - gated event
+     - 1 OAI21 ``NOT((low0 OR low1) AND event)``, then 1 inverter
+     - ``event AND NOT full``, onto the chain's XOR and NAND inputs
+
+That is 21 gates a counter and 42 for the change: 14 NAND terms, 10 NOR terms, 4 MUX2,
+12 inverters and 2 OAI21. An AOI21 serves as a NAND term on ``A1`` and ``A2`` with
+``B1`` left on its tie net, and an XNOR2 serves as an inverter on ``A`` with ``B`` left
+on its tie net, where a group's NAND2 gates or inverters are taken. Five groups hold
+the 10 NOR2 gates that the change needs, and no four hold its NAND terms.
+
+**Choosing the spares.** The change stage (``flow/counter_saturation.tcl``) finds every
+object by query: the counter registers by their output nets, each counter's event net
+as the input of its bit-0 XOR that is not the register, the chain gates as the event
+net's combinational loads whose output reaches the counter's registers, and the free
+spares by type. It stops unless each event net has exactly two such loads and its
+other loads are scan data inputs, which keep the ungated event. A spare is free when
+its output drives nothing. The stage places no cell.
+
+The stage takes spares from the groups nearest the mean place of the counter
+registers, as many as cover every role of the plan and two more. With only the five
+covering groups every NOR2 gate among them is taken and the tree has no choice of
+places. It then takes the gates from the chain back to the registers, the two counters
+in turn, and gives each gate the free spare of a fitting type nearest to the mean place
+of the pins that it drives, so that the last gates, which every path passes, stand
+nearest the chain. Last, each gate in turn moves to the spare of its role, free or held
+by another gate of the same role, that most shortens the slowest estimated path from a
+register bit to the chain, until no move shortens it. The estimate weighs each wire by
+its driver (about 0.75 ns a millimetre for a one-size inverter or NAND gate at the slow
+corner and 1.6 ns for an XNOR2 used as an inverter, as the paths of a first trial read)
+and adds 0.2 ns a gate. In run r43 the nearest groups covered the plan at five, and the
+stage used seven: groups 32, 17, 23, 24, 16, 11 and 33. Ties fall to the database's
+instance order, so two runs give the same layout.
+
+**Steps.** On release 2.1's routed database (after checking its DEF and GDS against the
+SHA-256 sums of run r41): start incremental global routing, lift ``dont_touch`` on the
+spares taken and their tie nets, detach each used input from its tie net, connect the
+new nets, set ``dont_touch`` again, destroy the wires of every touched net (the tie
+nets, the register outputs that gain a load, the event nets and the new nets), end
+incremental global routing, run detailed routing and check antennas. Filler and decap
+cells stay where they are, since the change moves no cell, and the layouts carry no
+metal fill (the kit's density rules pass without it). The flow's final report and GDS
+merge then finish the database as a flow variant of its own. ``make change_timing``
+times both layouts in both modes at the slow, typical and fast corners, and
+``make change_faults`` sees the stage stop on its own result and the start check fail
+against other sums.
+
+**Checks of the change.** The sign-off command compares the changed layout with
+release 2.1's DEF (frozen: base layers, pins, outline, clock tree and the power grid's
+layers), proves the changed layout's netlist equivalent to the changed RTL and to a
+netlist synthesized from it, and runs every other check of the release. The GDS of both
+releases is compared layer by layer, and only metal and via layers may differ. The
+spare-cell report lists the spares the change took by name, counts the free ones by
+type and gives the farthest register from a free spare of each type.
+
+**Tests of the change.** The testbench takes each error counter to 0xFFFF and past it,
+and FRAMES_DONE past its wrap, in the runs ``counters`` (FRAMES_DROPPED) and
+``crc_counter`` (CRC_FAILURES). Each run sends one frame that the counter under test
+counts 65,533 times, which leaves that counter at 0xFFFD and FRAMES_DONE at 0xFFFF. The
+next frames wrap FRAMES_DONE and saturate the counter, and each of them meets a counter
+read: its status word is held and let go so that it moves on a chosen clk edge near the
+edge that takes the read. More frames of every kind follow at 0xFFFF. Then ``hresetn``
+is applied alone while a frame decodes and released with a read of the saturated
+counter in its first cycle, and ``rst_n`` is applied alone with a frame half sent on
+the decoded stream, the next half in and a read of the counter waiting, and released
+with a read of the counter in its first cycle. The frames after the reset must be
+counted from 0, and the reference model gives every expected count. The status words
+of these frames move from one clk edge before the edge that takes the read to one edge
+after it, so each of them is counted only by a later read, and no meeting has a frame
+in the value read.
+
+Traffic alone brings FRAMES_DROPPED to 0xFFFF in about 524,000 clk cycles of one-beat
+dropped frames, a few seconds in Verilator, so the sign-off command's testbench does
+that in the ``counters`` run, which runs in one simulation after
+``padding_and_errors`` because the command takes twelve runs. A CRC failure needs a
+decoded frame, and 65,533 of them take about 10^8 cycles, so ``crc_counter`` by traffic
+runs only in ``make bench_long`` (about 20 minutes).
+
+For short runs and for netlists, ``+preset`` replaces the 65,533 sends by one: a module
+bound into the testbench (``tests/bench/counter_preset.sv``) sets all three counters,
+at the status word of that frame, to the values that the traffic gives. It is compiled
+only by the project's own targets, never into the sign-off command's testbench. Because
+the counters' clock gate opens only for the edge that counts a frame, the module writes
+the registers on the RTL half a cycle after that edge, and on a netlist forces the data
+inputs of the 48 counter flip-flops across it. Both forms leave the same state, and the
+testbench reads the three counters back before it goes on. A preset at 0xFFFD never
+passes a value such as 0x7FFF or 0xFAFF, so a full flag that misses a register bit is
+found by traffic (FRAMES_DROPPED in the sign-off testbench, CRC_FAILURES in
+``make bench_long``) and by the equivalence proofs, which cover every value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``make bench_counters``
+     - both runs with the preset on the RTL, in the simulator
+   * - ``make bench_counters_release``
+     - both runs with the preset on release 2.1's event counters in a copy of the RTL,
+       which must fail them, then on the current RTL, which must pass
+   * - ``make bench_gates GATE_NETLIST=FILE``
+     - both runs with the preset on a netlist with the kit's cell models
+       (``GATE_EXPECT=fail`` where they must fail)
+   * - ``make bench_long``
+     - both runs by traffic alone in Verilator, outside CI
+
+**Hazards.** The review of the change worked through a loop through the incrementer
+(above), a read of a counter in the cycle in which it saturates, scan shift and
+capture, the clock gate of the counters, reset, the choice of spares, timing, antennas
+and the third load of each event net. The design review (rows M1 to M23) gives each
+fault found, its fix and the test that covers it.
 
 Clocking and timing budgets
 ---------------------------
@@ -1294,8 +1488,9 @@ holds its value for long spans of the workload is clocked through a gate of its 
 an instance of the ``clock_gate`` wrapper (``sg13g2_slgcp_1``). A gate's enable is a
 signal that the design already computes, and it is high in every cycle in which a
 register of its group would change if that register were clocked in every cycle. Each
-register therefore holds in every cycle the value that it holds in release 1.0, and
-nothing changes at the ports. The enables in the table are written with the signal
+register therefore holds in every cycle the value that it holds in release 1.0 with
+the saturating counters of release 2.2 (Event counters), and nothing else changes at
+the ports. The enables in the table are written with the signal
 names of the unit that holds the gate. The paths are below ``nav_decoder``, and
 ``u_ldpc_core.u_fetch`` is shortened to ``fetch``.
 
@@ -1529,31 +1724,44 @@ Left ungated
    registers, follow the pipeline in every cycle.
 
 Verification
-   The locked testbench must pass unchanged, and the equivalence of the flow proves
-   the netlist against the gated RTL. Beyond that, ``make release_compare`` runs the
-   release 1.0 RTL beside the current RTL in every run of the top-level testbench and
-   compares every register of the release with its counterpart at each edge of either
-   clock, together with the outputs. The registers are taken from the register
-   record of a synthesis of the release. ``make release_compare_fault`` plants a wrong
-   enable, the output unit's gate without ``output_done``, and must see the comparison
-   fail. Because it also compares registers that the ports never see, it fails on an
-   enable that misses a change of an unused value, as long as a run reaches that
-   cycle.
+   The testbench must pass, and the equivalence of the flow proves the netlist
+   against the gated RTL. Beyond that, ``make release_compare`` runs the
+   release 1.0 RTL, with the saturating counters of release 2.2 applied as in the proof
+   below, beside the current RTL in every run of the top-level testbench listed in
+   ``design.json``. It compares every register of the release with its counterpart at
+   each edge of either clock, together with the outputs. The registers are taken from
+   the register record of a synthesis of the release. ``make release_compare_fault``
+   plants a wrong enable, the output unit's gate without ``output_done``, and must see
+   at least one run report a mismatch. Because it also compares registers that the ports
+   never see, it fails on an enable that misses a change of an unused value, as long as
+   a run reaches that cycle.
 
-   On commit 3629d37 the comparison found no mismatch in 624 register variables over
-   all twelve runs, and the planted fault failed all twelve.
+   In run r44 the comparison found no mismatch in 624 register variables over all twelve
+   runs, FRAMES_DROPPED at 0xFFFF in the counter run among them, and the planted fault
+   failed all twelve.
 
-   ``make gating_proof`` proves the same claim formally, unit by unit. It reads every
-   clock gate of both designs as an enable on its registers and proves that every port
-   and every register bit of a unit equals its release counterpart in every cycle, with
-   ``scan_en`` low and both designs starting from the same power-up state. In run r33
-   it proved all twelve units, the LDPC core with its edge fetch and bank scheduler and
-   the top-level unit with the output stream among them. The event counters are proved
-   in ``control``, on the condition that ``frame_dropped`` and ``crc_failed`` come only
-   with ``frame_sent``. The top-level unit is proved on the conditions that the intake
-   flags every type-7 frame and that the idle output stream holds no read, word or
-   check. Each condition is itself proved on the unit that produces it, and
-   ``make gating_proof_fault`` saw the proofs fail on six planted faults.
+   ``make gating_proof`` proves the same claim formally, unit by unit. Its reference is
+   release 1.0's RTL, taken from git, with one change applied to it: the saturating
+   error counters of release 2.2 (Event counters), held as a patch in
+   ``tests/gating_proof/``. A patch that does not apply in full stops the run. The proof
+   reads every clock gate of both designs as an enable on its registers and proves that
+   every port and every register bit of a unit equals its counterpart in the patched
+   release in every cycle, with ``scan_en`` low and both designs starting from the same
+   power-up state. Clock gating therefore changed nothing but the clocks, and release
+   2.2 changed nothing else. In run r44 it proved all twelve units, the LDPC core with
+   its edge fetch and bank scheduler and the top-level unit with the output stream among
+   them. The event counters are proved in ``control``, on the condition that
+   ``frame_dropped`` and ``crc_failed`` come only with ``frame_sent``. The top-level unit
+   is proved on the conditions that the intake flags every type-7 frame and that the
+   idle output stream holds no read, word or check. Each condition is itself proved on
+   the unit that produces it, and ``make gating_proof_fault`` saw the proofs fail on
+   seven planted faults, one of them a wrong full flag of FRAMES_DROPPED.
+
+   The proof cannot refute a fault that shows only after a counter saturates. Without
+   the saturation, the counters differ from the patched release only after 65,535
+   events, far deeper than the proof search goes, and the proof of ``control`` is left
+   undecided. The register comparison caught that fault in its counter run, in a copy
+   run by hand (run r44), and it is not one of the planted faults of either target.
 
 Lane stage budget
 ~~~~~~~~~~~~~~~~~
