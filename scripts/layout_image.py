@@ -91,6 +91,13 @@ for net, connections in design.nets.items():
         unit[driver] = net_unit
 
 
+# Mark the spares that a change took into use
+# Tie cells drive the free spares' inputs, so only a spare gate or flip-flop with a load counts as used.
+for name in cells:
+    if role[name] == "spare" and loads[name] and not re.match(r"spare_g[0-9]+_tie[0-9]+$", name):
+        role[name] = "spare_used"
+
+
 def vote(names):
     counts = collections.Counter(unit[name] for name in names if name in unit and unit[name] is not None)
     return counts.most_common(1)[0][0] if counts else None
@@ -135,6 +142,9 @@ legend.append(("repair", "Repair buffers"))
 if counts["spare"]:
     picture.layer("spare", 0x000080)
     legend.append(("spare", "Spare cells"))
+if counts["spare_used"]:
+    picture.layer("spare_used", 0xffffff, 0x000000)
+    legend.append(("spare_used", "Spare cells in use"))
 if counts["unassigned"]:
     picture.layer("unassigned", 0xff00ff)
     legend.append(("unassigned", "Unassigned"))
@@ -145,7 +155,12 @@ picture.layer("text", 0x000000)
 # Draw the outline, cells and macros
 picture.polygon("die", design.outline)
 for name, key in colour_of.items():
-    picture.box(key, *design.instances[name][1])
+    x0, y0, x1, y1 = design.instances[name][1]
+    if key == "spare_used":
+        # Draw a used spare as a 24 um square about its centre, since a one-size gate is too small to see
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        x0, y0, x1, y1 = x - 12, y - 12, x + 12, y + 12
+    picture.box(key, x0, y0, x1, y1)
 for name, box in macros.items():
     x0, y0, x1, y1 = box
     picture.box("macro", x0, y0, x1, y1)
