@@ -2,14 +2,78 @@ Release notes
 =============
 
 nav_decoder is released as a hard block timed at the slow corner. Releases 1.0 to 1.2
-are the 115 MHz grade (clk period 8.695 ns), and releases 2.0 and 2.1 the 140 MHz
-grade (7.142 ns) of the same block.
+are the 115 MHz grade (clk period 8.695 ns), and releases 2.0 to 2.2 the 140 MHz grade
+(7.142 ns) of the same block.
 
 Each release is a commit of this repository whose layout was built from an empty
 build folder in a clean clone and signed off there, and its run record in ``runs/``
 holds the commands, the report lines and the figures. The hand-off views of the latest
 release are committed in ``views/``, and ``make views`` builds its GDS, netlist and
-SPEF. You can rebuild releases 1.0 to 2.0 from their commits.
+SPEF. You can rebuild releases 1.0 to 2.1 from their commits, and release 2.2 rebuilds
+release 2.1's layout from its commit before it changes it.
+
+Release 2.2
+-----------
+
+Release 2.2 makes FRAMES_DROPPED and CRC_FAILURES saturate: each stops at 0xFFFF and
+holds it until ``rst_n``, so that a large count never reads as a small one, however
+seldom software reads them. FRAMES_DONE keeps wrapping, and every other behaviour is release 2.1's.
+Software written for release 2.1 that takes differences of the error counters must
+treat 0xFFFF as 65,535 or more. The change is a metal-only change of release 2.1: the
+cells, their places, the clock tree, the pins and the outline are release 2.1's, and
+42 of its spare gates form a full-flag tree for each counter that gates the counter's
+event (the specification's Metal-only change of release 2.2). The chip takes it in
+place of release 2.1, with new masks for Metal1 to Metal5 and Via1 to Via4 only. Its
+records are runs r42 (tests), r43 (the change), r44 (gating proof) and r45 (sign-off).
+
+Writing the change showed that the documents described two timings of the counters
+that the RTL, since release 1.0, does not have: a frame is counted one clk edge after
+its status word moves, and a counter read that ``rst_n`` interrupts after the clk
+domain took it can end OKAY. The interface description now follows the RTL.
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit b48e739, and the release run on the commit that adds the recorded figures and
+the documents (run r45).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (r41)
+     - Release 2.2 (r45)
+   * - Setup slack, func, slow, typical, fast
+     - +0.389, +1.702, +2.165 ns
+     - +0.389, +1.702, +2.164 ns
+   * - Setup slack into the changed counters, slow
+     - +2.549 ns (r43)
+     - +0.611 ns (r43)
+   * - Hold slack, worst
+     - +0.049 ns
+     - +0.047 ns
+   * - Output hold, fast
+     - +0.202 ns
+     - +0.206 ns
+   * - Power on the workload, typical corner
+     - 21.85 mW
+     - 21.85 mW
+   * - Wire length
+     - 2.8006 m
+     - 2.8148 m
+   * - Cells added, removed, resized or moved against release 2.1
+     -
+     - 0, 99 nets rerouted
+   * - Spares free
+     - 612
+     - 570
+   * - Farthest register from a free spare of each type
+     - 307.1 um
+     - 606.2 um (inverter, control unit)
+   * - DRC, LVS
+     - clean, extra rules included
+     - clean, extra rules included
+   * - Integration trial, worst AHB-Lite hold, fast
+     - +0.135 ns
+     - +0.117 ns
 
 Release 2.1
 -----------

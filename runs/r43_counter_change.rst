@@ -195,10 +195,14 @@ Checks
 ``signoff run --only frozen`` against release 2.1's DEF passed with 8 of 8 items: base
 layers, pins, outline, clock tree, and TopVia1, TopMetal1, TopVia2 and TopMetal2
 unchanged. It counted no cell added, removed, resized or moved and 99 nets rerouted,
-four more than the stage touched. ``make change_faults`` saw the stage stop on its own
-result (one gate on each event net reaches the registers, two expected) and the start
-check fail against other sums. A run of the stage on 4 threads gave the same DEF as on
-8.
+four more than the stage touched. ``make change_faults`` saw the start check fail
+against other sums, and the stage stop on its own result. It stopped late there: on
+the changed layout the query takes the gated event, whose two loads are the chain's
+first gates, as the event net, chooses spares again and stops only when it comes to
+create a net that exists (``Change: FAIL, net eco_frames_dropped_n01 exists
+already``). A check that the event net is driven by a register would stop it at once,
+and was not added after the release's layout had been recorded. A run of the stage on
+4 threads gave the same DEF as on 8.
 
 Not checked here
 ----------------

@@ -40,3 +40,7 @@ r38_layout_140,2026-12-20,2bae97b (layout at 7.142 ns; variants in build folders
 r39_release_2_0,2026-12-20,4819174 (release 4b4f5d5),release sign-off (--record with the extra DRC rules then --release) and integration trial at 140 MHz,+0.372,0.000,+0.053,0,0,
 r40_spare_cells,2026-12-21,b29ea00 (spare cells; variants a to i in the working build and build folders of their own),synthesis to routed ECO layout with 36 spare groups; notch-corner global route; spare report; trial sign-off of the netlist and timing groups,+0.380,0.000,+0.049,0,,
 r41_release_2_1,2026-12-21,819babb (release 87adc56),release sign-off (--record with the extra DRC rules then --release) with the own checks and the spare-cell report; integration trial at 140 MHz; trial metal-only change,+0.389,0.000,+0.049,0,0,738729
+r42_counter_tests,2026-12-21,c26bb5a (counter runs; first runs on a8ba01d with the changed RTL in the working tree),testbench runs for the saturating counters on the RTL and on release 2.1's and the changed layout's netlists; long runs by traffic; coverage and mutants,,,,,,
+r43_counter_change,2026-12-21,069d203 (change stage; trials of the spare choice in build folders of their own),release 2.1's layout rebuilt from 87adc56 and changed through 42 spare gates; timing before and after at three corners; frozen check,+0.380,0.000,+0.047,0,,
+r44_gating_proof_2_2,2026-12-21,a8ba01d with release 2.2's change of the event counters in the working tree,RTL formal proof against release 1.0 with the saturating counters (15 of 15 proved; 7 of 7 planted faults caught) and register comparison,,,,,,
+r45_release_2_2,2026-12-21,b48e739 (release 2.2; figures and documents in the release commit),release sign-off (--record with the extra DRC rules then --release) of the metal-only change with the own checks; spare report; GDS comparison; integration trial at 140 MHz; gating proof,+0.389,0.000,+0.047,0,0,738729

@@ -6,11 +6,11 @@ nav_decoder,core_area_um2,4.13579e+06
 nav_decoder,die_area_um2,4.22708e+06
 nav_decoder,excepted_endpoints,2542
 nav_decoder,exceptions,12
-nav_decoder,hold_slack_ns,0.049192
+nav_decoder,hold_slack_ns,0.047431
 nav_decoder,max_delays_ns,47.142
 nav_decoder,period_ns,7.142
-nav_decoder,power_mw,21.8487
+nav_decoder,power_mw,21.8519
 nav_decoder,setup_slack_ns,0.389317
-nav_decoder,synth_cells,31296
+nav_decoder,synth_cells,31258
 nav_decoder,timed_endpoints,30533
-nav_decoder,wire_length_um,2.80059e+06
+nav_decoder,wire_length_um,2.81482e+06
