@@ -256,7 +256,7 @@ it, and FRAMES_DONE. Rows M1 to M21 are the faults that it found.
      - serious
      - The path from ``q[12]`` runs through seven one-size spare gates and eight new
        wires into the 15-stage carry chain. With spares chosen only by distance from
-       their drivers, a trial of the stage left 0.08 ns of setup slack at the slow
+       their drivers, a trial of the stage left 0.10 ns of setup slack at the slow
        corner, against 2.55 ns before the change, and another choice of spares missed
        by 0.66 ns.
      - The stage takes spares from two more groups than cover the plan, chooses them

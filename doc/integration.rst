@@ -866,7 +866,7 @@ What release 2.2 taught:
 - A wide AND takes many spare gates, since the mix holds two-input gates only. The
   16-input full flags of two counters took 42 spares from seven groups.
 - The nearest spare to each gate's drivers is not good enough on a slow path. Choosing
-  spares that way left 0.08 ns of setup slack on the counter paths, and choosing them
+  spares that way left 0.10 ns of setup slack on the counter paths, and choosing them
   from the chain back to the registers with an estimate of the slowest path left
   0.61 ns (run r43). Time the change at every corner before signing it off
   (``make change_timing``).

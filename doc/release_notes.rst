@@ -24,10 +24,11 @@ cells, their places, the clock tree, the pins and the outline are release 2.1's,
 42 of its spare gates form a full-flag tree for each counter that gates the counter's
 event (the specification's Metal-only change of release 2.2). The chip takes it in
 place of release 2.1, with new masks for Metal1 to Metal5 and Via1 to Via4 only. Its
-records are runs r42 (tests), r43 (the change), r44 (gating proof) and r45 (sign-off).
+commit is 897f343, and its records are runs r42 (tests), r43 (the change), r44 (gating
+proof) and r45 (sign-off).
 
-Writing the change showed that the documents described two timings of the counters
-that the RTL, since release 1.0, does not have: a frame is counted one clk edge after
+Writing the tests of the change showed that the documents described two timings of the
+counters that the RTL, release 2.1's included, does not have: a frame is counted one clk edge after
 its status word moves, and a counter read that ``rst_n`` interrupts after the clk
 domain took it can end OKAY. The interface description now follows the RTL.
 

@@ -52,8 +52,8 @@ Two changes followed from that path. The gates are now taken from the chain back
 the registers, each nearest to the pins that it drives, and then moved one at a time
 while that shortens the slowest path of an estimate that weighs each wire by its
 driver. The stage also takes two groups beyond the five that cover the plan, because
-the five hold exactly the ten NOR2 gates that the change needs. Six trials on the same
-start, each timed as below, gave these slow-corner counter slacks. The first column is
+the five hold exactly the ten NOR2 gates that the change needs. Thirteen trials on the
+same start, each timed as below, gave these slow-corner counter slacks. The first column is
 the choice of the first stage, and the estimate was changed between trials, not tuned
 on their results.
 
@@ -72,6 +72,10 @@ on their results.
      - +0.001 ns
      - -0.561 ns
      - +0.556 ns
+   * - nearest to drivers, longest path in wire length
+     - +0.007 ns
+     - -0.661 ns
+     - +0.202 ns
    * - nearest to drivers, slowest estimated path
      - +0.064 ns
      - -0.163 ns

@@ -9,9 +9,10 @@ target rebuilt release 2.1's layout from commit 87adc56 (DEF and GDS with run r4
 sums), ran the change stage on it, synthesized the changed RTL for the equivalence
 check, built the views, ran the sign-off command and then the project's own checks.
 The recorded figures, ``runs/signoff.csv``, were committed with this record and the
-documents in the release commit, after commit 6a652ff, which changes only the layout
-picture. ``signoff run signoff/nav_decoder.toml --release`` ran in the same clone on
-the release commit and the same layout, with its own ``--out``.
+documents as commit 897f343, the release, after commit 6a652ff, which changes only the
+layout picture. ``signoff run signoff/nav_decoder.toml --release`` ran in the same clone
+on 897f343 and the same layout, with its own ``--out``, and passed all 32 checks in 33
+minutes, the recorded figures among them.
 
 .. code-block:: text
 
@@ -41,6 +42,17 @@ the release commit and the same layout, with its own ``--out``.
    GDS compare: PASS, 9 metal and via layers differ, and every base layer, cell placement and cell is equal
    Scan shift: 8 chains, longest 857 flops, 3428 shift cycles
    Scan shift: PASS
+
+   signoff run ... --release (commit 897f343):
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       8 of 8 items passed, 364 s
+   PASS  equiv        6 of 6 items passed, 747 s
+   PASS  drc          3 of 3 items passed, 1588 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  rtl          7 of 7 items passed, 1957 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nav_decoder: 32 passed; not applicable: levels, faults
 
 The frozen check compared the changed layout with release 2.1's DEF as make rebuilt it:
 base layers, pins, outline, clock tree and the supply grid's layers unchanged, no cell

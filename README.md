@@ -19,7 +19,7 @@ release 2.1's.
 ## Targets and results
 
 The 115 MHz figures are those of release 1.2 (commit 9a3acc7, run r36), and the
-140 MHz figures those of release 2.2 (run r45). Each comes from
+140 MHz figures those of release 2.2 (commit 897f343, run r45). Each comes from
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone and the release run on the
 commit that adds the recorded figures. `doc/release_notes.rst` gives the figures of
 every release, those of releases 2.0 and 2.1 among them.
@@ -52,7 +52,7 @@ every release, those of releases 2.0 and 2.1 among them.
 
 ## Status
 
-Release 2.2 is signed off at 140 MHz. It is release 2.1 (commit
+Release 2.2 (commit 897f343) is signed off at 140 MHz. It is release 2.1 (commit
 87adc56, run r41) changed in metal and vias alone so that FRAMES_DROPPED and
 CRC_FAILURES stop at 0xFFFF, while FRAMES_DONE keeps wrapping (the interface
 description's Registers section). The RTL of `u_control.u_event_counters` changed to
@@ -78,8 +78,8 @@ frozen comparison, both equivalence checks, the lock and the kit's extra DRC rul
 included, and the project's own checks passed on the same layout: stage balance,
 register fanout, scan shift through all eight chains, the four-state run, the clock
 report, the stricter antenna deck, the spare-cell report of the changed layout, the
-change's timing at three corners and the GDS comparison. The release run on the commit that adds the
-recorded figures passed under `--release`, and the integration trial passed with the
+change's timing at three corners and the GDS comparison. The release run on commit 897f343, which adds
+the recorded figures and the documents, passed all 32 checks under `--release`, and the integration trial passed with the
 chip's clk at 140 MHz. `make gating_proof` proved all 15 units and properties on the
 release's RTL against release 1.0 with the saturating counters applied as a patch
 (run r44). Every target is met at 7.142 ns, and `signoff/pending` is empty.
@@ -93,7 +93,8 @@ Releases 1.2 (commit 9a3acc7), 2.0 (4b4f5d5) and 2.1 (87adc56) stay buildable an
 signable from their commits: `signoff lock` passes on each, the flows of 1.2 and 2.0
 rebuilt to their routed layouts in clean clones (r45), and release 2.1's commit
 rebuilds run r41's DEF and GDS sums (runs r43 and r45). The test command, `.ci/run`, passed on a clean clone of
-commit 6a652ff with an empty environment apart from PATH in 1152 s. It needs a
+commit 897f343 with an empty environment apart from PATH in 1149 s (and on 6a652ff
+in 1152 s). Later commits add records only. It needs a
 clone with the repository's history, since `make start_layout` takes release 2.1's
 files from git.
 
@@ -104,9 +105,9 @@ What is noticed and left open, each with its record:
   an inverter, about 450 um for NAND2, NOR2, MUX2 and AOI21), and a later change there
   finds fewer spares nearby (`make spare_report_change`, r45). The bound stays 320 um
   elsewhere; 250 um would have needed about 45 groups (r40).
-- The choice of spares rests on an estimate that ranks choices roughly: six trials of
-  the stage gave between -0.66 ns and +0.61 ns of counter setup slack, and the final
-  stage keeps +0.611 ns (r43). One-size gates drive wires of up to 496 um; no spare
+- The choice of spares rests on an estimate that ranks choices roughly: thirteen
+  trials of the stage's choice gave between -0.661 ns and +0.611 ns of counter setup
+  slack, and the final stage keeps +0.611 ns (r43). One-size gates drive wires of up to 496 um; no spare
   buffer was used.
 - The counter tests found two places where the interface description disagreed with
   the RTL, which release 2.1 shares: a frame is counted one clk edge after its status
