@@ -1145,6 +1145,18 @@ every spare that is not fixed, has an input off its group's tie nets, drives a l
 or sits on a scan path or the clock tree. CI runs it on the placed layout together
 with a case that takes a group out and leaves an input open, which it must fail.
 
+A changed layout is reported against the change's record of used spares, which you
+name in ``SPARE_USED`` (``make spare_report_change`` for release 2.2). The report lists
+each used spare with its group, cell, the net that it drives and the inputs that it
+still has on tie nets, and fails when a spare drives a load but is not in the record,
+when a spare in the record drives nothing, or when the record cannot be read. Used
+spares must stay fixed at their recorded places, keep ``dont_touch`` and stay off the
+scan paths and the clock tree, and the free spares keep every rule above. A change
+takes the spares near the logic that it changes, so the farthest register from a free
+spare of a type can exceed the bound there: the report gives the distance and the
+register and does not fail on it. Because a DEF does not carry ``dont_touch``, the
+report of a changed layout reads its database.
+
 The sign-off command needs no setting for the spares. The project's own equivalence
 proof takes every ``spare_*`` instance out of the placed netlist before the proof,
 after checking that none of them drives a load, and compares every functional
