@@ -94,7 +94,7 @@ signable from their commits: `signoff lock` passes on each, the flows of 1.2 and
 rebuilt to their routed layouts in clean clones (r45), and release 2.1's commit
 rebuilds run r41's DEF and GDS sums (runs r43 and r45). The test command, `.ci/run`, passed on a clean clone of
 commit 897f343 with an empty environment apart from PATH in 1149 s (and on 6a652ff
-in 1152 s). Later commits add records only. It needs a
+in 1152 s). Later commits change records and documents only. It needs a
 clone with the repository's history, since `make start_layout` takes release 2.1's
 files from git.
 
