@@ -221,6 +221,13 @@ module ahb_slave (
         end
     end
 
-    assign access_index = transfer_index;
+    // Access kind, held from the request's start until the next one. It has no reset:
+    // hresetn drops the request at once, but the clk side may still take it through its
+    // synchronizer for up to three clk edges after that, and reads the kind then.
+    always_ff @(posedge hclk) begin
+        if (request_start) begin
+            access_index <= transfer_index;
+        end
+    end
 
 endmodule

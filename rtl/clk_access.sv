@@ -103,7 +103,6 @@ module clk_access (
         if (!rst_n) begin
             state <= ACCESS_IDLE;
             access_acknowledge <= 1'b0;
-            access_error <= 1'b0;
             withdrawn <= 1'b0;
             code_request <= 1'b0;
             code_write <= 1'b0;
@@ -112,13 +111,8 @@ module clk_access (
             case (state)
                 ACCESS_IDLE: begin
                     if (accept) begin
-                        if (counter_access) begin
+                        if (counter_access || code_refused) begin
                             access_acknowledge <= 1'b1;
-                            access_error <= 1'b0;
-                            state <= ACCESS_RELEASE;
-                        end else if (code_refused) begin
-                            access_acknowledge <= 1'b1;
-                            access_error <= 1'b1;
                             state <= ACCESS_RELEASE;
                         end else begin
                             code_request <= 1'b1;
@@ -136,7 +130,6 @@ module clk_access (
                             state <= ACCESS_IDLE;
                         end else begin
                             access_acknowledge <= 1'b1;
-                            access_error <= 1'b0;
                             state <= ACCESS_RELEASE;
                         end
                     end else if (!request_sync) begin
@@ -153,6 +146,17 @@ module clk_access (
                     state <= ACCESS_IDLE;
                 end
             endcase
+        end
+    end
+
+    // Error flag of the response, set with the acknowledge and held until the next one.
+    // It has no reset: rst_n drops the acknowledge at once, but the hclk side may still
+    // see it through its synchronizer for two hclk edges, and reads the flag with it.
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            access_error <= ~counter_access & code_refused;
+        end else if (state == ACCESS_CODE && code_done && !withdrawn && request_sync) begin
+            access_error <= 1'b0;
         end
     end
 

@@ -155,8 +155,8 @@ module control (
         .code_b_steps     (code_b_steps),
         .message_base_a   (message_base_a),
         .message_base_b   (message_base_b),
-        .code_address     (access_address),
-        .code_write_data  (access_write_data)
+        .access_address    (access_address),
+        .access_write_data (access_write_data)
     );
 
     // Pack the settings for the crossing

@@ -34,9 +34,9 @@ module register_file (
     output logic [8:0]  message_base_a,
     output logic [8:0]  message_base_b,
 
-    // Code word for the clk domain
-    output logic [9:0]  code_address,
-    output logic [63:0] code_write_data
+    // Code access for the clk domain, held from the request's start
+    output logic [9:0]  access_address,
+    output logic [63:0] access_write_data
 );
 
     // Register indexes (address bits 5:2)
@@ -55,8 +55,11 @@ module register_file (
 
     localparam logic [31:0] ID_VALUE = 32'h4E41_5644;
 
+    logic [9:0]  code_address;
     logic [31:0] data_low;
     logic [31:0] data_high;
+    logic [9:0]  address_hold;
+    logic [31:0] low_hold;
     logic [31:0] high_hold;
     logic        register_enable;
     logic        register_clock;
@@ -150,14 +153,20 @@ module register_file (
         end
     end
 
-    // Hold the upper word of a code write until the clk domain has taken it
+    // Hold the code address and both words from the request's start until the next one.
+    // The holds have no reset: hresetn clears the registers and drops the request at
+    // once, but the clk domain may still take the request through its synchronizer for
+    // up to three clk edges after that, and reads the holds then.
     always_ff @(posedge register_clock) begin
         if (hold_load) begin
+            address_hold <= code_address;
+            low_hold <= data_low;
             high_hold <= write_data;
         end
     end
 
-    assign code_write_data = {high_hold, data_low};
+    assign access_address = address_hold;
+    assign access_write_data = {high_hold, low_hold};
 
     // Read multiplexer
     always_comb begin
