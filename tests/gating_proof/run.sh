@@ -5,7 +5,8 @@ set -uo pipefail
 if [ $# -lt 2 ]; then
     echo "usage: run.sh RELEASE WORK_DIR [RTL_DIR [UNIT_OR_PROPERTY...]]"
     echo "Proves each unit of RTL_DIR (rtl/ by default) equal to its counterpart at commit RELEASE with"
-    echo "saturating_counters.patch applied, and the properties of the current RTL that the unit proofs assume"
+    echo "the patches of later function changes applied, and the properties of the current RTL that the unit proofs"
+    echo "assume"
     exit 2
 fi
 release=$1
@@ -15,7 +16,7 @@ rtl=${3:-$repository/rtl}
 shift $(( $# < 3 ? $# : 3 ))
 jobs=${THREADS:-4}
 here=$repository/tests/gating_proof
-release_patch=$here/saturating_counters.patch
+release_patches="$here/saturating_counters.patch $here/access_crossing.patch"
 export TMPDIR=/tmp
 
 # Units, the units and macros cut out of each, the search budget in seconds, and the assumed properties
@@ -71,15 +72,19 @@ done
 release_list=$(for file in $release_files; do printf '%s ' "$work/release/$(basename "$file")"; done)
 current_list=$(for file in $current_files; do printf '%s ' "$work/current/$(basename "$file")"; done)
 
-# Give the release the saturating error counters of release 2.2, its one change of function since
+# Give the release the function changes since: the saturating error counters of release 2.2 and the access
+# crossing of release 3.0
 # A patch that does not apply in full, or was applied already, stops the run.
-echo "== release $release with $(basename "$release_patch")"
-if ! patch --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -p2 -d "$work/release" \
-    -i "$release_patch" > "$work/release_patch.log" 2>&1; then
-    cat "$work/release_patch.log"
-    echo "GATING PROOF FAIL: $(basename "$release_patch") does not apply to release $release"
-    exit 1
-fi
+for release_patch in $release_patches; do
+    echo "== release $release with $(basename "$release_patch")"
+    if ! patch --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -p2 -d "$work/release" \
+        -i "$release_patch" > "$work/release_patch.log" 2>&1; then
+        cat "$work/release_patch.log"
+        echo "GATING PROOF FAIL: $(basename "$release_patch") does not apply to release $release"
+        exit 1
+    fi
+done
+patch_names=$(for release_patch in $release_patches; do printf '%s ' "$(basename "$release_patch")"; done)
 
 # Read one design of a unit, with the cut modules as boxes and its gates read as enables
 read_side() {
@@ -248,9 +253,9 @@ while read -r kind first second rest; do
 done < "$work/jobs.txt"
 if [ "$total" -gt 0 ] && [ $proved -eq "$total" ]; then
     echo "GATING PROOF PASS: $proved of $total units and properties proved, units equal to release $release" \
-        "with $(basename "$release_patch")"
+        "with ${patch_names% }"
     exit 0
 fi
 echo "GATING PROOF FAIL: $proved of $total units and properties proved, units equal to release $release" \
-    "with $(basename "$release_patch")"
+    "with ${patch_names% }"
 exit 1
