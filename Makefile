@@ -9,10 +9,8 @@ include $(REPOSITORY)/tools/checks.mk
 include $(REPOSITORY)/tools/equivalence.mk
 include $(REPOSITORY)/tools/views.mk
 include $(REPOSITORY)/tools/integration.mk
-include $(REPOSITORY)/tools/metal_change.mk
 include $(REPOSITORY)/scripts/layout_checks.mk
 include $(REPOSITORY)/scripts/bench.mk
-include $(REPOSITORY)/scripts/gds_compare.mk
 include $(REPOSITORY)/scripts/pictures.mk
 include $(REPOSITORY)/scripts/power_analysis.mk
 
@@ -71,18 +69,16 @@ gating_proof_fault:
 .PHONY: early
 early: signoff_early
 
-# Whole sign-off: release 2.1's layout is rebuilt from its commit and changed, the current RTL is synthesized for the
-# equivalence check, the hand-off views are built from the sign-off command's extraction so that the run can compare
-# them with the committed ones, the sign-off command runs on the changed layout, and the project's own checks follow
-# on the same layout. The scan chains are release 2.1's. SIGNOFF_FLAGS passes more options to the sign-off command,
-# such as --record or --release.
+# Whole sign-off: the layout is rebuilt up to the hold ECO, its hand-off views are built from the sign-off command's
+# extraction so that the run can compare them with the committed ones, the sign-off command runs on it, and the
+# project's own checks follow on the same layout. SIGNOFF_FLAGS passes more options to the sign-off command, such as
+# --record or --release.
 .PHONY: signoff
-signoff: synth change
+signoff: eco
 	$(MAKE) views_for_signoff
 	$(MAKE) signoff_run
-	$(MAKE) stage_balance_route register_fanout_route four_state clock_report_route antenna_strict \
-	  spare_report_change change_timing gds_compare
-	$(MAKE) scan_shift_route SCAN_REPORT=$(START_LAYOUT)/reports/ihp-sg13g2/$(DESIGN)/base/scan_chains.txt
+	$(MAKE) stage_balance_route register_fanout_route scan_shift_route four_state clock_report_route antenna_strict \
+	  spare_report
 
 # The configuration reads 6_final.def and 6_final.gds from the folder in its variable layout, which is set to the
 # folder of ROUTED_DEF. The target refuses a ROUTED_DEF that is missing or named otherwise. The layout extractor of the
@@ -105,8 +101,8 @@ signoff_run:
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
 # testbench and the flow pass.
-CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage bench_counters_release place check_floorplan \
-  spare_placed equivalence early change change_faults spare_report_change spare_report_change_fault gds_compare mutants
+CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage bench_counters_release gating_proof place \
+  check_floorplan spare_placed equivalence early mutants
 
 # Spare cells of the placed layout, and the report's failing case on a broken copy of it
 .PHONY: spare_placed

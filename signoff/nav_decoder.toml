@@ -7,25 +7,16 @@ design = "design.json"
 # 180 minutes in a drc check alone on 4 threads.
 patience = 1
 
-# The routed layout: the change stage's, a metal-only change of release 2.1 (-D layout=FOLDER for another)
+# The routed layout: the hold ECO stage's, which finishes the flow (-D layout=build/nav_decoder for the layout before it)
 # The hand-off views that make views built beside it (-D views=FOLDER for others)
 [vars]
-layout = "build/nav_decoder/change"
+layout = "build/nav_decoder/eco"
 views = "$layout/../views"
 
 [files]
 synth = "build/nav_decoder/synth/nav_decoder.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
-
-# The change against release 2.1's layout, which make rebuilds from the release's commit
-# The router rewires the changed nets and their neighbours on Metal1 to Metal5 and Via1 to Via4, so only the power
-# grid's layers are held besides the base layers.
-[frozen]
-start = "build/nav_decoder/start/build/nav_decoder/eco/6_final.def"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 2.2 is a metal-only change of release 2.1: 42 spare gates are connected and the touched nets routed again"
 
 # Functional mode, scan controls held inactive
 [[mode]]
@@ -176,13 +167,13 @@ reason = "the settings copy is held from the request until the acknowledge retur
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_ahb_slave.transfer_index", "u_control.u_register_file.code_address", "u_control.u_register_file.data_low", "u_control.u_register_file.high_hold"]
-reason = "access kind, code address and write data are held while the access request is out; the clk side reads them only on its synchronized request"
+from = ["u_control.u_ahb_slave.access_index", "u_control.u_register_file.address_hold", "u_control.u_register_file.low_hold", "u_control.u_register_file.high_hold"]
+reason = "access kind, code address and write data are loaded with the access request and held until the next one, with no reset, so hresetn leaves them while the clk side may still take the request; the clk side reads them only on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_clk_access.access_read_data", "u_control.u_clk_access.access_error"]
-reason = "read data and the error flag are held while the acknowledge is out; the hclk side takes them only on its synchronized acknowledge"
+reason = "read data and the error flag are set with the acknowledge and held until the next one, with no reset, so rst_n leaves them while the hclk side may still see the acknowledge; the hclk side takes them only on its synchronized acknowledge"
 
 # Committed hand-off views against the ones that make views built from the same layout
 [[rebuilt]]
