@@ -18,10 +18,9 @@ FUNC_SDC := $(PROJECT_ROOT)/constraints/nav_decoder.sdc
 SDC_FILES := $(FUNC_SDC) $(PROJECT_ROOT)/constraints/nav_decoder_environment.sdc
 
 # Released layout
-# Release 2.2 is a metal-only change of release 2.1, so the checks, views and sign-off read the change stage's layout.
-# The stages below build the full layout of the current RTL, the start of the next base-layer release.
-RELEASE_RESULTS := $(LAYOUT_BUILD)/results/ihp-sg13g2/$(DESIGN)/change
-RELEASE_LAYOUT := $(LAYOUT_BUILD)/change
+# The checks, views and sign-off read the hold ECO stage's layout, which finishes the flow.
+RELEASE_RESULTS := $(LAYOUT_BUILD)/results/ihp-sg13g2/$(DESIGN)/eco
+RELEASE_LAYOUT := $(LAYOUT_BUILD)/eco
 
 # Content keys of the stages' inputs
 # Each stage depends on a key file instead of its sources. The key is rewritten only when the content of an input
