@@ -11,19 +11,19 @@ set_clock_uncertainty 0.5000 hclk
 set_propagated_clock [get_clocks {hclk}]
 
 # Port budgets
-set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_register_file.data_low[18]$_DFFE_PN0P_/CLK}] [get_ports {haddr[*] hready hresetn hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_register_file.data_low[18]$_DFFE_PN0P_/CLK}] [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
-set_input_delay 4.1665 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_register_file.data_low[18]$_DFFE_PN0P_/CLK}] [get_ports {hresetn}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready rst_n s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid scan_en scan_in[*] scan_mode}]
-set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
-set_input_delay 1.7855 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {rst_n scan_en scan_in[*] scan_mode}]
-set_input_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid}]
-set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_register_file.data_low[18]$_DFFE_PN0P_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_register_file.data_low[18]$_DFFE_PN0P_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid s_axis_tready scan_out[*]}]
-set_output_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
-set_output_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 1.7855 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane1.stage4_pair[4]$_DFFE_PP_/CLK}] [get_ports {scan_out[*]}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_settings_crossing.transmit[25]$_DFFE_PP_/CLK}] [get_ports {haddr[*] hready hresetn hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_settings_crossing.transmit[25]$_DFFE_PP_/CLK}] [get_ports {haddr[*] hready hsel hsize[*] htrans[*] hwdata[*] hwrite}]
+set_input_delay 4.1665 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_settings_crossing.transmit[25]$_DFFE_PP_/CLK}] [get_ports {hresetn}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready rst_n s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid scan_en scan_in[*] scan_mode}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {m_axis_tready}]
+set_input_delay 1.7855 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {rst_n scan_en scan_in[*] scan_mode}]
+set_input_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {s_axis_tdata[*] s_axis_tid[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min -add_delay -reference_pin [get_pins {u_control.u_settings_crossing.transmit[25]$_DFFE_PP_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay 8.3000 -clock [get_clocks {hclk}] -max -add_delay -reference_pin [get_pins {u_control.u_settings_crossing.transmit[25]$_DFFE_PP_/CLK}] [get_ports {hrdata[*] hreadyout hresp}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid s_axis_tready scan_out[*]}]
+set_output_delay 3.9000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay 3.5000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 1.7855 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_ldpc_core.u_lane0.u_stage3_edge_fifo.slot_data[0][18]$_DFFE_PP_/CLK}] [get_ports {scan_out[*]}]
 
 # Exceptions
 set_max_delay -ignore_clock_latency -from [get_clocks {clk}] -to [get_clocks {hclk}] 7.1420
