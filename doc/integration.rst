@@ -565,8 +565,10 @@ Clocks, resets and port budgets
      - Held inactive by the tester. In scan mode it reaches the clk registers
        directly.
    * - hresetn
-     - As rst_n, for hclk
-     - As rst_n, for the hclk registers
+     - Asserted at any time and released on a rising edge of hclk, as AHB-Lite
+       requires. The block has no synchronizer for it.
+     - Held inactive by the tester, and released on a rising edge of hclk. It
+       reaches the hclk registers directly.
    * - scan_en, scan_mode
      - Held at 0
      - Held at 1

@@ -210,7 +210,8 @@ Registers
 
 The registers are 32 bits wide and take only aligned word transfers
 (``hsize`` = 2). Any other size, an unmapped address, or an access that the table
-refuses gets a two-cycle ERROR response and changes nothing.
+refuses gets a two-cycle ERROR response and changes nothing. Bits outside the fields
+that the table lists read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +398,11 @@ status word reports the same decode cycle count as it would without the pre-scan
      - Wait states
    * - Register read or write
      - 0
-   * - Register read right after a write
+   * - Register read right after a register write that the hclk side takes
      - 1
+   * - Register read with its address phase in the first, second or third hclk
+       cycle after ``hresetn`` rises
+     - 3, 2 or 1
    * - Counter read
      - 6
    * - Code write
@@ -406,15 +410,19 @@ status word reports the same decode cycle count as it would without the pre-scan
    * - Code read
      - 8
 
-The clk-domain figures are typical and grow by a few cycles with the phase of the two
-clocks.
+A read right after a refused write or a CODE_DATA_HIGH write takes no wait state, and
+a write in the first cycles after ``hresetn`` takes none. The clk-domain figures are
+typical and grow by a few cycles with the phase of the two clocks.
 
 Throughput
 ----------
 
-The intake moves one symbol a clk cycle from its beat register towards the banks, so
-an L1C frame (1,748 symbols in 219 beats) takes 1,739 cycles from its first beat to its
-last when the decoder is idle. While an L1C frame decodes, its lanes hold port B of the
+The cycle counts of this section include the cycles of both the first and the last
+event that they span, so a count of N cycles ends N - 1 clk edges after the first. The
+intake moves one symbol a clk cycle from its beat register towards the banks, so an
+L1C frame (1,748 symbols in 219 beats) takes 1,739 cycles from its first beat to its
+last when the decoder is idle, and its last beat moves 1,738 clk edges after its
+first. While an L1C frame decodes, its lanes hold port B of the
 banks in most cycles and the intake writes only in the others. The next L1C frame
 therefore fills more slowly, and it is complete only about 1,100 to 1,300 cycles after
 that decode ends. A stream of L1C frames leaves one frame every decode count plus
@@ -487,14 +495,27 @@ are idle (``s_axis_tready`` and ``m_axis_tvalid`` low) until the clk domain is o
 of reset. The registers keep their values, and the hclk side sends its settings to
 the clk domain again once that domain is out of reset. STATUS.CLK_RESET stays 1
 until then, and every access to a clk-domain resource gets ERROR while it reads 1.
-A code access that ``rst_n`` interrupts ends with ERROR and is never carried out
-after the reset. The code memories keep their contents.
+The code memories keep their contents.
 
-``hresetn`` alone resets the registers and the AHB slave. A frame in the clk domain
-finishes with the settings it started with, and the clk domain takes the reset
-settings (CTRL.ENABLE at 0) at the next frame boundary, so it starts no new frame
-until the register file is written again. A code access that the clk domain has
-already taken is still carried out.
+A code access or counter read that ``rst_n`` interrupts before the clk edge that
+takes its request (the edge that Registers defines for counter reads) ends with
+ERROR and is not carried out. After that edge it ends with OKAY only if the clk
+domain carried it out, and with ERROR otherwise. Which of the two a carried-out
+access gets depends on whether its acknowledge or STATUS.CLK_RESET reaches the hclk
+side first, and so on the phase of the two clocks. A refused access always ends with
+ERROR, and a write that ends with ERROR may have been done. No access is carried out
+after the reset.
+
+``hresetn`` alone resets the registers and the AHB slave. The clk domain does not see
+``hresetn``. While it is low, the clk domain keeps its settings and goes on starting
+frames, each decoded with the settings it started with. The hclk side sends the reset
+settings (CTRL.ENABLE at 0) on the fourth hclk edge after ``hresetn`` rises, when no
+earlier copy is still in its handshake, and the clk domain takes them like any other
+copy, at the next frame boundary. From then on it starts no new frame until the
+register file is written again. A code access that the clk domain has already taken
+is still carried out, with the kind, address and data that it was requested with.
+The result of a code read goes nowhere, and CODE_DATA_HIGH keeps its reset value 0.
+A reset of the hclk side never writes a code word that software did not write.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop synchronizer,
 so the clk domain leaves reset on the second rising edge of ``clk`` after ``rst_n``

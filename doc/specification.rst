@@ -166,7 +166,8 @@ Entry 5 x BASE + 4s + l is taken by lane l (0 to 3) in step s. A lane's entries
 form rows: runs of non-idle entries, each ended by a row end flag, of degree 2 to 17.
 Idle steps never lie inside a row. A lane can hold them before its first row, between
 rows and after its last row. A code stream that the schedule generator would refuse
-gives undefined results. BASE, STEPS and the message base of each code are
+gives undefined results. The entries after a code's last step in its last stream word
+are ignored, whatever they hold. BASE, STEPS and the message base of each code are
 registers (see the interface description). The schedule repeats every iteration.
 
 Check-node arithmetic
@@ -250,8 +251,8 @@ comes later.
 
 A lane keeps up to three row results at once: degrees 17, 2 and 2 with latencies 6,
 9 and 9 leave three rows waiting for write-back. The next iteration, or the first of
-code B, reads its first step two cycles after that position's last cycle, which
-leaves two idle cycles for the stop decision. The frame's decode cycle count,
+code B, reads its first step in the third cycle after that position's last cycle,
+so two idle cycles lie between for the stop decision. The frame's decode cycle count,
 reported in its status word, runs from the first cycle of code A's first position
 to the last cycle of code B's last position, inclusive. The throughput figure is
 
@@ -389,8 +390,9 @@ state, and for an I/NAV odd part that continued a stored CRC register.
 
 A stored state is usable by a frame when the frame's continuation flag is 1, the
 channel's valid flop is set, and the stored type equals the frame's type (types 1,
-2, 6), or is 3 for an I/NAV odd part. An odd part without a usable state fails its
-CRC and its status says that the CRC was not checked.
+2, 6), or is 3 for an I/NAV odd part. The status word of an odd part without a usable
+state has bit 0 (CRC passed) clear and bit 6 (CRC not checked) set, and CRC_FAILURES
+does not count it.
 
 Frame flow
 ----------
@@ -465,6 +467,18 @@ synchronizer. ``hresetn`` is released on an ``hclk`` edge by the fabric, as AHB-
 requires, and reaches the hclk registers directly. Settings cross from hclk to clk as a copy, through a request
 and acknowledge handshake, and the clk domain takes a new copy only while no frame is
 in the decoder or the output unit.
+
+Code accesses and counter reads cross through a handshake of their own. The AHB
+slave loads the access kind, and the register file the code address and both words
+of a code write, into hold registers on the hclk edge on which the request rises,
+and they keep them until the next request. The clk side sets its error flag with the
+acknowledge, and its read data before it, and keeps both until the next
+acknowledge. None of these registers has a reset. A reset of one domain drops that
+domain's side of the handshake at once, but the other side can still act on it
+through its two-flop synchronizer, for up to three clk edges after ``hresetn`` or two
+hclk edges after ``rst_n``, and it must then read the values of the access that it
+is finishing. The registers that software sees (CODE_ADDRESS, CODE_DATA_LOW,
+CODE_DATA_HIGH) keep their reset values.
 
 Mode ``shift`` drives both clock pins at 25 MHz with ``scan_en`` and ``scan_mode`` at
 1, and shifts eight scan chains. Clock gates take ``scan_en`` on their test enable.
@@ -1620,8 +1634,9 @@ names of the unit that holds the gate. The paths are below ``nav_decoder``, and
      - ``dirty``
      - 0.05% of the hclk cycles
    * - ``u_control.u_register_file.u_register_gate`` (hclk)
-     - the settings registers, ``data_low``, ``data_high``, ``high_hold``
-     - 165
+     - the settings registers, ``data_low``, ``data_high``, ``address_hold``,
+       ``low_hold``, ``high_hold``
+     - 207
      - ``write_enable | hold_load | code_write_done | code_read_done``
      - 3.9% of the hclk cycles
 
@@ -1631,9 +1646,9 @@ which the gate's enable was high, reset included. It was counted on commit 3629d
 with a counter bound to every ``clock_gate`` instance in a Verilator build of the
 top-level testbench. In that run the LDPC core decodes for 36,416 cycles and the
 Viterbi core's forward passes take 45,104. In all, 34 gates join the 37 of release
-1.0 and stop 2,411 registers, 2,177 on clk and 234 on hclk. Every gate whose group
-holds registers with an asynchronous reset is also open while that reset is
-asserted, which the table leaves out (see Resets).
+1.0 and stop 2,453 registers, 2,177 on clk and 276 on hclk (the hold registers of
+release 3.0 included). The gates of the settings and copy registers are also open
+while their domain's reset is asserted, which the table leaves out (see Resets).
 
 Most enables are the group's own load conditions or an OR of them. Four rest on
 what the design does before the group stops, and an assertion in the unit checks
@@ -1682,11 +1697,18 @@ Resets
 
    The silicon needs no clock in reset, but a simulator does. It takes the reset
    branch of an asynchronously reset register only on an edge of its clock or its
-   reset, and a reset held low from power-up gives no reset edge. The gate of every
-   group with such registers is therefore also open while its domain's reset is
+   reset, and a reset held low from power-up gives no reset edge. The gates of the
+   settings and copy registers are therefore also open while their domain's reset is
    asserted (``~rst_n``, or ``~hreset_n`` for ``u_register_gate``). Without it the
    register file's settings kept their power-up value in the locked testbench, and
-   LDPC_CONFIG read back as 0 after reset.
+   LDPC_CONFIG read back as 0 after reset. The front, stage 2 to 5 and old-message
+   gates of each check-node lane take ``advance`` and ``message_arrival`` alone, so
+   they stay closed in reset. Their asynchronously reset registers take the reset in
+   simulation only on a falling edge of ``rst_n``, and a simulation must give
+   ``rst_n`` such an edge after time 0. With ``rst_n`` held low from time 0, a
+   two-state simulation left these registers at their power-up values, and the lane
+   assertion on ``posterior_present`` fired in the first L1C decode in one to three
+   runs of sixteen.
 
    Right after a clk-domain reset every clk gate is closed but ``u_row_count_gate``,
    which runs while ``schedule_known`` is 0. Right after ``hresetn`` only
@@ -1717,10 +1739,12 @@ Hold and enable timing
    reaches an enable, so the loss is small. The reset reaches an enable as data, so
    its release is timed to the gate like any other input path.
    ``code_write_done`` and ``code_read_done`` in ``register_enable`` carry
-   ``access_error``, a clk register read on hclk without a synchronizer. It is held
-   from before the acknowledge rises until the acknowledge has fallen again, and the
-   two strobes can be high only while the synchronized acknowledge is high, so the
-   enable never samples it while it changes.
+   ``access_error``, a clk register read on hclk without a synchronizer. It is set
+   on the clk edge on which the acknowledge rises and held until the next
+   acknowledge, and it has no reset, so ``rst_n`` leaves it as it was while the hclk
+   side may still see the dropped acknowledge. The two strobes can be high only while
+   the synchronized acknowledge is high, so the enable never samples the flag while
+   it changes.
 
 Left ungated
    The state registers, handshake flags and synchronizers of every unit stay on the
