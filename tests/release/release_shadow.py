@@ -7,10 +7,11 @@ import re
 import subprocess
 import sys
 
-if len(sys.argv) != 6:
-    print("usage: release_shadow.py REPOSITORY RELEASE REGISTER_RECORD WORK_DIR RELEASE_PATCH")
+if len(sys.argv) < 6:
+    print("usage: release_shadow.py REPOSITORY RELEASE REGISTER_RECORD WORK_DIR RELEASE_PATCH...")
     sys.exit(2)
-repository, release, record, work, release_patch = sys.argv[1:]
+repository, release, record, work = sys.argv[1:5]
+release_patches = sys.argv[5:]
 
 # Read the release's sources from its commit
 listing = subprocess.check_output(["git", "-C", repository, "show", release + ":design.json"])
@@ -19,22 +20,25 @@ sources = {}
 for name in files:
     sources[name] = subprocess.check_output(["git", "-C", repository, "show", release + ":" + name]).decode()
 
-# Give the release the saturating error counters of release 2.2, its one change of function since
+# Give the release the function changes since, in order: the saturating error counters of release 2.2 and the
+# access crossing of release 3.0
 # A patch that does not apply in full, or was applied already, stops the run.
 patched = work + "/release_patched"
 os.makedirs(patched, exist_ok=True)
 for name, text in sources.items():
     with open(patched + "/" + os.path.basename(name), "w") as output:
         output.write(text)
-applied = subprocess.run(["patch", "--batch", "--forward", "--fuzz=0", "--reject-file=-", "--no-backup-if-mismatch",
-                          "-p2", "-d", patched, "-i", os.path.abspath(release_patch)], capture_output=True, text=True)
-print(applied.stdout + applied.stderr, end="")
-if applied.returncode != 0:
-    sys.exit(f"release_shadow: {os.path.basename(release_patch)} does not apply to release {release}")
+for release_patch in release_patches:
+    applied = subprocess.run(["patch", "--batch", "--forward", "--fuzz=0", "--reject-file=-", "--no-backup-if-mismatch",
+                              "-p2", "-d", patched, "-i", os.path.abspath(release_patch)],
+                             capture_output=True, text=True)
+    print(applied.stdout + applied.stderr, end="")
+    if applied.returncode != 0:
+        sys.exit(f"release_shadow: {os.path.basename(release_patch)} does not apply to release {release}")
+    print(f"release_shadow: release {release} with {os.path.basename(release_patch)}")
 for name in sources:
     with open(patched + "/" + os.path.basename(name)) as source:
         sources[name] = source.read()
-print(f"release_shadow: release {release} with {os.path.basename(release_patch)}")
 
 # Rename every module but the package, so that the release sits beside the current RTL
 modules = set()

@@ -30,7 +30,7 @@ echo "== runs: $(echo $runs)"
 
 echo "== release $release beside $rtl"
 python3 "$repository/tests/release/release_shadow.py" "$repository" "$release" "$record" "$build" \
-    "$repository/tests/gating_proof/saturating_counters.patch"
+    "$repository/tests/gating_proof/saturating_counters.patch" "$repository/tests/gating_proof/access_crossing.patch"
 
 # List the SRAM models, the gate cell, both designs, the testbench and the shadow
 echo "== file list"
