@@ -79,7 +79,7 @@
       "+test=halves",
       "+test=padding_and_errors,counters",
       "+test=channel_state",
-      "+test=clk_reset",
+      "+test=clk_reset,code_access_clk_reset",
       "+test=hclk_reset",
       "+test=registers",
       "+test=long_backpressure",

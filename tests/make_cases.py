@@ -1116,6 +1116,27 @@ def crc_counter():
                         5)
 
 
+# Code access runs: refused code writes, then refused code reads, that rst_n cuts, each with its own page
+ACCESS_REFUSED_WRITES = 34
+ACCESS_REFUSED_READS = 28
+
+
+def code_access_clk_reset():
+    """An F/NAV page for each refused code access that rst_n cuts, then one page that leaves.
+
+    The testbench holds each page in the output unit while it cuts the access, so that the decoder stays busy, and
+    the reset loses the page. The cuts of accesses that are not refused come first and lose no frame.
+    """
+    rng = frames.make_rng(1313)
+    items = []
+    for _ in range(ACCESS_REFUSED_WRITES + ACCESS_REFUSED_READS):
+        items += [frames.terminated_frame(1, TYPE_FNAV, rng, esn0_db=3.0), ClockReset()]
+    items.append(frames.terminated_frame(2, TYPE_FNAV, rng, esn0_db=3.0))
+    control = [(ACCESS_REFUSED_WRITES, "refused code writes cut by rst_n, a page held in each"),
+               (ACCESS_REFUSED_READS, "refused code reads cut by rst_n, a page held in each")]
+    return Case("code_access_clk_reset", nav_model.Settings(), items, control)
+
+
 RUNS = {
     "workload": workload,
     "fill_during_decode": fill_during_decode,
@@ -1131,6 +1152,7 @@ RUNS = {
     "settings_claim": settings_claim,
     "counters": counters,
     "crc_counter": crc_counter,
+    "code_access_clk_reset": code_access_clk_reset,
 }
 
 
