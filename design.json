@@ -80,7 +80,7 @@
       "+test=padding_and_errors,counters",
       "+test=channel_state",
       "+test=clk_reset,code_access_clk_reset",
-      "+test=hclk_reset",
+      "+test=hclk_reset,code_access_hclk_reset",
       "+test=registers",
       "+test=long_backpressure",
       "+test=ldpc_stall",

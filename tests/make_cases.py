@@ -1137,6 +1137,13 @@ def code_access_clk_reset():
     return Case("code_access_clk_reset", nav_model.Settings(), items, control)
 
 
+def code_access_hclk_reset():
+    """One F/NAV page, sent after the code accesses that hresetn cuts."""
+    rng = frames.make_rng(1414)
+    items = [frames.terminated_frame(3, TYPE_FNAV, rng, esn0_db=3.0)]
+    return Case("code_access_hclk_reset", nav_model.Settings(), items)
+
+
 RUNS = {
     "workload": workload,
     "fill_during_decode": fill_during_decode,
@@ -1153,6 +1160,7 @@ RUNS = {
     "counters": counters,
     "crc_counter": crc_counter,
     "code_access_clk_reset": code_access_clk_reset,
+    "code_access_hclk_reset": code_access_hclk_reset,
 }
 
 
