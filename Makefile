@@ -101,8 +101,8 @@ signoff_run:
 # Continuous integration
 # The steps run in this order and the first failure ends the run. Mutants come last, so they run only once the
 # testbench and the flow pass.
-CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage bench_counters_release gating_proof place \
-  check_floorplan spare_placed equivalence early mutants
+CI_STEPS := period_check model_test unit_tests mutant_proofs bench coverage bench_counters_release bench_access_release \
+  gating_proof place check_floorplan spare_placed equivalence early mutants
 
 # Spare cells of the placed layout, and the report's failing case on a broken copy of it
 .PHONY: spare_placed

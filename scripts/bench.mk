@@ -15,6 +15,16 @@ bench_counters_release:
 	THREADS=$(THREADS) $(PROJECT_ROOT)/tests/bench/release_counters.sh $(COUNTER_RELEASE) \
 	  $(BENCH_RUNS_DIR)/release $(COUNTER_RUNS)
 
+# Reset runs with the check of the code access fields bound in, on release 2.2's RTL, which must fail them, and on
+# the current RTL, which must pass
+ACCESS_RUNS := clk_reset,code_access_clk_reset hclk_reset,code_access_hclk_reset
+ACCESS_RELEASE ?= 897f343
+
+.PHONY: bench_access_release
+bench_access_release:
+	THREADS=$(THREADS) $(PROJECT_ROOT)/tests/bench/release_access.sh $(ACCESS_RELEASE) \
+	  $(BENCH_RUNS_DIR)/access $(ACCESS_RUNS)
+
 # Counter runs in Verilator with every counter taken past 0xFFFF by traffic alone, about 20 minutes
 .PHONY: bench_long
 bench_long:

@@ -28,6 +28,7 @@ module access_fields_check (
 
     initial begin
         nav_decoder_tb.field_check_bound = 1;
+        $display("access fields check: bound to %m");
     end
 
     // Record the fields held when the request rises

@@ -4,10 +4,11 @@
 set -u
 
 usage() {
-    echo "usage: run.sh [--rtl DIR | --netlist FILE] [--preset] [--verilator] [--expect pass|fail] WORK_DIR RUN..."
+    echo "usage: run.sh [--rtl DIR | --netlist FILE] [--preset] [--fields] [--verilator] [--expect pass|fail] WORK_DIR RUN..."
     echo "  --rtl DIR       RTL files of that folder in place of the checkout's rtl/"
     echo "  --netlist FILE  a netlist in place of the RTL, with the kit's cell models"
     echo "  --preset        bind in the counter preset and pass +preset to each run"
+    echo "  --fields        bind in the check of the code access fields (RTL only)"
     echo "  --verilator     build with Verilator, as the sign-off command does, in place of the simulator"
     echo "  --expect fail   every run must reach its end and fail (default: every run must pass)"
 }
@@ -16,6 +17,7 @@ project=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=$project/rtl
 netlist=""
 preset=0
+fields=0
 verilator=0
 expect=pass
 while [ $# -gt 0 ]; do
@@ -23,6 +25,7 @@ while [ $# -gt 0 ]; do
         --rtl) rtl_dir=$2; shift 2 ;;
         --netlist) netlist=$2; shift 2 ;;
         --preset) preset=1; shift ;;
+        --fields) fields=1; shift ;;
         --verilator) verilator=1; shift ;;
         --expect) expect=$2; shift 2 ;;
         -*) usage; exit 2 ;;
@@ -98,6 +101,10 @@ if [ $preset -eq 1 ]; then
         echo "$project/tests/bench/counter_preset.sv" >> "$file_list"
     fi
 fi
+if [ $fields -eq 1 ]; then
+    [ -z "$netlist" ] || fail "the field check binds to the RTL's clk_access and takes no netlist"
+    echo "$project/tb/access_fields_check.sv" >> "$file_list"
+fi
 while read -r file; do
     [ "${file:0:1}" = "+" ] || [ -r "$file" ] || fail "$file cannot be read"
 done < "$file_list"
@@ -155,6 +162,10 @@ for run in "${runs[@]}"; do
             echo "Bench runs: $run failed without its preset"
             status=1
         fi
+    fi
+    if [ $fields -eq 1 ] && ! grep -q "^access fields check: bound" "$log"; then
+        echo "Bench runs: $run ran without the field check"
+        status=1
     fi
 done
 
