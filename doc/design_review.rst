@@ -8,7 +8,8 @@ review of the plan, rows S1 to S6 from a second review of the plan and the
 requirements, S7 from a failing bench run that changed the reset plan, S8 from
 the throughput figures of the release run, and C1 to C6 from a review of the clock
 gating and clock tree plan of release 1.1, which worked its cases through the plan,
-the gated RTL and the tree step's results. A run named here is a run of the
+the gated RTL and the tree step's results. Rows M1 to M21 cover the metal-only change
+of release 2.2, and A1 and A2 the access crossing of release 3.0. A run named here is a run of the
 top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
 
 .. list-table::
@@ -200,8 +201,10 @@ top-level testbench (``tb/nav_decoder_tb.sv``) unless it says otherwise.
        come from registers of their own clock.
      - Both are safe and the reasons are written under Hold and enable timing:
        the release of ``hresetn`` is timed to the gate like any other input path, and
-       ``access_error`` is held while the synchronized acknowledge is high.
-     - Runs ``hclk_reset`` and ``registers``.
+       ``access_error`` is held while the synchronized acknowledge is high. Up to
+       release 2.2 ``rst_n`` cleared the flag while the hclk side could still see
+       the acknowledge (row A1); from release 3.0 it has no reset.
+     - Runs ``hclk_reset``, ``registers`` and ``code_access_clk_reset``.
    * - C4
      - minor
      - The plan said that a reset of one domain never opens or closes a gate of the
@@ -370,8 +373,10 @@ it, and FRAMES_DONE. Rows M1 to M21 are the faults that it found.
    * - M16
      - moderate
      - The outcome of a counter read that ``rst_n`` interrupts was not stated.
-     - It ends with ERROR, as a code access does (interface description, counter
-       reads).
+     - Before the clk edge that takes its request it ends with ERROR, as a code access
+       does. After that edge it ends with OKAY and the count taken, or with ERROR,
+       whichever of the acknowledge and STATUS.CLK_RESET reaches the hclk side first
+       (interface description, Resets).
      - Run ``clk_reset``.
    * - M17
      - moderate
@@ -408,3 +413,49 @@ it, and FRAMES_DONE. Rows M1 to M21 are the faults that it found.
      - The sign-off counts every rerouted net (99 for 95 touched, run r43), and the
        rerouted nets are timed with the rest.
      - Sign-off ``frozen`` and ``slack``.
+
+Access crossing of release 3.0
+------------------------------
+
+Two faults of the code access crossing were found in the released RTL of every
+release up to 2.2, by cutting code accesses with one domain's reset at many phases of
+the two clocks. Both are of one kind: a reset of one domain cleared data of the
+handshake while the other domain could still act on that handshake through its
+synchronizer. Release 3.0 mends both in the RTL and is laid out anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - serious
+     - A code access that the clk domain refuses (ENABLE still set in its copy, a frame
+       in the decoder) and that ``rst_n`` cuts while the refusal's acknowledge is on
+       its way ended OKAY in 15 of 34 cuts of a write and 10 of 28 of a read (run
+       r46). ``rst_n`` cleared
+       ``access_error`` while the hclk side still saw the acknowledge for up to two
+       hclk edges, before STATUS.CLK_RESET reached it. A write then moved
+       CODE_ADDRESS to the next word with the word unwritten, and a read returned 0.
+     - ``access_error`` has no reset. It is set with the acknowledge and held until
+       the next one (specification, Clocks, resets and modes).
+     - Run ``code_access_clk_reset``, which fails on release 2.2's RTL, and
+       ``make bench_access_release``.
+   * - A2
+     - serious
+     - ``hresetn`` cleared the access kind, the code address and the low word of a
+       code write while the clk side could still take the request for up to three
+       clk edges. The clk side then carried out a read of word 0, or in silicon
+       could write {H, 0} or a mix of the fields to a word that software did not
+       write.
+     - The AHB slave and the register file load hold registers without reset on the
+       edge on which the request rises, and the clk side reads only those. The
+       registers keep their documented reset values.
+     - Run ``code_access_hclk_reset`` at the ports, and its check of the fields that
+       the clk side takes (``make bench_access_release``), which fails on release
+       2.2's RTL.
+

@@ -44,3 +44,4 @@ r42_counter_tests,2026-12-21,c26bb5a (counter runs; first runs on a8ba01d with t
 r43_counter_change,2026-12-21,069d203 (change stage; trials of the spare choice in build folders of their own),release 2.1's layout rebuilt from 87adc56 and changed through 42 spare gates; timing before and after at three corners; frozen check,+0.380,0.000,+0.047,0,,
 r44_gating_proof_2_2,2026-12-21,a8ba01d with release 2.2's change of the event counters in the working tree,RTL formal proof against release 1.0 with the saturating counters (15 of 15 proved; 7 of 7 planted faults caught) and register comparison,,,,,,
 r45_release_2_2,2026-12-21,b48e739 (release 2.2; figures and documents in the release commit),release sign-off (--record with the extra DRC rules then --release) of the metal-only change with the own checks; spare report; GDS comparison; integration trial at 140 MHz; gating proof,+0.389,0.000,+0.047,0,0,738729
+r46_access_crossing,2026-12-21,163eb89 (mend; tests 8a414bf to fc913e9),testbench runs for code accesses cut by rst_n and hresetn on release 2.2's and the mended RTL; field check; gating proof and register comparison with the access crossing patch; coverage and gatesim,,,,,,
