@@ -6,10 +6,11 @@ It takes soft symbols a frame at a time from the tracking engine, deinterleaves 
 as they are written, decodes GPS L1C frames with a layered offset min-sum LDPC
 decoder and every other signal with a K=7 Viterbi decoder, checks CRC-24Q, and sends
 the decoded bits with their status to the navigation CPU. It is one flat block on
-IHP SG13G2 with eight SRAM macros. Releases 2.0 and 2.1 are timed at 140 MHz at the
-slow corner (1.08 V, 125 C), and release 2.1 adds spare cells for metal-only changes.
-Release 1.2 is the 115 MHz grade of the same design and is built from its own commit
-(9a3acc7).
+IHP SG13G2 with eight SRAM macros. Releases 2.0 to 3.0 are timed at 140 MHz at the
+slow corner (1.08 V, 125 C). Release 2.1 adds spare cells for metal-only changes,
+release 2.2 makes two error counters saturate through them, and release 3.0 mends
+the access crossing under a reset of one domain in a new layout. Release 1.2 is the
+115 MHz grade of the same design and is built from its own commit (9a3acc7).
 
 This document fixes every width, saturation, tie-break and cycle count that the
 reference model (``model/``) and the RTL share. The ports, registers and frame
@@ -849,8 +850,8 @@ about 4,000 cells, 14% of its area. It put the intake in the strip between
 corridor.
 
 No placement region holds the units, and the placer does not keep to that plan. The
-table gives the units as release 2.1 has them, from the register centres of its
-routed layout (``make unit_map``, run r41): the number of registers, their median, and
+table gives the units as release 3.0 has them, from the register centres of its
+routed layout (``make unit_map``, run r47): the number of registers, their median, and
 the span from 10% to 90% of their x and of their y.
 
 .. list-table::
@@ -863,77 +864,77 @@ the span from 10% to 90% of their x and of their y.
      - y, 10% to 90% (um)
    * - ``u_intake``
      - 309
-     - (718.3, 652.0)
-     - 533.9 to 1,046.2
-     - 587.8 to 1,196.4
+     - (550.3, 542.4)
+     - 438.8 to 1,021.7
+     - 307.3 to 1,155.5
    * - ``u_frame_control``
      - 109
-     - (2,197.2, 296.7)
-     - 1,921.6 to 2,296.8
-     - 243.8 to 554.5
+     - (2,000.9, 735.2)
+     - 1,950.0 to 2,071.3
+     - 164.4 to 795.7
    * - ``u_control``
-     - 573
-     - (2,139.6, 708.8)
-     - 1,762.8 to 2,304.9
-     - 580.2 to 795.7
+     - 619
+     - (1,019.3, 742.8)
+     - 923.3 to 1,201.6
+     - 489.5 to 1,514.6
    * - ``u_output_stream``
      - 232
-     - (2,169.8, 173.9)
-     - 812.5 to 2,274.4
-     - 28.4 to 323.2
+     - (2,010.0, 485.7)
+     - 898.5 to 2,099.6
+     - 51.0 to 681.9
    * - ``u_ldpc_core.u_fetch``
      - 641
-     - (979.0, 735.2)
-     - 892.6 to 2,361.8
-     - 568.9 to 1,495.0
+     - (749.0, 610.5)
+     - 468.2 to 1,644.7
+     - 500.9 to 693.6
    * - ``u_ldpc_core.u_lane0``
      - 843
-     - (596.4, 542.4)
-     - 141.8 to 2,114.3
-     - 323.9 to 663.4
+     - (446.6, 383.7)
+     - 79.9 to 2,205.4
+     - 259.7 to 478.2
    * - ``u_ldpc_core.u_lane1``
-     - 844
-     - (1,158.5, 304.3)
-     - 972.0 to 2,028.3
-     - 100.2 to 436.6
+     - 843
+     - (1,192.1, 281.6)
+     - 958.9 to 2,050.3
+     - 88.8 to 364.8
    * - ``u_ldpc_core.u_lane2``
-     - 844
-     - (436.7, 425.2)
-     - 82.8 to 1,980.9
-     - 304.3 to 508.4
+     - 843
+     - (519.6, 459.3)
+     - 122.3 to 2,139.4
+     - 248.3 to 644.5
    * - ``u_ldpc_core.u_lane3``
-     - 837
-     - (707.3, 379.9)
-     - 413.8 to 2,085.1
-     - 295.2 to 474.4
+     - 843
+     - (2,346.5, 270.3)
+     - 2,020.7 to 2,522.5
+     - 70.7 to 406.4
    * - ``u_viterbi_core``
      - 1,171
-     - (2,431.9, 425.2)
-     - 1,232.9 to 2,559.6
-     - 115.3 to 602.9
+     - (2,321.5, 568.9)
+     - 1,391.3 to 2,538.0
+     - 432.8 to 757.9
    * - ``u_viterbi_core.u_path_metric_store``
      - 903
-     - (2,463.1, 357.2)
-     - 2,331.7 to 2,563.0
-     - 107.7 to 625.6
+     - (2,380.1, 621.8)
+     - 2,151.1 to 2,544.1
+     - 451.7 to 769.2
    * - ``u_viterbi_core.u_traceback``
      - 74
-     - (829.7, 540.5)
-     - 740.4 to 1,404.2
-     - 504.6 to 613.1
+     - (641.8, 455.5)
+     - 598.8 to 1,490.4
+     - 311.9 to 508.4
 
-The intake is placed south of ``u_bank1``, in the lane channel, and reaches north into
-the column beside the upper banks and east under the notch's inner corner. The path
-metric store, which holds most of the Viterbi core's registers, is placed east of
-``u_check`` and ``u_trace`` (their east edge is at x = 1,921.60 um), and the channel
-between the two macros holds lane logic instead. Every lane reaches past x = 1,980 um
-at its 90% point. The traceback is placed in the lane channel. The control unit and
-the frame controller are placed in the south-east region with the output stream, which
-keeps next to its pins on the south edge. The edge fetch is placed mostly in the
-column east of the code memories, and the edge-fetch channel stays almost empty (5.5%
-in run r18). Release 2.0 placed the units alike (run r40 gives its medians of the
-control unit, the frame controller, the output stream and the intake, where spare
-groups now stand).
+The intake is placed in the lane channel south of ``u_bank1`` and reaches north up
+the column beside the upper banks and the code memories. The control unit, 46
+registers larger in release 3.0, is placed around the notch's inner corner, in that
+column and below the corner, away from its AHB-Lite pins on the south edge, whose
+paths have the 16.666 ns hclk period. The frame controller, lane 3, the Viterbi core
+and its path metric store are placed east of ``u_check`` and ``u_trace`` (their east
+edge is at x = 1,921.60 um), and the output stream spreads from them west to the
+corridor between ``u_bank3`` and ``u_check``. Lanes 0 and 2 reach from the west edge far
+east, and lane 1 spans x = 959 to 2,050 um. The traceback and the edge fetch are placed
+in the lane channel, and the edge-fetch channel stayed almost empty in run r18 (5.5%).
+Releases 2.0 and 2.1 placed the control unit, the frame controller and the output
+stream together in the south-east region (runs r40 and r41).
 
 Placement regions were tried in run r18 to keep the edge fetch, the code access and
 the code memories' registers where the plan put them. Every region made the overflow
@@ -1160,7 +1161,7 @@ or sits on a scan path or the clock tree. CI runs it on the placed layout togeth
 with a case that takes a group out and leaves an input open, which it must fail.
 
 A changed layout is reported against the change's record of used spares, which you
-name in ``SPARE_USED`` (``make spare_report_change`` for release 2.2). The report lists
+name in ``SPARE_USED`` (``make spare_report SPARE_USED=RECORD SPARE_DEF=DATABASE``). The report lists
 each used spare with its group, cell, the net that it drives and the inputs that it
 still has on tie nets, and fails when a spare drives a load but is not in the record,
 when a spare in the record drives nothing, or when the record cannot be read. Used
@@ -1186,6 +1187,13 @@ place for place, and only the routing layers and their vias change. The changed 
 the golden design of release 2.2, and the changed layout is proved equivalent to it.
 Release 2.1's RTL stays at its own commit, from which make rebuilds the start layout. A
 full layout of the changed RTL is left to the next base-layer release.
+
+Release 3.0 is that base-layer release. Its counters are synthesized from the RTL with
+the rest of the design, and its spare cells are all free. This section describes the
+change as release 2.2 made it. The make targets that it names (``start_layout``,
+``change``, ``change_timing``, ``change_faults``, ``gds_compare`` and
+``spare_report_change``) are those of release 2.2's commit (897f343), and the current
+tree no longer holds them.
 
 **What the release 2.1 netlist holds.** Synthesis built each counter as an incrementer
 ``q + event``. Bit 0 is ``XOR(q[0], event)``, and a carry chain of alternating NAND and
@@ -1515,8 +1523,8 @@ an instance of the ``clock_gate`` wrapper (``sg13g2_slgcp_1``). A gate's enable 
 signal that the design already computes, and it is high in every cycle in which a
 register of its group would change if that register were clocked in every cycle. Each
 register therefore holds in every cycle the value that it holds in release 1.0 with
-the saturating counters of release 2.2 (Event counters), and nothing else changes at
-the ports. The enables in the table are written with the signal
+the saturating counters of release 2.2 (Event counters) and the access crossing of
+release 3.0 (Clocks, resets and modes), and nothing else changes at the ports. The enables in the table are written with the signal
 names of the unit that holds the gate. The paths are below ``nav_decoder``, and
 ``u_ldpc_core.u_fetch`` is shortened to ``fetch``.
 
@@ -1762,8 +1770,8 @@ Left ungated
 Verification
    The testbench must pass, and the equivalence of the flow proves the netlist
    against the gated RTL. Beyond that, ``make release_compare`` runs the
-   release 1.0 RTL, with the saturating counters of release 2.2 applied as in the proof
-   below, beside the current RTL in every run of the top-level testbench listed in
+   release 1.0 RTL, with the saturating counters of release 2.2 and the access crossing
+   of release 3.0 applied as in the proof below, beside the current RTL in every run of the top-level testbench listed in
    ``design.json``. It compares every register of the release with its counterpart at
    each edge of either clock, together with the outputs. The registers are taken from
    the register record of a synthesis of the release. ``make release_compare_fault``
@@ -1774,17 +1782,19 @@ Verification
 
    In run r44 the comparison found no mismatch in 624 register variables over all twelve
    runs, FRAMES_DROPPED at 0xFFFF in the counter run among them, and the planted fault
-   failed all twelve.
+   failed all twelve. In run r46, with both patches, it found none in all twelve runs,
+   the code access runs cut by either reset among them.
 
    ``make gating_proof`` proves the same claim formally, unit by unit. Its reference is
-   release 1.0's RTL, taken from git, with one change applied to it: the saturating
-   error counters of release 2.2 (Event counters), held as a patch in
-   ``tests/gating_proof/``. A patch that does not apply in full stops the run. The proof
+   release 1.0's RTL, taken from git, with the two function changes since applied to
+   it: the saturating error counters of release 2.2 (Event counters) and the hold
+   registers and error flag of the access crossing of release 3.0, each held as a
+   patch in ``tests/gating_proof/``. A patch that does not apply in full stops the run. The proof
    reads every clock gate of both designs as an enable on its registers and proves that
    every port and every register bit of a unit equals its counterpart in the patched
    release in every cycle, with ``scan_en`` low and both designs starting from the same
-   power-up state. Clock gating therefore changed nothing but the clocks, and release
-   2.2 changed nothing else. In run r44 it proved all twelve units, the LDPC core with
+   power-up state. Clock gating therefore changed nothing but the clocks, and releases
+   2.2 and 3.0 changed nothing else. In runs r44 and r46 it proved all twelve units, the LDPC core with
    its edge fetch and bank scheduler and the top-level unit with the output stream among
    them. The event counters are proved in ``control``, on the condition that
    ``frame_dropped`` and ``crc_failed`` come only with ``frame_sent``. The top-level unit
