@@ -7,19 +7,24 @@ its pins, feed its supply from your TopMetal2 grid, and clock it. Its function, 
 and registers are in the specification and the interface description. This document
 gives what you need to place, connect and time it.
 
-The figures here are those of release 2.1. They come from the layout that ``make
-signoff`` built in a clean clone of commit 819babb and signed off in run r41, and
-from the views that it wrote and checked on the way, which are committed at that
-commit. The chip-level figures come from the integration trial on those views in the
-same run, unless a row names another run. Release 2.1 has the RTL, pins, macro
-positions and clk period (7.142 ns) of release 2.0, and adds 36 groups of spare cells,
-792 cells with their tie cells, for metal-only changes (see Metal-only changes). Its
-layout was rebuilt with the spare cells in place. Release 2.0 (the layout of commit
-4819174, run r39) is the first 140 MHz grade, and release 1.2 (commit 9a3acc7, run
-r36) is the 115 MHz grade. Their figures are in the release notes. Figures that name
-release 1.1's runs r29 and r30 were measured on release 1.1. Release 1.0 (commit
-961e9ed) had the layout of run r18 and the views of commit dd33a3f, with its sign-off
-in runs r20 and r23 and its trial in r22.
+The figures here are those of release 3.0. They come from the layout that ``make
+signoff`` built in a clean clone of commit fc913e9 and signed off in run r47, and from
+the views that it wrote and checked on the way, which equal the views committed in
+``views/`` at commit 551dd98 and after. Release 3.0 is a base-layer release of the
+140 MHz grade (7.142 ns). Its RTL is release 2.2's with the code access crossing
+mended, which adds 46 hold registers without reset. Its layout was built anew with the
+outline, pins, macro positions, spare-cell plan and flow of release 2.2, so every cell
+place and wire differs from release 2.2's and all 612 spare cells are free. The
+chip-level figures come from the integration trial on those views in the same run,
+with the stand-in chip's clk at 140 MHz.
+
+Release 2.2 (commit 897f343, run r45) is release 2.1 changed in metal and vias alone.
+Release 2.1 (commit 87adc56, run r41) is release 2.0 with spare cells, release 2.0
+(commit 4b4f5d5, run r39) is the first 140 MHz grade, and release 1.2 (commit
+9a3acc7, run r36) is the 115 MHz grade. Their figures are in the release notes.
+Figures that name release 1.1's runs r29 and r30 were measured on release 1.1.
+Release 1.0 (commit 961e9ed) had the layout of run r18 and the views of commit
+dd33a3f, with its sign-off in runs r20 and r23 and its trial in r22.
 
 Views
 -----
@@ -95,20 +100,20 @@ rejects, and a copy of the netlist in which an AHB-Lite register takes its data 
 
 The GDS holds the routed block with the SRAM layouts merged in. It uses the IHP
 SG13G2 layers up to TopMetal1 and nothing in the notch, and its boundary is the L.
-Every sign-off check passed on this layout in run r41, with 0 markers from the
-862 rules of the kit's DRC deck, its extra rules (latch-up and the maximal set)
-included, and LVS compared 119,992 instances, 40,220 nets and 190
-ports without a fault. The stricter antenna deck found 0 markers on it in the same
-run. The extra rules also passed on the layouts of release 1.0 (run r21), release 1.1
-(run r34), release 1.2 (run r36) and release 2.0 (run r39).
+Every sign-off check passed on this layout in run r47, with 0 markers from the 862
+rules of the kit's DRC deck, its extra rules (latch-up and the maximal set) included,
+and LVS compared 120,479 instances, 40,685 nets and 190 ports without a fault. The
+stricter antenna deck found 0 markers on it in the same run. The extra rules also passed
+on the layouts of release 1.0 (run r21), release 1.1 (run r34), release 1.2 (run r36),
+release 2.0 (run r39), release 2.1 (run r41) and release 2.2 (run r45).
 
 The netlist is the routed block with the scan chains stitched and the antenna diodes
 kept. It instantiates ``sg13g2_*`` cells and the two SRAM masters
 RM_IHPSG13_2P_512x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist, and leaves out
-the decap and fill cells. In the release 2.1 layout it holds 39,744 instances against
-119,992 components in the final DEF, of which 80,248 are decap and fill cells (see
-Decoupling capacitance). The other 39,744 components equal the netlist's instances,
-eight SRAMs, 13 antenna diodes and the 792 spare and tie cells among them.
+the decap and fill cells. In the release 3.0 layout it holds 40,210 instances against
+120,479 components in the final DEF, of which 80,269 are decap and fill cells (see
+Decoupling capacitance). The other 40,210 components equal the netlist's instances,
+eight SRAMs, 14 antenna diodes and the 792 spare and tie cells among them.
 
 Outline and placement
 ---------------------
@@ -394,12 +399,12 @@ layer that the net's wires inside the block reach, because only from that layer 
 are those gates and drivers joined to the pin. The partial metal and cut areas of the
 block's own wires and their cumulative ratios are given too.
 
-Inputs reach 0.109 to 1.560 um2 of gate, and 10 of them also reach an antenna diode
+Inputs reach 0.181 to 1.664 um2 of gate, and 14 of them also reach an antenna diode
 of 2.015 um2 inside the block. The largest gate area is that of ``clk``, whose net
-drives an ``sg13g2_buf_16``. ``htrans[0]`` reaches no gate, because
-the block does not read it. Outputs have 0.632 to 0.709 um2 of driver diffusion and
-reach no gate. The pins below were compared with the final DEF of the release 2.1
-layout and the cells' LEF:
+drives an ``sg13g2_buf_16`` and an ``sg13g2_buf_2``. ``htrans[0]`` reaches no gate,
+because the block does not read it. Outputs have 0.707 to 1.414 um2 of driver
+diffusion and reach no gate. The pins below were compared with the final DEF of the
+release 3.0 layout and the cells' LEF:
 
 .. list-table::
    :header-rows: 1
@@ -409,28 +414,28 @@ layout and the cells' LEF:
      - From the cells' LEF
      - In the abstract
    * - ``clk``
-     - ``sg13g2_buf_16`` and ``sg13g2_dlygate4sd2_1`` inputs, ``sg13g2_antennanp``
-     - gate 1.4508 + 0.1092, diffusion 2.0154
-     - gate 1.5600, diffusion 2.0154, on Metal5
+     - ``sg13g2_buf_16`` and ``sg13g2_buf_2`` inputs
+     - gate 1.4508 + 0.2132
+     - gate 1.6640 on Metal5, diffusion 0
    * - ``haddr[0]``
      - ``sg13g2_buf_1`` input
      - gate 0.1807
-     - gate 0.1807 on Metal3, diffusion 0
-   * - ``hwdata[28]``
-     - ``sg13g2_dlygate4sd3_1`` input, ``sg13g2_antennanp``
-     - gate 0.1092, diffusion 2.0154
-     - gate 0.1092, diffusion 2.0154, on Metal5
+     - gate 0.1807 on Metal2, diffusion 0
+   * - ``hwdata[11]``
+     - ``sg13g2_buf_4`` input, ``sg13g2_antennanp``
+     - gate 0.3146, diffusion 2.0154
+     - gate 0.3146, diffusion 2.0154, on Metal5
    * - ``m_axis_tdata[0]``
      - ``sg13g2_buf_1`` output
      - diffusion 0.7086
      - diffusion 0.7086 on Metal2, gate 0
-   * - ``hrdata[18]``
-     - ``sg13g2_dlygate4sd1_1`` output
-     - diffusion 0.6324
-     - diffusion 0.6324 on Metal2, gate 0
+   * - ``scan_out[6]``
+     - ``sg13g2_buf_4`` output
+     - diffusion 1.4136
+     - diffusion 1.4136 on Metal5, gate 0
 
-The sign-off's antenna check passed on this layout in run r41. In the trial of run
-r41 the chip's own antenna check counted these areas and found 0 violations. Your
+The sign-off's antenna check passed on this layout in run r47. In the trial of run
+r47 the chip's own antenna check counted these areas and found 0 violations. Your
 nets into the block are yours to protect.
 
 Supply and IR drop
@@ -479,21 +484,21 @@ to the crossings, and the block 1% a rail, 12 mV at 1.2 V on each of VDD and VSS
    * - Figure
      - Value
    * - Block power on the sustained workload at 7.142 ns, typical corner
-     - 21.85 mW, of which 5.32 mW in the clock
+     - 22.06 mW, of which 5.45 mW in the clock
    * - Static IR drop on VDD, fed at the crossings above
-     - 0.066%, 0.79 mV, against the block's share of 12 mV
-   * - Static IR drop on VSS, fed at the crossings above
      - 0.044%, 0.53 mV, against the block's share of 12 mV
+   * - Static IR drop on VSS, fed at the crossings above
+     - 0.039%, 0.47 mV, against the block's share of 12 mV
 
-These are the figures of run r41. The worst VDD drop is at the clock buffer
-``clkbuf_7_4__f_clk``, at 930.48 and 437.97 um. In release 2.0 (r39) the worst VDD
-drop sat at the clock tree's root buffer ``clkbuf_0_clk`` (4.1 mV, 0.342%), which
-drew its current from the Metal1 rails between two TopMetal1 straps. In release 2.1
-the tree builder placed that root buffer, an ``sg13g2_buf_8``, at 1,093.4 and
-590.1 um, where it sees 0.32 mV, less than a tenth of that. No change was made to the
-layout for it. Release 2.0 (r39) took 21.73 mW, release 1.2 18.09 mW at 8.695 ns with
-0.031% on VDD (r36), and release 1.0 32.63 mW, with 0.070% on VDD and 0.045% on
-VSS.
+These are the figures of run r47. The worst VDD drop is at 951.84 and 1,111.81 um,
+beside the clock buffer ``clkbuf_leaf_2_clk``, and the worst VSS drop at 920.41 and
+737.41 um. In release 2.0 (r39) the worst VDD drop sat at the clock tree's root buffer
+``clkbuf_0_clk`` (4.1 mV, 0.342%), which drew its current from the Metal1 rails
+between two TopMetal1 straps. In release 3.0 the tree builder placed that root buffer,
+an ``sg13g2_buf_16``, at 1,294.8 and 793.3 um, where it sees 0.41 mV on VDD. Release
+2.2 took 21.85 mW with 0.066% on VDD and 0.044% on VSS (r45), release 2.0 21.73 mW
+(r39), release 1.2 18.09 mW at 8.695 ns with 0.031% on VDD (r36), and release 1.0
+32.63 mW, with 0.070% on VDD and 0.045% on VSS.
 
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -508,7 +513,7 @@ tree and the SRAM pin edges has not been measured in this layout.
 The kit's Liberty gives no capacitance for a decap cell. The values below were
 simulated with the kit's transistor models at the typical corner, 1.2 V and 25 C,
 on the cells' SPICE netlists (run r27). The counts are those of the final DEF of the
-release 2.1 layout.
+release 3.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -518,31 +523,31 @@ release 2.1 layout.
      - Capacitance per cell
      - Total
    * - ``sg13g2_decap_8``
-     - 54,933
+     - 54,334
      - 35.47 fF
-     - 1,948.5 pF
+     - 1,927.2 pF
    * - ``sg13g2_decap_4``
-     - 7,398
+     - 7,633
      - 17.92 fF
-     - 132.6 pF
+     - 136.8 pF
    * - ``sg13g2_fill_2``
-     - 8,468
+     - 8,678
      - none
      -
    * - ``sg13g2_fill_1``
-     - 9,449
+     - 9,624
      - none
      -
    * - All decap cells
-     - 62,331
+     - 61,967
      -
-     - 2,081.0 pF
+     - 2,064.0 pF
 
-The block therefore adds about 2.08 nF of decoupling between VDD and VSS to your
-supply. The gate leakage of the decap cells is 46.4 uW at the typical corner, from the
-Liberty values of the cells (54,933 x 791 pW and 7,398 x 396 pW). The block power
-above includes it, since the power analysis of run r41 lists all 62,331 decap cells
-with that leakage, within the block's 57.7 uW of leakage in all.
+The block therefore adds about 2.06 nF of decoupling between VDD and VSS to your
+supply. The gate leakage of the decap cells is 46.0 uW at the typical corner, from the
+Liberty values of the cells (54,334 x 791 pW and 7,633 x 396 pW). The block power
+above includes it, since the power analysis of run r47 lists all 61,967 decap cells
+with that leakage, within the block's 57.3 uW of leakage in all.
 
 Clocks, resets and port budgets
 -------------------------------
@@ -611,19 +616,19 @@ registers:
      - Slow
      - Fast
    * - clk
-     - 2.008 ns
-     - 0.841 ns
+     - 2.020 ns
+     - 0.877 ns
    * - hclk
-     - 1.997 ns
-     - 0.779 ns
+     - 2.051 ns
+     - 0.858 ns
 
-These are the arrivals in the sign-off of run r41, each at the register nearest the
+These are the arrivals in the sign-off of run r47, each at the register nearest the
 mean arrival at its corner. The chip constraints add the mean arrivals to the budgets
-(clk 2.006 ns and hclk 1.997 ns slow, 0.840 ns and 0.779 ns fast), which differ from
+(clk 2.018 ns and hclk 2.050 ns slow, 0.877 ns and 0.858 ns fast), which differ from
 these by 0.002 ns at most. The sign-off's clock check puts the port registers of clk
-within 0.074 ns of the mean at the slow corner. In the trial of run r41 the stand-in
-registers were 0.188 ns (clk) and 0.021 ns (hclk) early against the block's register
-arrival at the slow corner, and 0.072 ns early and 0.049 ns late at the fast corner.
+within 0.125 ns of the mean at the slow corner. In the trial of run r47 the stand-in
+registers were 0.050 ns (clk) and 0.012 ns (hclk) early against the block's register
+arrival at the slow corner, and 0.040 ns and 0.002 ns early at the fast corner.
 Release 1.0's tree was longer (clk 3.426 and 1.366 ns, hclk 3.565 and 1.599 ns), so a
 chip tree balanced to release 1.0 must be shortened on these interfaces.
 
@@ -666,26 +671,29 @@ functional constraints at that corner without the drivers of the ports. A model 
 
 The block's 5% derates are in the models' setup and hold arcs. Their delay arcs, the
 clock tree paths and clock to output, carry none, so apply your on-chip variation
-derate to the block's instance as to any cell. The integration trials r30, r36, r39
-and r41 measured this by timing the chip once more with the block's netlist and SPEF
-in place of the model. In the trial of run r41, with your derates on the block's
-instance, the model gives the netlist's slack within 0.050 ns at the slow corner and
-0.020 ns at the fast corner at every pin. Without them, the model's outputs read up to
-0.216 ns better than the netlist. The netlist timed without derates on the block
-differs from the model's setup and hold arcs by up to 0.340 ns (``haddr[5]`` setup at
-the slow corner), which shows that those arcs carry the block's derates.
+derate to the block's instance as to any cell. The integration trials r30, r36, r39,
+r41, r45 and r47 measured this by timing the chip once more with the block's netlist
+and SPEF in place of the model. In the trial of run r47, with your derates on the
+block's instance, the model gives the netlist's slack within 0.117 ns at the slow
+corner and 0.081 ns at the fast corner at every pin, against the trial's limit of
+0.15 ns. Without them, the model's outputs read up to 0.280 ns better than the
+netlist. The netlist timed without derates on the block differs from the model's setup
+and hold arcs by up to 0.469 ns (``hresetn`` at the slow corner), which shows that
+those arcs carry the block's derates.
 
 ``rst_n`` is bounded to one clk period with the clock latency ignored, which a model
-cannot give, since it folds that latency into its arcs. The views' check reads 4.698 ns
+cannot give, since it folds that latency into its arcs. The views' check reads 4.687 ns
 on the model at the slow corner where the block in the chip constraints reads
-2.917 ns, so keep to the budget of ``rst_n`` rather than to the model's slack.
+2.752 ns, so keep to the budget of ``rst_n`` rather than to the model's slack.
 
-The table gives the worst slack at each interface's ports in the block's sign-off and
-in the trial's chip, timed with the model and your derates on its instance. The
+The table gives the worst slack at each interface's ports in the block's sign-off
+(run r47) and in the trial's chip, timed with the model and your derates on its
+instance. The
 trial's chip takes less than the budgets on its side, so its setup slacks are larger
 than the block's. No slack is negative. The decoded stream's setup slack in the
-block at the slow corner (0.861 ns) is what the 7.142 ns period leaves after the
-3.9 ns budget. Release 2.0's figures are in the record of run r39.
+block at the slow corner (0.510 ns) is what the 7.142 ns period leaves after the
+3.9 ns budget. The figures of earlier releases are in the records of their runs (r39,
+r41 and r45).
 
 .. list-table::
    :header-rows: 1
@@ -696,88 +704,87 @@ block at the slow corner (0.861 ns) is what the 7.142 ns period leaves after the
      - Block, fast
      - Chip, fast
    * - Symbol stream, setup
-     - 1.017 ns
-     - 3.520 ns
-     - 2.415 ns
-     - 5.525 ns
+     - 0.570 ns
+     - 3.274 ns
+     - 2.298 ns
+     - 5.502 ns
    * - Symbol stream, hold
-     - 0.237 ns
-     - 0.498 ns
-     - 0.086 ns
-     - 0.185 ns
+     - 0.353 ns
+     - 0.607 ns
+     - 0.124 ns
+     - 0.200 ns
    * - Decoded stream, setup
-     - 0.861 ns
-     - 4.261 ns
-     - 2.165 ns
-     - 5.876 ns
+     - 0.510 ns
+     - 3.644 ns
+     - 2.026 ns
+     - 5.665 ns
    * - Decoded stream, hold
-     - 0.437 ns
-     - 0.529 ns
-     - 0.128 ns
-     - 0.149 ns
+     - 0.397 ns
+     - 0.406 ns
+     - 0.151 ns
+     - 0.170 ns
    * - AHB-Lite, setup
-     - 2.463 ns
-     - 10.100 ns
-     - 5.820 ns
-     - 13.816 ns
+     - 2.108 ns
+     - 9.971 ns
+     - 5.673 ns
+     - 13.840 ns
    * - AHB-Lite, hold
-     - 0.918 ns
-     - 1.183 ns
-     - 0.054 ns
-     - 0.135 ns
+     - 0.816 ns
+     - 1.154 ns
+     - 0.057 ns
+     - 0.162 ns
    * - Reset, setup
-     - 2.915 ns
-     - 5.972 ns
-     - 4.339 ns
-     - 6.489 ns
+     - 2.750 ns
+     - 5.775 ns
+     - 4.241 ns
+     - 6.470 ns
    * - Reset, hold
-     - 0.906 ns
-     - 1.164 ns
-     - 0.050 ns
-     - 0.203 ns
+     - 1.586 ns
+     - 1.840 ns
+     - 0.331 ns
+     - 0.431 ns
    * - Scan, setup
-     - 2.703 ns
-     - 3.921 ns
-     - 4.283 ns
-     - 5.843 ns
+     - 2.789 ns
+     - 4.063 ns
+     - 4.319 ns
+     - 5.879 ns
    * - Scan, hold
-     - 0.255 ns
-     - 0.608 ns
-     - 0.067 ns
-     - 0.169 ns
+     - 0.363 ns
+     - 0.861 ns
+     - 0.081 ns
+     - 0.277 ns
 
 Hold at the block's outputs can read less in your chip than in the block's sign-off.
-At one pin the trial of run r41 found up to 0.058 ns less on the decoded stream and
-0.050 ns on AHB-Lite at the slow corner, and up to 0.026 ns and 0.082 ns at the fast
-corner. Every ``scan_out`` pin read at least as much hold in the chip as in the block
-at both corners of that trial, where the trial of release 2.0 (r39) found up to
-0.082 ns less. Your hold check takes your capture clock late and the block's clock
-early, and the block's minimum output budget, counted from the early-derated arrival
-at its reference register, leaves that spread out. The block's hold repair therefore
-pads each path to an output port up to 0.15 ns in the sign-off's timing, where other
-paths get 0.05 ns, and its outputs hold at least 0.202 ns at the fast corner
-(``hreadyout``). Allow for the spread in your hold margin on these paths.
+At one pin the trial of run r47 found up to 0.207 ns less on the decoded stream,
+0.071 ns on AHB-Lite and 0.176 ns on ``scan_out`` at the slow corner, and up to
+0.057 ns, 0.037 ns and 0.048 ns at the fast corner. Your hold check takes your capture
+clock late and the block's clock early, and the block's minimum output budget, counted
+from the early-derated arrival at its reference register, leaves that spread out. The
+block's hold repair therefore pads each path to an output port up to 0.15 ns in the
+sign-off's timing, where other paths get 0.05 ns, and its outputs hold at least
+0.186 ns at the fast corner (``hrdata[14]``). Allow for the spread in your hold margin
+on these paths.
 
 The views' own check compares each model with the flat block in the chip
-constraints, and the chip constraints with the block's own, port by port. At commit
-819babb the largest model difference was 0.049 ns for setup and 0.031 ns for hold at
-the slow corner and 0.028 ns and 0.024 ns at the fast corner, against the check's
-limit of 0.15 ns. All four are at ``hwdata[30]`` except the hold difference at the
-slow corner, which is at ``hwdata[28]``. The two sets of constraints differed by at
-most 0.001 ns, against a limit of 0.02 ns.
+constraints, and the chip constraints with the block's own, port by port. In run r47
+the largest model difference was 0.128 ns for setup and 0.099 ns for hold at the slow
+corner and 0.066 ns and 0.048 ns at the fast corner, against the check's limit of
+0.15 ns. All four are at ``hwdata[14]`` except the setup difference at the slow
+corner, which is at ``hwdata[15]``. The two sets of constraints differed by at most
+0.002 ns, against a limit of 0.02 ns.
 
 Scan and memory test
 --------------------
 
 The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. You shift them
 with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 25 MHz. The chains hold all
-6,856 scan flops. Every chain has 857 flops, so 857 shift cycles load every chain.
-Chain 0 passes twice between clk and hclk registers, and a lockup latch stands at each
-pass. The 72 spare flip-flops are on no chain. These lengths come from the flow's
-stitching report of the release 2.1 layout, and tracing the chains in the netlist view
-of run r41 gives the same. The scan shift simulation of run r41 shifted through all
-eight chains (3,428 shift cycles) with no wrong bit. Clock gates take ``scan_en`` on
-their test enable, so gated registers shift too.
+6,906 scan flops. Chains 0 and 1 have 864 flops and the other six 863, so 864 shift
+cycles load every chain. Chain 0 passes twice between clk and hclk registers, and a
+lockup latch stands at each pass. The 72 spare flip-flops are on no chain. These
+lengths come from the flow's stitching report of the release 3.0 layout, and tracing
+the chains in the netlist view of run r47 gives the same. The scan shift simulation of
+run r47 shifted through all eight chains (3,456 shift cycles) with no wrong bit. Clock
+gates take ``scan_en`` on their test enable, so gated registers shift too.
 
 The SRAMs are not tested by scan. Their enables are held low while ``scan_en`` is 1,
 and their BIST inputs are tied off inside the block, so you cannot reach them. The
@@ -798,19 +805,21 @@ Routing over the block, fill and density
 - The notch is yours on every layer.
 - The block's rows hold decap and fill cells, but the block has no metal or active
   fill, and its density was not checked in release 1.0's sign-off runs r20, r21 and
-  r23, nor in runs r29, r36, r39 and r41, whose DRC ran none of the kit's metal
+  r23, nor in runs r29, r36, r39, r41 and r47, whose DRC ran none of the kit's metal
   density rules. Fill over and around the block, and the density rules, are yours.
 
 Metal-only changes
 ------------------
 
-Release 2.1 carries spare cells in its rows, so that a later change can be made
-without new base masks, and release 2.2 is such a change. The specification gives the
-spares' mix and positions (Floorplan, Spare cells) and the change of release 2.2
-(Metal-only change of release 2.2). Every input of a free spare cell is tied low to a
-tie cell of its own group, its outputs are open, and its cells and tie nets are named
-``spare_g<group>_<role>``. A metal-only change rewires these cells in the routing
-layers and their vias alone, and every other layer keeps the release's masks.
+Release 3.0 carries spare cells in its rows, so that a later change can be made
+without new base masks. The specification gives the spares' mix and positions
+(Floorplan, Spare cells). All 612 spares of release 3.0 are free. Every register lies
+within 289.9 um of a free spare of each type of gate, buffer and flip-flop, and within
+290.2 um of a free tie-high cell, against the bound of 320 um (run r47). Every input
+of a free spare cell is tied low to a tie cell of its own group, its outputs are open,
+and its cells and tie nets are named ``spare_g<group>_<role>``. A metal-only change
+rewires these cells in the routing layers and their vias alone, and every other layer
+keeps the release's masks.
 
 .. list-table::
    :header-rows: 1
@@ -832,33 +841,41 @@ layers and their vias alone, and every other layer keeps the release's masks.
      - Not used by the block.
 
 The names are those of the kit's LEF technology file (``sg13g2_tech.lef``) and the
-layer numbers those of its GDS layer map (``sg13g2.map``). In release 2.2 the layers
-Metal1 to Metal5 and Via1 to Via4 differ from release 2.1's and no other layer does
-(``make gds_compare``, run r45). The block has no metal fill, so no fill datatype
-changes.
+layer numbers those of its GDS layer map (``sg13g2.map``). The block has no metal fill,
+so no fill datatype changes.
+
+Release 2.2 was a metal-only change of release 2.1, and only its Metal1 to Metal5 and
+Via1 to Via4 differed from release 2.1's (run r45). The specification describes it
+(Metal-only change of release 2.2). Its stages (``make start_layout``, ``make change``,
+``change_timing``, ``spare_report_change`` and ``gds_compare``) are in its commit,
+897f343. The current tree rebuilds release 3.0 and holds none of them.
 
 Making a change
 ~~~~~~~~~~~~~~~
 
-A change starts from the routed database of the release that it changes, rebuilt
-from that release's commit. ``make start_layout`` takes the files of release 2.1's
-commit from git into the build folder, runs its flow there up to the hold ECO and the
-GDS, and fails unless the DEF and GDS carry the SHA-256 sums of the release record
-(``flow/start_layout.sha256``). The clone must hold the repository's history. The
-changed RTL is the golden design of the change, so the base layers can never come
-from synthesizing it: a full layout of the changed RTL differs in every layer and is
-the next base-layer release.
+A change of release 3.0 starts from release 3.0's routed database, rebuilt from its
+commit. ``make eco`` builds it and writes the SHA-256 sums of the routed DEF and GDS
+beside them (``build/nav_decoder/eco/6_final.sha256``). Go on only if they equal the
+sums of run r47, which built the layout on 8 threads:
 
-The change is a script on the start's hold-ECO database (``6_1_fill.odb``),
-``flow/counter_saturation.tcl`` for release 2.2, which ``make change`` runs after
-checking the sums. It finds the nets to change and the free spares by query, lifts
-``dont_touch`` on the spares that it takes and their tie nets, detaches the used
-inputs from their tie nets, makes the new connections, sets the marks again, destroys
-the wires of every touched net within an incremental global route, and runs the
-detailed router. It never adds, moves, resizes or removes a cell, and the fill cells
-stay where they are. The flow's final report and GDS merge then finish the database
-as a flow variant of its own. Keep the thread count fixed, since the stage's key holds
-it.
+.. code-block:: text
+
+   efd44b43917a8648e829697f3e9957198fb844607f822ff5e29f8357ecc922f8  6_final.def
+   02799f64c3c4b211a33d4da4a76014172e25a4d4917a3c5524ef8cd11a5e16a0  6_final.gds
+
+The changed RTL is the golden design of the change, so the base layers can never come
+from synthesizing it. A full layout of the changed RTL differs in every layer and is the
+next base-layer release, as release 3.0 is for the RTL of release 2.2 with the access
+crossing mended.
+
+The change is a script on the hold ECO's database
+(``build/nav_decoder/results/ihp-sg13g2/nav_decoder/eco/6_1_fill.odb``). It finds the
+nets to change and the free spares by query, lifts ``dont_touch`` on the spares that it
+takes and their tie nets, detaches the used inputs from their tie nets, makes the new
+connections, sets the marks again, destroys the wires of every touched net within an
+incremental global route, and runs the detailed router. It must never add, move, resize
+or remove a cell, and the fill cells stay where they are. The flow's final report and
+GDS merge then finish the database.
 
 What release 2.2 taught:
 
@@ -870,20 +887,19 @@ What release 2.2 taught:
 - The nearest spare to each gate's drivers is not good enough on a slow path. Choosing
   spares that way left 0.10 ns of setup slack on the counter paths, and choosing them
   from the chain back to the registers with an estimate of the slowest path left
-  0.61 ns (run r43). Time the change at every corner before signing it off
-  (``make change_timing``).
+  0.61 ns (run r43). Time the change at every corner before signing it off.
 - The router reroutes a few nets beside the touched ones (99 for 95 in run r43), and
   reaches pins on Metal1 again.
-- After the change, seven spare types stand more than 320 um from some register of
-  the control unit (606 um for an inverter), so a later change there finds fewer
-  spares nearby (``make spare_report_change``).
+- The change took the spares near the counters, and seven spare types then stood more
+  than 320 um from some register of the control unit (606 um for an inverter), so a
+  later change there would have found fewer spares nearby (run r45).
 
 Sign-off of a change
 ~~~~~~~~~~~~~~~~~~~~
 
-The release's sign-off configuration reads the changed layout, names the changed
-RTL's synthesized netlist for the equivalence check, and adds a ``[frozen]`` table
-that compares the changed layout with the start:
+The change's sign-off configuration reads the changed layout, names the changed RTL's
+synthesized netlist for the equivalence check, and adds a ``[frozen]`` table that
+compares the changed layout with the start. Release 2.2's table was:
 
 .. code-block:: toml
 
@@ -893,22 +909,25 @@ that compares the changed layout with the start:
    layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
    reason = "release 2.2 is a metal-only change of release 2.1: 42 spare gates are connected and the touched nets routed again"
 
-``base_layers`` holds every cell, the fill cells included, in its place, ``pins``
-holds the pin shapes, ``outline`` the die and core, and ``clock_tree`` the tree's
-cells, places and sinks. ``layers`` lists the layers that must stay unchanged, not
-those that may change, here the supply grid's. The start is the DEF that the flow
-writes beside the database, because the sign-off command cannot read the flow's
-``.odb`` (schema revision 0.139 against the 0.129 that it reads). In run r45 the check
-passed with 8 of 8 items, no cell added, removed, resized or moved and 99 nets
+For a change of release 3.0, ``start`` names release 3.0's rebuilt ``6_final.def`` and
+``reason`` the change. ``base_layers`` holds every cell, the fill cells included, in
+its place, ``pins`` holds the pin shapes, ``outline`` the die and core, and
+``clock_tree`` the tree's cells, places and sinks. ``layers`` lists the layers that must
+stay unchanged, not those that may change, here the supply grid's. The start is the DEF
+that the flow writes beside the database, because the sign-off command cannot read the
+flow's ``.odb`` (schema revision 0.139 against the 0.129 that it reads). In run r45 the
+check passed with 8 of 8 items, no cell added, removed, resized or moved and 99 nets
 rerouted, with no ``except``. A change that freezes Metal1 must list in ``except``
 exactly the nets that the check's failure prints.
 
-The spare-cell report of a changed layout needs the change's record of the spares
-taken (``SPARE_USED``) and the database, not the DEF, because a DEF does not carry
-the ``dont_touch`` marks. ``make spare_report_change`` runs it so.
+The spare-cell report of a changed layout needs the change's record of the spares taken
+and the database, not the DEF, because a DEF does not carry the ``dont_touch`` marks.
+Run it as ``make spare_report SPARE_USED=RECORD SPARE_DEF=DATABASE``. The specification
+gives what it checks (Floorplan, Spare cells).
 
-``make metal_change_trial`` still makes the trial change of release 2.1 on the
-current flow's layout (``tests/metal_change/trial_change.tcl``). It reconnects a NAND
-gate and an inverter with no change of function, streams the GDS and runs the
+``make metal_change_trial`` makes a trial change on the hold ECO's database of the
+current flow (``tests/metal_change/trial_change.tcl``). It reconnects a NAND gate and an
+inverter of group 32 with no change of function, streams the GDS and runs the
 sign-off's frozen, routing and antenna checks
-(``tests/metal_change/frozen_trial.toml``). In run r41 the three checks passed.
+(``tests/metal_change/frozen_trial.toml``). The three checks passed on release 2.1's
+layout in run r41. The trial was not run on release 3.0's layout.
