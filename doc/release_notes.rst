@@ -2,15 +2,97 @@ Release notes
 =============
 
 nav_decoder is released as a hard block timed at the slow corner. Releases 1.0 to 1.2
-are the 115 MHz grade (clk period 8.695 ns), and releases 2.0 to 2.2 the 140 MHz grade
+are the 115 MHz grade (clk period 8.695 ns), and releases 2.0 to 3.0 the 140 MHz grade
 (7.142 ns) of the same block.
 
 Each release is a commit of this repository whose layout was built from an empty
 build folder in a clean clone and signed off there, and its run record in ``runs/``
 holds the commands, the report lines and the figures. The hand-off views of the latest
 release are committed in ``views/``, and ``make views`` builds its GDS, netlist and
-SPEF. You can rebuild releases 1.0 to 2.1 from their commits, and release 2.2 rebuilds
-release 2.1's layout from its commit before it changes it.
+SPEF. You can rebuild every release from its commit. Release 2.2 rebuilds release
+2.1's layout from its commit before it changes it, and its commit holds the stages
+that do so.
+
+Release 3.0
+-----------
+
+Release 3.0 mends two faults of the code access crossing that every earlier release
+has (design review rows A1 and A2). A code access that the clk domain refuses, and
+that ``rst_n`` cuts while the refusal is on its way to the hclk side, could end OKAY
+with nothing done, and a refused write then moved CODE_ADDRESS on. ``hresetn``
+cleared the access kind, code address and low word of a code access while the clk
+domain could still take it, which could turn a write into a read of word 0 or, in
+silicon, write a word that software did not write. The clk domain's error flag now
+has no reset, and the clk domain reads hold registers that are loaded with the
+request and never reset. The registers that software reads keep their reset values,
+and every other behaviour is release 2.2's, the saturating counters included.
+
+Software that repeats a code write on ERROR, as the interface description asks, now
+loses no word of the code stream when ``rst_n`` cuts a refused write. The interface
+description gives the outcome of an access that either reset cuts (Resets), and
+corrects what it said about ``hresetn`` and the clk domain's settings.
+
+The 46 hold flops could not be taken from the spare cells without a change of the
+clock tree, so release 3.0 is a new layout of the mended RTL with release 2.2's
+outline, pins, macro positions, spare-cell plan and flow. Its spare cells are all
+free. The chip takes it in place of release 2.2, with a full mask set. Its commit is
+the one that adds run r47's record, and its records are runs r46 (mend and tests) and
+r47 (layout and sign-off).
+
+The figures come from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit fc913e9, and the release run on the commit that adds the recorded figures and
+the documents (run r47).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (r45)
+     - Release 3.0 (r47)
+   * - Setup slack, func, slow, typical, fast
+     - +0.389, +1.702, +2.164 ns
+     - +0.113, +1.497, +2.026 ns
+   * - Hold slack, worst
+     - +0.047 ns
+     - +0.051 ns
+   * - Output hold, fast
+     - +0.206 ns
+     - +0.186 ns
+   * - Power on the workload, typical corner
+     - 21.85 mW
+     - 22.06 mW
+   * - Static IR drop, VDD and VSS
+     - 0.066%, 0.044%
+     - 0.044%, 0.039%
+   * - Clock skew, port skew
+     - 0.235, 0.075 ns
+     - 0.261, 0.125 ns
+   * - Cells after synthesis, placed
+     - 31,296, 39,736 (release 2.1's layout)
+     - 31,533, 40,202
+   * - Wire length
+     - 2.8148 m
+     - 2.8089 m
+   * - Scan chains
+     - 8 of 857 flops
+     - 8, longest 864 flops
+   * - Spares free, farthest register from a free spare of each type
+     - 570, 606.2 um
+     - 612, 290.2 um
+   * - DRC, LVS
+     - clean, extra rules included
+     - clean, extra rules included
+   * - Coverage, lines and branches
+     - 99.18%, 97.63%
+     - 99.41%, 97.89%
+   * - Integration trial, worst AHB-Lite hold, fast
+     - +0.117 ns
+     - +0.162 ns
+
+The setup slack fell because the new placement spread the Viterbi core's issue
+counter and branch-metric logic, whose one-size gates now drive longer wires. The
+control unit moved from beside its AHB-Lite pins to the notch's inner corner, which
+the 16.666 ns hclk period absorbs.
 
 Release 2.2
 -----------

@@ -1138,7 +1138,8 @@ five tie cells, each driving at most eight inputs (the Liberty fanout limit). A 
 frees an input by cutting its wire to the tie net, in metal alone. Outputs stay open.
 The spare flip-flops have clock, data, scan data, scan enable and reset all low, so
 they are held in reset with the clock stopped and never change state. They sit off the
-scan chains, whose lengths and shift test stay as in release 2.0 (8 x 857 flops), and
+scan chains (8 chains of 857 flops in releases 2.0 to 2.2, and of 863 and 864 flops in
+release 3.0, whose hold registers join them), and
 off the clock tree, which neither drives nor balances them. A change that takes a spare
 flip-flop into use connects its clock to a leaf net of the clock tree nearby (at most
 eight loads a net), its reset to the reset of the registers around it, and its scan

@@ -103,6 +103,8 @@ Other checks on the mended RTL
      - PASS, 7 of 7 planted faults caught
    * - ``make release_compare``, both patches
      - PASS, 624 registers equal in all 12 runs (2 min 46 s)
+   * - ``make release_compare_fault``
+     - PASS, the planted wrong enable caught in all 12 runs
 
 What was not checked
 --------------------

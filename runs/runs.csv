@@ -45,3 +45,4 @@ r43_counter_change,2026-12-21,069d203 (change stage; trials of the spare choice 
 r44_gating_proof_2_2,2026-12-21,a8ba01d with release 2.2's change of the event counters in the working tree,RTL formal proof against release 1.0 with the saturating counters (15 of 15 proved; 7 of 7 planted faults caught) and register comparison,,,,,,
 r45_release_2_2,2026-12-21,b48e739 (release 2.2; figures and documents in the release commit),release sign-off (--record with the extra DRC rules then --release) of the metal-only change with the own checks; spare report; GDS comparison; integration trial at 140 MHz; gating proof,+0.389,0.000,+0.047,0,0,738729
 r46_access_crossing,2026-12-21,163eb89 (mend; tests 8a414bf to fc913e9),testbench runs for code accesses cut by rst_n and hresetn on release 2.2's and the mended RTL; field check; gating proof and register comparison with the access crossing patch; coverage and gatesim,,,,,,
+r47_release_3_0,2026-12-21,fc913e9 (release 3.0; figures and documents in the release commit),release sign-off (--record with the extra DRC rules then --release) of the new layout with the access crossing mended; own checks; integration trial at 140 MHz,+0.113,0.000,+0.051,0,0,743552
