@@ -929,5 +929,9 @@ gives what it checks (Floorplan, Spare cells).
 current flow (``tests/metal_change/trial_change.tcl``). It reconnects a NAND gate and an
 inverter of group 32 with no change of function, streams the GDS and runs the
 sign-off's frozen, routing and antenna checks
-(``tests/metal_change/frozen_trial.toml``). The three checks passed on release 2.1's
-layout in run r41. The trial was not run on release 3.0's layout.
+(``tests/metal_change/frozen_trial.toml``), which freezes Metal1 too. The three checks
+passed on release 2.1's layout in run r41. On release 3.0's layout the frozen check
+first failed on one Metal1 change, a new Via1 on the pin of
+``u_control.u_register_file.message_base_b[7]``, which the trial's NAND gate now also
+loads. With that net added to ``except``, as the procedure above asks, all three
+checks passed (run r47).

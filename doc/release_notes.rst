@@ -36,8 +36,7 @@ The 46 hold flops could not be taken from the spare cells without a change of th
 clock tree, so release 3.0 is a new layout of the mended RTL with release 2.2's
 outline, pins, macro positions, spare-cell plan and flow. Its spare cells are all
 free. The chip takes it in place of release 2.2, with a full mask set. Its commit is
-the one that adds run r47's record, and its records are runs r46 (mend and tests) and
-r47 (layout and sign-off).
+34b38a9, and its records are runs r46 (mend and tests) and r47 (layout and sign-off).
 
 The figures come from ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit fc913e9, and the release run on the commit that adds the recorded figures and

@@ -8,9 +8,9 @@ and the locked limits beside it, which took 85 minutes. The target synthesized t
 RTL, ran the flow up to the hold ECO, built the views from the sign-off command's
 extraction, ran the sign-off command and then the project's own checks. The recorded
 figures, ``runs/signoff.csv``, were committed with this record and the documents as
-the release commit. ``signoff run signoff/nav_decoder.toml --release`` then runs in the
-same clone on that commit and the same layout, with its own ``--out``, and its lines
-are added below.
+commit 34b38a9, the release. ``signoff run signoff/nav_decoder.toml --release`` ran in
+the same clone on 34b38a9 and the same layout, with its own ``--out``, and passed all
+31 checks in 32 minutes, the recorded figures among them.
 
 The same layout had been built before in the working checkout from the same inputs,
 and its DEF and GDS carried the same SHA-256 sums (efd44b43... and 02799f64...). The
@@ -41,6 +41,20 @@ check found them equal to the clone's.
    Four-state: 968 samples, 0 with an unknown control output
    Antenna strict: 0 markers on 0 gates over the limit of 200
    Spare cells: PASS
+
+   signoff run ... --release (commit 34b38a9):
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 1107 s
+   PASS  equiv        6 of 6 items passed, 1421 s
+   PASS  drc          3 of 3 items passed, 1560 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  rtl          7 of 7 items passed, 1701 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nav_decoder: 31 passed; not applicable: frozen, levels, faults
+
+CI (``.ci/run`` with an empty environment apart from PATH) passed on clean clones of
+commit 87d2be0 in 875 s and of 34b38a9 in 961 s.
 
 
 The DRC ran the kit's 862 rules, the extra rules (latch-up and the maximal set)
@@ -174,6 +188,17 @@ and the model agreed with it within 0.117 ns at the slow corner and 0.081 ns at 
 fast one, against the 0.15 ns allowed. The flat check
 counted 676 drivers without full parasitics, 612 of them spare-cell outputs, none with
 loads.
+
+Metal-only trial
+----------------
+
+``make metal_change_trial`` on this layout (in the working checkout) first failed the
+frozen check, which freezes Metal1 in the trial: ``layer/Metal1 fail 1 changes:
+u_control.u_register_file.message_base_b[7] (Via1_YY new at 1113.66 732.06)``. The
+trial connects the spare NAND gate of group 32 to that register output, and in this
+layout the router reached the register's pin with a new via. The trial's ``except``
+list now names the net as well as the NAND's output net, and the rerun passed
+``frozen`` (9 of 9 items), ``routing`` and ``antenna``.
 
 Not run or not checked
 ----------------------

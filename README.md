@@ -20,7 +20,7 @@ DEF.
 ## Targets and results
 
 The 115 MHz figures are those of release 1.2 (commit 9a3acc7, run r36), and the
-140 MHz figures those of release 3.0 (run r47). Each comes from
+140 MHz figures those of release 3.0 (commit 34b38a9, run r47). Each comes from
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone and the release run on the
 commit that adds the recorded figures. `doc/release_notes.rst` gives the figures of
 every release, those of releases 2.0 to 2.2 among them.
@@ -52,7 +52,7 @@ every release, those of releases 2.0 to 2.2 among them.
 
 ## Status
 
-Release 3.0, the commit that adds run r47's record, is signed off at 140 MHz. It
+Release 3.0 (commit 34b38a9) is signed off at 140 MHz. It
 mends two faults of the code access crossing that every earlier release has (design
 review rows A1 and A2):
 
@@ -79,9 +79,9 @@ fc913e9 passed all 30 checks of the sign-off command that applied, the kit's
 extra DRC rules and both equivalence checks included, and the project's own checks
 passed on the same layout: stage balance, register fanout, scan shift through all
 eight chains, the four-state run, the clock report, the stricter antenna deck and the
-spare-cell report. The release run under `--release` runs on the commit that adds
-the recorded figures and the documents, and its result is added to run r47 after it.
-The integration trial passed with the chip's clk at 140 MHz. `make gating_proof` proved all 15 units
+spare-cell report. The release run on commit 34b38a9, which adds the recorded figures
+and the documents, passed all 31 checks under `--release`, and the integration trial
+passed with the chip's clk at 140 MHz. `make gating_proof` proved all 15 units
 and properties against release 1.0 with the saturating counters and the access
 crossing applied as patches, and `make release_compare` found every register equal
 in every run (r46). Every target is met at 7.142 ns, and `signoff/pending` is empty.
@@ -94,9 +94,9 @@ RTL at 8.695 ns, which was not made. The stages that made release 2.2 from relea
 
 Releases 1.2 (commit 9a3acc7), 2.0 (4b4f5d5), 2.1 (87adc56) and 2.2 (897f343) stay
 buildable and signable from their commits (runs r43 and r45). The test command,
-`.ci/run`, passed on a clean clone of commit 87d2be0 with an empty environment apart
-from PATH in 875 s. Later commits change records, documents and the layout picture
-only. It needs a clone with the repository's history, since
+`.ci/run`, passed on a clean clone of commit 34b38a9 with an empty environment apart
+from PATH in 961 s (and on 87d2be0 in 875 s). Later commits change records, documents
+and a test configuration that CI does not run. It needs a clone with the repository's history, since
 `make bench_counters_release` and `make bench_access_release` take older RTL from git.
 
 What is noticed and left open, each with its record:
